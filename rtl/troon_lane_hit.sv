@@ -1,0 +1,390 @@
+module troon_lane_hit #(
+  parameter int CHANNELS = 8,
+  parameter int PORTS = 1,
+  parameter int FIRST_CHANNEL = 0
+) (
+  input  logic                              core_clk,
+  input  logic                              dp_rst_n,
+  input  logic                              scan_en,
+  input  logic [PORTS-1:0]                  port_in_reset,
+  input  logic [$clog2(CHANNELS)-1:0]       middle_channel,
+  input  logic [7:0]                        middle_time,
+  input  logic                              slot_valid,
+  input  logic [$clog2(CHANNELS)-1:0]       slot_channel,
+  input  logic                              slot_port,
+  input  logic                              slot_last,
+  input  logic                              slot_frame,
+  input  logic [22:0]                       slot_time,
+  input  logic                              slot_sample,
+  input  logic                              slot_discard,
+  input  logic [10:0]                       slot_difference,
+  input  logic                              slot_trigger,
+  input  logic [15:0]                       slot_cfd,
+  input  logic [15:0]                       slot_cfd_previous,
+  output logic                              divide_start,
+  output logic                              divide_to_hit,
+  output logic [14:0]                       divide_numerator,
+  output logic [15:0]                       divide_denominator,
+  input  logic                              divide_done,
+  input  logic [$clog2(CHANNELS)-1:0]       divide_channel,
+  input  logic                              divide_done_to_hit,
+  input  logic [5:0]                        divide_quotient,
+  output logic [CHANNELS/4-1:0]             bank_write,
+  output logic [63:0]                       bank_word,
+  output logic [PORTS-1:0]                  finished_valid,
+  output logic [PORTS-1:0][22:0]            finished_time
+);
+
+  localparam int CHANNEL_BITS = $clog2(CHANNELS);
+
+  // hit state
+  logic [CHANNELS-1:0]       open;
+  logic [CHANNELS-1:0]       timed;
+  logic [CHANNELS-1:0][2:0]  search;
+  logic [CHANNELS-1:0]       fallback;
+  logic [CHANNELS-1:0]       pileup;
+  logic [CHANNELS-1:0][1:0]  recent;
+  logic [CHANNELS-1:0][9:0]  amplitude;
+  logic [CHANNELS-1:0][15:0] charge;
+  logic [CHANNELS-1:0][7:0]  coarse;
+  logic [CHANNELS-1:0][5:0]  hit_fine;
+  logic [CHANNELS-1:0]       state_write;
+  logic [CHANNELS-1:0]       state_clk;
+  logic [CHANNELS-1:0]       recent_write;
+  logic [CHANNELS-1:0]       recent_clk;
+  logic [CHANNELS-1:0]       fine_from_divider;
+  logic [CHANNELS-1:0]       fine_write;
+  logic [CHANNELS-1:0]       fine_clk;
+
+  // low bits of the frame times of the last three frames of each port
+  logic [PORTS-1:0][2:0][7:0] history;
+
+  logic [7:0]  coarse_ahead;
+  logic [7:0]  elapsed;
+  logic [7:0]  slot_coarse;
+  logic [7:0]  slot_age;
+  logic        close_due;
+
+  logic        open_now;
+  logic        timed_now;
+  logic [2:0]  search_now;
+  logic        fallback_now;
+  logic        pileup_now;
+  logic [1:0]  recent_now;
+  logic [9:0]  amplitude_now;
+  logic [15:0] charge_now;
+  logic [5:0]  fine_now;
+  logic [2:0][7:0] frames;
+
+  logic        crossing;
+  logic        closing;
+  logic        remains_open;
+  logic        opening;
+  logic        continuing;
+  logic        searching;
+  logic [2:0]  search_step;
+  logic        found_late;
+  logic        gave_up;
+  logic [9:0]  positive;
+  logic [10:0] charge_low;
+  logic [5:0]  charge_high;
+  logic [15:0] charge_added;
+
+  logic        open_next;
+  logic        timed_next;
+  logic [2:0]  search_next;
+  logic        fallback_next;
+  logic        pileup_next;
+  logic [1:0]  recent_next;
+  logic [9:0]  amplitude_next;
+  logic [15:0] charge_next;
+  logic [7:0]  coarse_next;
+  logic [7:0]  time_before;
+  logic        copy_fine;
+
+  // Only the low 8 bits of a coarse time are kept, and the word gets the entry time less the
+  // age. A port delivers an entry every period, so an open hit never ages past 255.
+  // The close test reads the coarse time one stage early, which is safe because a channel
+  // comes round no sooner than nine cycles later.
+  assign coarse_ahead = coarse[middle_channel];
+  assign elapsed = middle_time - coarse_ahead;
+
+  always_ff @(posedge core_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      slot_coarse <= '0;
+      slot_age <= '0;
+      close_due <= 1'b0;
+    end else begin
+      slot_coarse <= coarse_ahead;
+      slot_age <= elapsed;
+      close_due <= elapsed >= 8'(troon_pkg::WINDOW);
+    end
+  end
+
+  // state read
+  assign open_now = open[slot_channel];
+  assign timed_now = timed[slot_channel];
+  assign search_now = search[slot_channel];
+  assign fallback_now = fallback[slot_channel];
+  assign pileup_now = pileup[slot_channel];
+  assign recent_now = recent[slot_channel];
+  assign amplitude_now = amplitude[slot_channel];
+  assign charge_now = charge[slot_channel];
+  assign fine_now = hit_fine[slot_channel];
+  assign frames = history[slot_port];
+
+  // crossing, close and trigger
+  assign crossing = slot_sample & ($signed(slot_cfd_previous) <= 0) & ($signed(slot_cfd) > 0);
+  assign closing = slot_valid & ~slot_discard & open_now & timed_now & close_due;
+  assign remains_open = open_now & ~closing;
+  assign opening = slot_sample & slot_trigger & ~remains_open;
+  assign continuing = slot_sample & remains_open;
+  assign searching = continuing & ~timed_now;
+  assign search_step = search_now + 3'd1;
+  assign found_late = searching & crossing;
+  assign gave_up = searching & ~crossing & (search_step == 3'd7);
+
+  assign time_before = slot_time[7:0] - 8'd1;
+
+  // measurement
+  assign positive = slot_difference[10] ? 10'd0 : slot_difference[9:0];
+  // the sample adds at most 10 bits, so the upper part only increments
+  assign charge_low = {1'b0, charge_now[9:0]} + {1'b0, positive};
+  assign charge_high = charge_now[15:10] + 6'd1;
+
+  always_comb begin
+    if (!charge_low[10]) begin
+      charge_added = {charge_now[15:10], charge_low[9:0]};
+    end else if (&charge_now[15:10]) begin
+      charge_added = 16'hffff;
+    end else begin
+      charge_added = {charge_high, charge_low[9:0]};
+    end
+  end
+
+  always_comb begin
+    open_next = remains_open | opening;
+    timed_next = timed_now;
+    search_next = search_now;
+    fallback_next = fallback_now;
+    pileup_next = pileup_now;
+    amplitude_next = amplitude_now;
+    charge_next = charge_now;
+    coarse_next = slot_coarse;
+    recent_next = recent_now;
+    copy_fine = 1'b0;
+
+    if (slot_sample) begin
+      if (crossing) begin
+        recent_next = 2'd1;
+      end else if (recent_now == 2'd1) begin
+        recent_next = 2'd2;
+      end else begin
+        recent_next = 2'd0;
+      end
+    end
+
+    // hit time by precedence
+    if (opening) begin
+      search_next = 3'd0;
+      fallback_next = 1'b0;
+      pileup_next = 1'b0;
+      amplitude_next = slot_difference[9:0];
+      charge_next = {6'd0, positive};
+      timed_next = crossing | (recent_now != 2'd0);
+      if (crossing) begin
+        coarse_next = frames[0];
+      end else if (recent_now == 2'd1) begin
+        coarse_next = frames[1];
+        copy_fine = 1'b1;
+      end else if (recent_now == 2'd2) begin
+        coarse_next = frames[2];
+        copy_fine = 1'b1;
+      end else begin
+        coarse_next = time_before;
+      end
+    end else if (continuing) begin
+      charge_next = charge_added;
+      if ($signed(slot_difference) > $signed({1'b0, amplitude_now})) begin
+        amplitude_next = slot_difference[9:0];
+      end
+      if (slot_trigger) begin
+        pileup_next = 1'b1;
+      end
+      if (searching) begin
+        search_next = search_step;
+      end
+      if (found_late) begin
+        timed_next = 1'b1;
+        coarse_next = frames[0];
+      end
+      if (gave_up) begin
+        timed_next = 1'b1;
+        fallback_next = 1'b1;
+      end
+    end
+
+    if (slot_discard) begin
+      open_next = 1'b0;
+      recent_next = 2'd0;
+    end
+  end
+
+  // fine time of every crossing
+  assign divide_start = crossing;
+  assign divide_to_hit = (opening | found_late) & crossing;
+  assign divide_numerator = 15'(-$signed(slot_cfd_previous));
+  assign divide_denominator = slot_cfd - slot_cfd_previous;
+
+  // channel state
+  for (genvar c = 0; c < CHANNELS; c++) begin : gen_channel
+    assign state_write[c] = slot_valid & (slot_channel == c);
+    assign recent_write[c] = divide_done & (divide_channel == c);
+    assign fine_from_divider[c] = recent_write[c] & divide_done_to_hit;
+    assign fine_write[c] = fine_from_divider[c] | (copy_fine & state_write[c]);
+
+    troon_clock_gate u_state_gate (
+      .clk        (core_clk),
+      .enable     (state_write[c]),
+      .test_enable(scan_en),
+      .gated_clk  (state_clk[c])
+    );
+
+    troon_clock_gate u_recent_gate (
+      .clk        (core_clk),
+      .enable     (recent_write[c]),
+      .test_enable(scan_en),
+      .gated_clk  (recent_clk[c])
+    );
+
+    troon_clock_gate u_fine_gate (
+      .clk        (core_clk),
+      .enable     (fine_write[c]),
+      .test_enable(scan_en),
+      .gated_clk  (fine_clk[c])
+    );
+
+    logic        stored_open;
+    logic        stored_timed;
+    logic [2:0]  stored_search;
+    logic        stored_fallback;
+    logic        stored_pileup;
+    logic [1:0]  stored_recent;
+    logic [9:0]  stored_amplitude;
+    logic [15:0] stored_charge;
+    logic [7:0]  stored_coarse;
+    logic [5:0]  stored_recent_fine;
+    logic [5:0]  stored_hit_fine;
+
+    always_ff @(posedge state_clk[c] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        stored_open <= 1'b0;
+        stored_timed <= 1'b0;
+        stored_search <= '0;
+        stored_fallback <= 1'b0;
+        stored_pileup <= 1'b0;
+        stored_recent <= '0;
+        stored_amplitude <= '0;
+        stored_charge <= '0;
+        stored_coarse <= '0;
+      end else begin
+        stored_open <= open_next;
+        stored_timed <= timed_next;
+        stored_search <= search_next;
+        stored_fallback <= fallback_next;
+        stored_pileup <= pileup_next;
+        stored_recent <= recent_next;
+        stored_amplitude <= amplitude_next;
+        stored_charge <= charge_next;
+        stored_coarse <= coarse_next;
+      end
+    end
+
+    always_ff @(posedge recent_clk[c] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        stored_recent_fine <= '0;
+      end else begin
+        stored_recent_fine <= divide_quotient;
+      end
+    end
+
+    always_ff @(posedge fine_clk[c] or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        stored_hit_fine <= '0;
+      end else begin
+        stored_hit_fine <= fine_from_divider[c] ? divide_quotient : stored_recent_fine;
+      end
+    end
+
+    assign open[c] = stored_open;
+    assign timed[c] = stored_timed;
+    assign search[c] = stored_search;
+    assign fallback[c] = stored_fallback;
+    assign pileup[c] = stored_pileup;
+    assign recent[c] = stored_recent;
+    assign amplitude[c] = stored_amplitude;
+    assign charge[c] = stored_charge;
+    assign coarse[c] = stored_coarse;
+    assign hit_fine[c] = stored_hit_fine;
+  end
+
+  // frame history and finished entries
+  always_ff @(posedge core_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      history <= '0;
+      finished_valid <= '0;
+      finished_time <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (slot_valid && slot_last && int'(slot_port) == p) begin
+          finished_time[p] <= slot_time;
+          if (slot_frame) begin
+            history[p] <= {history[p][1:0], slot_time[7:0]};
+          end
+        end
+        if (port_in_reset[p]) begin
+          finished_valid[p] <= 1'b0;
+        end else if (slot_valid && slot_last && int'(slot_port) == p) begin
+          finished_valid[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // hit word to the bank
+  logic word_clk;
+
+  troon_clock_gate u_word_gate (
+    .clk        (core_clk),
+    .enable     (closing),
+    .test_enable(scan_en),
+    .gated_clk  (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      bank_word <= '0;
+    end else begin
+      bank_word <= {1'b0, 5'(FIRST_CHANNEL + int'(slot_channel)), slot_time - {15'd0, slot_age}, fallback_now ? 6'd0 : fine_now,
+                    amplitude_now, charge_now, fallback_now, pileup_now, 1'b0};
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      bank_write <= '0;
+    end else begin
+      for (int b = 0; b < CHANNELS / 4; b++) begin
+        bank_write[b] <= closing & (int'(slot_channel) / 4 == b);
+      end
+    end
+  end
+
+  // a fine time lands well before the channel comes round again
+  always_ff @(posedge core_clk) begin
+    if (divide_done && slot_valid) begin
+      assert (slot_channel != divide_channel) else $error("fine time of channel %0d still in the divider", divide_channel);
+    end
+  end
+
+endmodule
