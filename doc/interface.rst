@@ -128,9 +128,9 @@ updated in the core domain when the lane takes the next entry, so a loss is
 seen there with that delay.
 
 Every entry with a frame that the lane takes adds 8 to the port's
-accepted-sample counter. At 135 MHz a lane takes an entry within 8 core
-cycles, and a port delivers one entry per 27 core cycles, so no entry is lost
-while both clocks run at their nominal frequencies.
+accepted-sample counter. A lane takes an entry within 16 core cycles, and a
+port delivers one entry per 27 core cycles, so no entry is lost while both
+clocks run at their nominal frequencies.
 
 Pickoff lane
 ------------
@@ -138,8 +138,10 @@ Pickoff lane
 Lanes and channels
 ~~~~~~~~~~~~~~~~~~
 
-The chip is built with ``LANES`` = 4. Lane ``L`` processes the entries of port
-``L``, taking one sample per core cycle in channel order ``8L`` to ``8L + 7``.
+The chip is built with ``LANES`` = 2. Lane ``L`` processes the entries of
+ports ``2L`` and ``2L + 1``, one entry at a time, taking one sample per core
+cycle in channel order within the entry. When entries of both ports wait, the
+lane alternates between them.
 Every channel is processed independently of the others, with the rules below,
 once per entry. In an empty entry a channel's sample is absent: the channel
 keeps its state, except that a hit that is due to close in that entry is

@@ -33,9 +33,10 @@ module troon_adc_rx (
       shift <= '0;
       frame_sample <= 1'b0;
     end else begin
-      for (int j = 0; j < 4; j++) begin
-        shift[j] <= {shift[j][18:0], lane_data[j]};
-      end
+      shift[0] <= {shift[0][18:0], lane_data[0]};
+      shift[1] <= {shift[1][18:0], lane_data[1]};
+      shift[2] <= {shift[2][18:0], lane_data[2]};
+      shift[3] <= {shift[3][18:0], lane_data[3]};
       frame_sample <= frame;
     end
   end

@@ -31,12 +31,12 @@ module troon_cfd_divider #(
 
   always_ff @(posedge core_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
-      valid <= '0;
-      stage_tag <= '0;
-      stage_to_hit <= '0;
-      remainder <= '0;
-      divisor <= '0;
-      partial <= '0;
+      valid[0] <= 1'b0;
+      stage_tag[0] <= '0;
+      stage_to_hit[0] <= 1'b0;
+      remainder[0] <= '0;
+      divisor[0] <= '0;
+      partial[0] <= '0;
     end else begin
       valid[0] <= start;
       stage_tag[0] <= tag;
@@ -44,13 +44,33 @@ module troon_cfd_divider #(
       remainder[0] <= {1'b0, numerator};
       divisor[0] <= denominator;
       partial[0] <= '0;
-      for (int i = 1; i < 6; i++) begin
+    end
+  end
+
+  for (genvar i = 1; i < 6; i++) begin : gen_stage
+    logic [5:0]  previous_partial;
+    logic [16:0] previous_doubled;
+    logic [17:0] previous_trial;
+
+    assign previous_partial = partial[i-1];
+    assign previous_doubled = doubled[i-1];
+    assign previous_trial = trial[i-1];
+
+    always_ff @(posedge core_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        valid[i] <= 1'b0;
+        stage_tag[i] <= '0;
+        stage_to_hit[i] <= 1'b0;
+        divisor[i] <= '0;
+        partial[i] <= '0;
+        remainder[i] <= '0;
+      end else begin
         valid[i] <= valid[i-1];
         stage_tag[i] <= stage_tag[i-1];
         stage_to_hit[i] <= stage_to_hit[i-1];
         divisor[i] <= divisor[i-1];
-        partial[i] <= {partial[i-1][4:0], ~trial[i-1][17]};
-        remainder[i] <= trial[i-1][17] ? doubled[i-1][15:0] : trial[i-1][15:0];
+        partial[i] <= {previous_partial[4:0], ~previous_trial[17]};
+        remainder[i] <= previous_trial[17] ? previous_doubled[15:0] : previous_trial[15:0];
       end
     end
   end

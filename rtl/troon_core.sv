@@ -1,7 +1,7 @@
 module troon_core
   import troon_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic        core_clk,
   input  logic        adc_clk,

@@ -329,26 +329,37 @@ module troon_lane_hit #(
   end
 
   // frame history and finished entries
-  always_ff @(posedge core_clk or negedge dp_rst_n) begin
-    if (!dp_rst_n) begin
-      history <= '0;
-      finished_valid <= '0;
-      finished_time <= '0;
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (slot_valid && slot_last && int'(slot_port) == p) begin
-          finished_time[p] <= slot_time;
+  for (genvar p = 0; p < PORTS; p++) begin : gen_port_history
+    logic            port_last;
+    logic [2:0][7:0] port_history;
+    logic            port_finished_valid;
+    logic [22:0]     port_finished_time;
+
+    assign port_last = slot_valid && slot_last && int'(slot_port) == p;
+
+    always_ff @(posedge core_clk or negedge dp_rst_n) begin
+      if (!dp_rst_n) begin
+        port_history <= '0;
+        port_finished_valid <= 1'b0;
+        port_finished_time <= '0;
+      end else begin
+        if (port_last) begin
+          port_finished_time <= slot_time;
           if (slot_frame) begin
-            history[p] <= {history[p][1:0], slot_time[7:0]};
+            port_history <= {port_history[1:0], slot_time[7:0]};
           end
         end
         if (port_in_reset[p]) begin
-          finished_valid[p] <= 1'b0;
-        end else if (slot_valid && slot_last && int'(slot_port) == p) begin
-          finished_valid[p] <= 1'b1;
+          port_finished_valid <= 1'b0;
+        end else if (port_last) begin
+          port_finished_valid <= 1'b1;
         end
       end
     end
+
+    assign history[p] = port_history;
+    assign finished_valid[p] = port_finished_valid;
+    assign finished_time[p] = port_finished_time;
   end
 
   // hit word to the bank

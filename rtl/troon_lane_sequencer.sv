@@ -25,6 +25,7 @@ module troon_lane_sequencer #(
 
   logic [2:0] count;
   logic       port;
+  logic [CHANNELS/PORTS*10-1:0] port_samples;
   logic       turn;
   logic       candidate;
   logic       start;
@@ -86,6 +87,8 @@ module troon_lane_sequencer #(
   end
 
   // slot into the baseline stage
+  assign port_samples = entry_samples[port];
+
   always_ff @(posedge core_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       slot_valid <= 1'b0;
@@ -102,7 +105,7 @@ module troon_lane_sequencer #(
       slot_last <= int'(count) == SLOTS - 1;
       slot_frame <= entry_frame[port];
       slot_time <= entry_time[port];
-      slot_sample <= entry_samples[port][count[SLOT_BITS-1:0]*10 +: 10];
+      slot_sample <= port_samples[count[SLOT_BITS-1:0]*10 +: 10];
     end
   end
 

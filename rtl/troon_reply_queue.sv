@@ -28,11 +28,14 @@ module troon_reply_queue (
   // entries
   for (genvar i = 0; i < 4; i++) begin : gen_entry
     logic                  entry_clk;
+    logic                  entry_load;
     logic [ENTRY_BITS-1:0] content;
+
+    assign entry_load = accept & (write_pointer == i);
 
     troon_clock_gate u_gate (
       .clk        (core_clk),
-      .enable     (accept & (write_pointer == i)),
+      .enable     (entry_load),
       .test_enable(scan_en),
       .gated_clk  (entry_clk)
     );

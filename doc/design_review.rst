@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading it against the
+requirements and working concrete cases through it. A second reading of the
+plan added five cases. Each finding below was shown with a failing case, and
+the plan and the specification carry the fix. The last column names the
+testbench run (``+test=NAME``) or the flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Hits written when a pulse ended left the merge out of order: a long
+       pulse on channel 0 crossing at sample 1000 was stored behind a short
+       one on channel 1 crossing at 1002, and a hit in bank 2 at 1001 left
+       first.
+     - high
+     - Every hit closes a fixed 16 periods after its coarse time, and the
+       merge releases a head only when every running lane has finished the
+       entry at its time plus 16.
+     - ``order``, ``workload``
+   * - A lone hit that became oldest one cycle into an idle word started 15 to
+       19 cycles later, because idle and CRC took whole words.
+     - high
+     - Idle is sent one bit time at a time, ``up_frame`` marks each word
+       start, a hit for an empty bank goes straight to its head register,
+       and the merge latency of 10 core cycles is budgeted with a CRC in
+       progress.
+     - RTL assertion in ``troon_merge``, ``latency``
+   * - A baseline starting at 0 under a pedestal of 100 with a threshold of 20
+       froze on the first sample and never moved, so the channel produced no
+       hit.
+     - high
+     - The baseline loads from the first sample after reset or enable, and
+       the freeze ends after the freeze limit.
+     - ``pedestal``
+   * - A core datapath reset stopped replies, because the uplink framer was
+       in that reset.
+     - medium
+     - The uplink, its reply queue and the downlink are reset by ``rst_n``
+       only.
+     - ``core_reset``
+   * - A reset of one side of an ADC FIFO replayed stale frames, the port kept
+       accepting frames with the core held, and a restarted time base ranked
+       new hits older than stored ones.
+     - high
+     - Each FIFO resets as a whole when either side resets, a port discards
+       frames while either side is in reset, lanes drop open hits, and the
+       time base is reset by ``rst_n`` only.
+     - ``adc_reset``, ``core_reset``
+   * - Scan shift cleared chains through asynchronous resets when a 0 was
+       shifted onto a synchronizer output or a soft-reset bit.
+     - high
+     - In test mode every domain's reset comes straight from ``rst_n``, and
+       the soft holds are forced off.
+     - scan shift simulation of every chain on the final netlist (planned
+       with the first full pass)
+   * - BIST started during traffic lost lane writes uncounted and sent the
+       last March pattern as hits at time 0.
+     - medium
+     - BIST holds the lanes, the bank pointers and the merge in reset, keeps
+       both SRAM ports idle next to an ``A_BIST_EN`` change, and leaves every
+       bank empty.
+     - ``bist``
+   * - After one lost downlink bit pair every later packet was parsed out of
+       step until ``rst_n``.
+     - medium
+     - Packets start with a start code after at least 4 idle symbols, and a
+       packet whose symbols stop is dropped after 64 core cycles.
+     - ``config``
+   * - The uplink outputs missed hold by about 0.53 ns at the fast corner, and
+       delay cells to repair it cost about 1.15 ns of setup.
+     - high
+     - A hold multicycle of one core cycle from the uplink output flip-flops
+       to ``up_data`` and ``up_frame``, with the phase enable as its reason,
+       and assertions in the RTL and the testbench on that phase.
+     - sign-off timing in every mode, assertion in every run
+   * - The die estimate and the cell table were wrong, and SRAM input hold of
+       about 1 ns was not planned for.
+     - medium
+     - Die and core derived in the plan, ``LANES`` set from the first
+       synthesis, SRAM inputs driven from flip-flops with hold buffers in
+       the bank channels.
+     - first synthesis, floorplan run, ``scripts/check_floorplan.tcl``
+   * - BIST of all eight banks at once drew about 61 mW in the SRAM column,
+       more than the power virus.
+     - medium
+     - BIST tests one pair at a time.
+     - BIST power against the workload's (planned with the first full pass)
+   * - With the window counted from the trigger, a 1000-count pulse on
+       channel 0 crossing at 104 closed before a 60-count pulse on channel 1
+       crossing at 103, so their bank stored them out of order.
+     - high
+     - The window is counted from the coarse time of the crossing, and a
+       crossing up to 2 samples before the trigger counts.
+     - ``order``
+   * - With one ADC port silent, its lane processed nothing, the merge
+       released nothing and every bank filled. An ADC domain reset of over
+       0.84 s left stored heads that compared as future hits.
+     - high
+     - Each port passes one entry per 20-cycle period, with or without a
+       frame, and lanes of a port in reset take no part in the release, so
+       stored hits drain during the reset.
+     - ``adc_reset``
+   * - A receiver that missed one frame pulse took CRC bit times for idle,
+       and a lone reply got no CRC until 15 more words followed.
+     - medium
+     - ``up_frame`` is high in both CRC bit times, and a group is closed with
+       a CRC whenever the link would go idle.
+     - uplink receiver checks in every run, ``bist``
+   * - Hold between the former clock domains was never checked for the scan
+       capture cycle, since ``func`` removes hold on crossings and ``shift``
+       fixed ``scan_en`` at 1.
+     - high
+     - ``shift`` leaves ``scan_en`` free, so capture and shift are both timed
+       at 40 ns, hold between domains included.
+     - sign-off timing of ``shift`` at the fast corner
+   * - A BIST run with the core datapath reset held reported a pass on a
+       faulty SRAM, because the compare registers were held cleared.
+     - high
+     - The SRAM read register, the compare and the results are reset by
+       ``rst_n`` only, and results are cleared at the start of a run.
+     - ``bist`` (held reset, passing SRAMs); the injected fault needs an SRAM
+       model with a stuck bit and is listed as open

@@ -1,0 +1,311 @@
+Troon-ROC implementation plan
+=============================
+
+Troon-ROC reads 32 strips of a GEM tracking chamber. Four ADC ports deliver
+10-bit samples at 5 MS/s per channel, 160 MS/s in all. Four pickoff lanes
+subtract each channel's baseline, trigger on pulses and time them by digital
+constant fraction. Hit words are buffered in eight single-port SRAM banks, and
+a merge drains them oldest-first to an 8-lane uplink. Configuration arrives on
+a 2-lane downlink, and replies return on the uplink. The behaviour at the
+ports and registers is specified in the Troon-ROC interface specification;
+this document gives the structure, clocking, floorplan and budgets of the
+implementation.
+
+The chip is implemented flat as one level, ``troon_roc``, in IHP SG13G2 with
+the kit's standard cells, its ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAM and its
+I/O pads. The top contains the 64 pads and one instance of ``troon_core``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Contents
+   * - ``core_clk``
+     - north pad
+     - 7.407 ns
+     - lanes, banks, merge, uplink, downlink parser, registers, BIST
+   * - ``adc_clk``
+     - west pad
+     - 10.0 ns
+     - ADC receivers, time base, FIFO write sides
+   * - ``dl_clk``
+     - east pad
+     - 25.0 ns
+     - downlink capture and FIFO write side
+   * - ``up_clk``
+     - east pad, output
+     - 14.814 ns
+     - forwarded clock, divide-by-2 of ``core_clk``
+
+The three input clocks are asynchronous to each other. The uplink has no clock
+of its own inside the chip. A divide-by-2 flip-flop on ``core_clk`` drives the
+``up_clk`` pad, and the uplink output flip-flops load only on the core edge at
+which that flip-flop falls. The constraints create ``up_clk`` as a generated
+clock on its output port. The output flip-flops never change at a core edge at
+which ``up_clk`` rises, so the hold check at that edge is false. It is moved
+back one core cycle by a hold multicycle, whose reason is the phase enable, and
+an assertion in the RTL and one in the testbench hold the outputs to that
+phase.
+
+Every crossing between clocks is a two-stage synchronizer or a Gray-coded FIFO
+behind a wrapper (``troon_sync``, ``troon_reset_sync``, ``troon_async_fifo``).
+Each crossing and each asynchronous input is bounded by a maximum delay of one
+core period (7.407 ns) that ignores clock latency, with its hold check
+removed.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Constraints
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``constraints/func.sdc``
+     - core, ADC, downlink, uplink
+     - ``test_mode`` 0, ``scan_en`` 0
+   * - ``bist``
+     - ``constraints/bist.sdc``
+     - as ``func``
+     - as ``func``, with ``A_BIST_EN`` of every SRAM at 1
+   * - ``shift``
+     - ``constraints/shift.sdc``
+     - one 40 ns clock on ``core_clk``
+     - ``test_mode`` 1
+
+In test mode the ADC and downlink domains are clocked from ``core_clk``
+through clock multiplexer wrappers, so one clock shifts every chain. The
+``shift`` mode leaves ``scan_en`` free, so that the capture cycle (``scan_en``
+0) is timed at 40 ns as well as the shift. This matters because the capture
+cycle is the only place where hold between the former clock domains is
+checked: in ``func`` the crossings have no hold check.
+
+Uncertainty is 0.22 ns for setup and 0.05 ns for hold on every clock in every
+mode. Timing is signed off at ``slow_1p08V_125C`` with maximum RC and at
+``fast_1p32V_m40C`` with minimum RC, with 5% on-chip variation on cells and
+nets. The SRAM has no view at -40 C, so its ``fast_1p32V_m55C`` view stands in
+at the fast corner.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget
+     - Margin left for the chip
+   * - ``adc_data``, ``adc_frame``
+     - ``adc_clk``
+     - input delay 1.0 ns min, 4.5 ns max
+     - 10.0 - 4.5 - 0.22 = 5.28 ns for pad, capture and clock insertion
+       difference; 1.0 - 0.05 = 0.95 ns of hold against the clock insertion
+   * - ``dl_data``
+     - ``dl_clk``
+     - input delay 0 ns min, 11 ns max
+     - 25 - 11 - 0.22 = 13.78 ns
+   * - ``up_data``, ``up_frame``
+     - ``up_clk``
+     - output delay 0 ns min, 6.0 ns max
+     - data launched one core period (7.407 ns) before the capturing
+       ``up_clk`` edge: 7.407 - 6.0 - 0.22 = 1.19 ns for the difference
+       between the data and ``up_clk`` paths, both pad drivers on 5 pF
+   * - scan ports, and every port in ``shift``
+     - ``core_clk`` at 40 ns
+     - 0 ns min, 20 ns max
+     - 40 - 20 - 0.22 = 19.78 ns
+   * - ``rst_n``
+     - none
+     - asynchronous, bounded by 7.407 ns to its synchronizers
+     -
+   * - ``test_mode``, ``scan_en``
+     - none
+     - static in each mode
+     -
+
+Budgets count from the clock edge at the clock's pad pin. Inputs are driven by
+``sg13g2_buf_8`` and outputs drive 5 pF. The output pads' Liberty limits lie
+below that load, so the pad pins are held to their tables' range instead.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Function
+   * - ADC port (``troon_adc_port``)
+     - 4
+     - receiver, frame check, one entry per 20-cycle period, 4-entry FIFO
+   * - time base (``troon_time_base``)
+     - 1
+     - period counter in the ADC domain, reset by ``rst_n`` only
+   * - pickoff lane (``troon_lane``)
+     - ``LANES`` = 4
+     - baseline, trigger, constant fraction, hit window, hit word
+   * - bank (``troon_bank``)
+     - 8
+     - SRAM circular FIFO, head register, BIST compare
+   * - merge (``troon_merge``)
+     - 1
+     - eligibility, oldest-first selection
+   * - uplink (``troon_uplink``)
+     - 1
+     - word and idle scheduler, CRC-16, serializer, reply queue, ``up_clk``
+   * - downlink (``troon_dl_rx``, ``troon_downlink``)
+     - 1
+     - symbol capture, FIFO, packet parser, CRC-16, time-out
+   * - registers (``troon_regs``)
+     - 1
+     - configuration, counters, replies
+   * - BIST (``troon_bist``)
+     - 1
+     - March C- over one bank pair at a time
+
+Rates
+~~~~~
+
+Each port delivers 8 samples per 20 ``adc_clk`` cycles, one entry every 200 ns
+or 27 core cycles. A lane takes one sample per core cycle, so at ``LANES`` = 4
+it is busy 8 of every 27 cycles (30%), and the 4-entry FIFO never fills while
+both clocks run. The uplink sends 16 words in 130 bit times of 14.814 ns,
+8.31 million words per second. Back-to-back pulses on all 32 channels produce
+one hit per channel every 16 to 17 samples, 9.4 to 10 million hits per
+second, so the banks fill and drop in the power-virus workload, as intended.
+
+Order of hits
+~~~~~~~~~~~~~
+
+Every hit closes exactly 16 periods after its coarse time, so each lane hands
+its hits to the banks in time order. A lane finishes the entry with time
+``T`` only after every hit that closes in it has reached its bank, and from
+then on every later hit has a coarse time above ``T - 16``. The merge
+therefore releases a head with time ``tc`` once every running lane has
+finished ``tc + 16``. A bank that holds hits but has not yet loaded its head
+register blocks all releases, so no older hit can hide in an SRAM. Lanes of a
+port in reset take no part, so stored hits drain during an ADC domain reset.
+
+Resets
+------
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer in each domain. CONTROL bit 0 holds the ADC receivers in reset,
+and CONTROL bit 1 or a BIST run holds the lanes, the banks' pointers and the
+merge. The register file, the uplink with its reply queue, the downlink and
+the time base are reset by ``rst_n`` only. Each port FIFO is reset as a whole
+when either of its sides is reset. In test mode every domain's reset comes
+straight from ``rst_n``.
+
+Memories
+--------
+
+The eight banks use ``RM_IHPSG13_1P_256x64_c2_bm_bist``, each 784.48 um by
+118.78 um, with every signal pin on Metal2 along one long edge. Clock to data
+out is 5.15 ns at the slow corner, so ``A_DOUT`` is registered right at the
+pins, which leaves about 1.4 ns for the wire and the register's setup. Hold on
+the SRAM inputs is about 1 ns at the slow corner, so they are driven from
+flip-flops and hold buffers are expected in the bank channels. ``A_BM``,
+``A_BIST_BM`` and ``A_DLY`` are tied high. Both ports' enables are held low in
+test mode and in the cycle on either side of a change of ``A_BIST_EN``.
+
+Floorplan
+---------
+
+Size
+~~~~
+
+The standard cells are planned at about 0.76 mm2 after the clock tree and
+repair, and the eight SRAMs cover 8 x 784.48 x 118.78 um = 0.745 mm2. At 53%
+utilization the core is (0.76 + 0.745) / 0.53 = 2.84 mm2, a square of about
+1,690 um. The pad ring takes about 337 um on each side (70 um seal-ring
+offset, 70 um bond pad, 180 um pad and the core ring), so the die is about
+2,360 um square. Utilization counts standard cells (without fill, taps and
+decap) and macros over the whole core, on the routed design. The outline is
+fixed from the first routed pass.
+
+Each edge has 1,720 um of pad row between the corner cells, and the longest
+edge holds 17 pads of 80 um (1,360 um), so the pads are spread with fillers.
+
+Pads
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pads, in order
+     - Count
+   * - west (south to north)
+     - IOVDD, IOVSS, VDD, VSS, ADC port 0, ``adc_clk``, ADC port 1
+     - 15
+   * - north (west to east)
+     - ADC port 2, ADC port 3, VDD, VSS, ``core_clk``, VDD, VSS, IOVDD, IOVSS
+     - 17
+   * - east (north to south)
+     - ``dl_clk``, ``dl_data[1:0]``, VDD, VSS, IOVDD, IOVSS, ``up_clk``,
+       ``up_frame``, ``up_data[7:0]``
+     - 17
+   * - south (west to east)
+     - VDD, VSS, IOVDD, IOVSS, ``rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in[3:0]``, ``scan_out[3:0]``
+     - 15
+
+An ADC port is ``adc_data[4p+3:4p]`` and ``adc_frame[p]``. The ADC ports sit
+near the north-west corner so that the ADC clock tree stays short. No core
+supply pad lies in the south-east quarter, and the uplink pads face the core
+just north of the keep-out.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The SRAMs form a column in the middle of the core, four pairs stacked from
+south to north. Pair ``P`` holds banks ``2P`` and ``2P + 1``, with bank ``2P``
+below. The lower SRAM is mirrored so that both face a shared channel of about
+90 um, which holds both banks' logic and registers. Lanes 0 and 1 sit in the
+west strip at the west mouths of their pairs' channels, lanes 2 and 3 in the
+north strip. The merge sits in the east strip at the east mouths, the uplink
+below it next to the uplink pads, and the downlink, registers and BIST in the
+north-east.
+
+The south-east corner of the core, 300 um square, holds no cells, no routing
+and no grid below TopMetal2. It is kept for the process monitor of the analog
+group.
+
+Power grid
+----------
+
+Standard-cell rails are on Metal1. Straps run on Metal5 (horizontal),
+TopMetal1 (vertical) and TopMetal2 (horizontal), with a core ring on TopMetal1
+and TopMetal2 fed by five VDD and five VSS pads. Metal5 straps cross the SRAMs
+to reach their Metal4 supply pins. Only TopMetal2 crosses the keep-out, so the
+supply current of the south-east corner, next to the uplink, detours around
+it on the upper layers. Signals use Metal1 to Metal5.
+
+The limit is 2% static drop on each rail at 1.25 times the power-virus power.
+Static drop is linear in current, so the drop at the virus power itself is
+held to 2% / 1.25 = 1.6%, which is 19.2 mV of the 1.2 V typical supply. The
+chip is flat, so the whole budget belongs to one level.
+
+Test
+----
+
+Full scan with four balanced chains, whose lengths differ by at most one
+flip-flop, starts and ends at the south pads and shifts at 25 MHz. Clock gates
+are ``sg13g2_slgcp_1`` behind ``troon_clock_gate`` with ``scan_en`` as test
+enable. The scan outputs are ``scan_out = test_mode & tail`` through one kit
+AND gate each, so they are constant in ``func`` and ``bist``. The SRAMs are
+not in the chains. The March C- BIST tests the eight banks at 135 MHz, one pair
+at a time, because testing all eight together would draw about 61 mW in the
+SRAM column, more than the power virus puts there, while one pair draws about
+15 mW.

@@ -1,0 +1,46 @@
+include = "signoff/troon_roc.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/troon_roc/1_synth.v"
+odb = "build/troon_roc/final.odb"
+gds = "build/troon_roc/final.gds"
+
+# pad views join the kit's cells at every corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# limits that no cell meets, held to the SDC's instead
+[[timing.macro_pin]]
+name = ["u_core.gen_bank*.u_bank.u_sram.u_macro/A_DOUT*"]
+reason = "The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, a limit of almost nothing that no load meets. The flow holds the pins to the 64 fF meant, through a run-time copy of the views."
+
+[[timing.macro_pin]]
+name = ["u_pad_up_clk/pad", "u_pad_up_frame/pad", "gen_up_data*.u_pad/pad", "gen_scan_out*.u_pad/pad"]
+reason = "The output pads' Liberty limits of 0.7 to 2.6 pF and 1.2 ns lie below the 5 pF board load, while their delay tables reach 10 to 30 pF, so the pad pins are held to their tables' range."
