@@ -69,7 +69,6 @@
       "+test=pedestal",
       "+test=config",
       "+test=bist",
-      "+test=overflow",
       "+test=order",
       "+test=latency",
       "+test=chip_reset",

@@ -98,7 +98,9 @@ significant bit first. Samples are 10-bit unsigned values.
 A frame is complete when bit time 19 has been sampled. A frame whose frame line
 is not high in every bit time from 0 to 9 and low in every bit time from 10 to
 19 is discarded without notice, and the receiver waits for the next rising
-edge of the frame line. Frames may follow each other without a gap.
+edge of the frame line. A rising edge during bit times 10 to 19 is such an
+edge and starts a new frame at once. Frames may follow each other without a
+gap.
 
 Time base
 ~~~~~~~~~
@@ -147,6 +149,10 @@ once per entry. In an empty entry a channel's sample is absent: the channel
 keeps its state, except that a hit that is due to close in that entry is
 closed.
 
+Sample positions such as ``n - 1`` or ``n + 7`` below count the channel's
+samples, that is entries with a frame. The time of a sample is the time of
+its entry.
+
 Configuration used by a channel: ``enable`` and threshold ``thr`` (10 bits) of
 its CHANNEL register, baseline shift ``k`` (BASELINE), constant-fraction
 factor ``F`` and delay ``d`` (CFD), and the freeze limit ``M`` (FREEZE).
@@ -165,8 +171,8 @@ part is ``bi = b >> 8``. For a sample ``x``:
   arithmetic shift, which rounds towards minus infinity.
 - When ``above`` is true and the freeze count ``fc`` is less than ``M``, the
   baseline is frozen: ``b`` is kept and ``fc`` increases by 1.
-- When ``above`` is true and ``fc`` equals ``M``, ``b`` takes ``next`` and
-  ``fc`` is kept.
+- When ``above`` is true and ``fc`` is ``M`` or more (after ``M`` was
+  lowered), ``b`` takes ``next`` and ``fc`` is kept.
 - When ``above`` is false, ``b`` takes ``next`` and ``fc`` becomes 0.
 
 A channel is unloaded after ``rst_n``, after a reset of its lane (core
@@ -210,8 +216,10 @@ crossing as follows, in this order:
 Closing and measurement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A hit with coarse time ``tc`` closes when its channel's slot of the entry
-with time ``tc + 16`` is processed. Its hit word is then passed to the
+A hit with coarse time ``tc`` closes when its channel's slot of the first
+entry with a time of ``tc + 16`` or later is processed. Entries follow each
+other period by period, so that is the entry with time ``tc + 16`` unless
+entries were lost to a full FIFO. Its hit word is then passed to the
 channel's bank. Because every hit closes exactly 16 periods after its coarse
 time, each lane passes its hits in time order, and hits of one period in
 channel order.
@@ -314,7 +322,8 @@ At each bit time where nothing is being sent, the uplink starts, in this
 order of precedence: a CRC when the group holds 16 words; a word when a hit or
 a reply waits; a CRC when the group holds words; an idle bit time. When a hit
 and a reply both wait, the one of the kind not sent last goes first, so
-neither waits more than one word for the other.
+neither waits more than one word for the other. After ``rst_n`` a hit goes
+first.
 
 With hits waiting all the time the uplink sends 16 words in 130 bit times,
 8.31 million words per second, less the replies.
@@ -368,9 +377,11 @@ Packets
 A start code is recognised only after at least 4 idle symbols, or as the first
 symbols accepted after ``rst_n``. A packet is accepted when its CRC matches. A
 packet with a bad CRC is dropped and CRC_ERRORS increases. A packet whose
-symbols stop arriving (``dl_clk`` stopped) for 64 core cycles is dropped and
-TIMEOUTS increases. After a drop or a completed packet the downlink again
-waits for 4 idle symbols and a start code.
+symbols stop arriving (``dl_clk`` stopped) for 64 core cycles, counted from
+its start code on, is dropped and TIMEOUTS increases. A shorter pause is no
+drop. A packet cut short on a running ``dl_clk`` is completed by the idle
+symbols that follow and so fails its CRC. After a drop or a completed packet
+the downlink again waits for 4 idle symbols and a start code.
 
 Every accepted packet is executed and answered by one reply word. A write to
 a read-only or unmapped address changes nothing and is answered with the
@@ -394,7 +405,8 @@ Reply word
    * - 47:40
      - address
    * - 39:24
-     - data: the value written, the value read, or the packet's data on error
+     - data: the packet's data for a write, the value read, or the packet's
+       data on error
    * - 23:0
      - 0
 
@@ -551,11 +563,19 @@ Setting CONTROL bit 1 holds the lanes, the banks and the merge in reset. Stored
 hits are discarded without being counted as lost, the LOST counters are
 cleared, and the port FIFOs are cleared. The ports discard frames and the
 sample counters do not move. The register file, the uplink, its reply queue
-and the downlink keep running, so every packet is still answered.
+and the downlink keep running, so every packet is still answered. A word
+already started on the uplink is completed.
 
 Clearing the bit releases the datapath. The first frame that can be accepted
 is one whose bit time 0 is sampled at least 4 ``adc_clk`` cycles after the
 reply to the clearing write has started on the uplink.
+
+Timing of CONTROL writes
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write that sets a hold bit acts at the latest when its reply starts on the
+uplink, and in the ADC domain 4 ``adc_clk`` cycles later. Hits that close
+between the packet's last symbol and that point may or may not be sent.
 
 Test mode
 ~~~~~~~~~
@@ -583,7 +603,10 @@ address is 0x5555555555555555 and at an odd address 0xAAAAAAAAAAAAAAAA, and 1
 is the inverse.
 
 BIST_STATUS bit 1 is high during a run, bit 0 is cleared at the start and set
-at the end. A bank passes when every read returned the expected value. The
+at the end, and the pass bits read 0 during a run. The first frame that can be
+accepted after a run is one whose bit time 0 is sampled at least 4
+``adc_clk`` cycles after a reply that shows the run done has started on the
+uplink. A bank passes when every read returned the expected value. The
 first failing read in test order is recorded in BIST_FAIL, the lower bank first
 when both banks of a pair fail on the same read. Results are cleared at the
 start of a run and are reset by ``rst_n`` only, so a core datapath reset held

@@ -1,0 +1,1530 @@
+`timescale 1ns / 1ps
+
+module troon_tb;
+
+  import troon_model_pkg::*;
+
+  logic        core_clk = 0;
+  logic        adc_clk = 0;
+  logic        dl_clk = 0;
+  logic        rst_n = 1;
+  logic        test_mode = 0;
+  logic        scan_en = 0;
+  logic [15:0] adc_data = '0;
+  logic [3:0]  adc_frame = '0;
+  logic [1:0]  dl_data = '0;
+  logic [3:0]  scan_in = '0;
+  wire         up_clk;
+  wire         up_frame;
+  wire  [7:0]  up_data;
+  wire  [3:0]  scan_out;
+
+  troon_roc dut (
+    .core_clk (core_clk),
+    .adc_clk  (adc_clk),
+    .dl_clk   (dl_clk),
+    .rst_n    (rst_n),
+    .test_mode(test_mode),
+    .scan_en  (scan_en),
+    .adc_data (adc_data),
+    .adc_frame(adc_frame),
+    .dl_data  (dl_data),
+    .scan_in  (scan_in),
+    .up_clk   (up_clk),
+    .up_frame (up_frame),
+    .up_data  (up_data),
+    .scan_out (scan_out)
+  );
+
+  localparam real ADC_PERIOD = 10.0;
+  localparam real DL_PERIOD = 25.0;
+  localparam real FRAME_NS = 200.0;
+
+  real   core_period = 7.407;
+  string test_name = "";
+  int    errors = 0;
+  bit    dl_run = 1;
+
+  // clocks with unrelated start phases
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    if (!$value$plusargs("period_ns=%f", core_period)) begin
+      $display("BENCH FAIL no +period_ns");
+      $finish;
+    end
+    #0.37;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1.13;
+    forever begin
+      adc_clk = ~adc_clk;
+      #(ADC_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #2.71;
+    forever begin
+      #(DL_PERIOD / 2.0);
+      if (dl_run || dl_clk) dl_clk = ~dl_clk;
+    end
+  end
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40) $display("ERROR at %0.1f ns: %s", $realtime, text);
+  endfunction
+
+  // model state
+  register_model  registers = new();
+  lane_model      lanes = new();
+  bank_scoreboard scoreboard = new();
+  random_source   random = new(32'h7C01_5EED);
+
+  bit model_adc_hold;
+  bit model_core_hold;
+  bit hits_optional;
+  int last_entry[PORTS];
+  real frame_end[int];
+  int model_hits;
+
+  function automatic void model_hold(bit core);
+    lanes.reset_all();
+    if (core) begin
+      model_core_hold = 1;
+      scoreboard.discard();
+    end else begin
+      model_adc_hold = 1;
+    end
+  endfunction
+
+  function automatic void model_release(bit core);
+    if (core) model_core_hold = 0;
+    else model_adc_hold = 0;
+  endfunction
+
+  function automatic void model_entry(int port, int period, bit present, int samples[8]);
+    hit_t hits[$];
+    if (!rst_n || model_adc_hold || model_core_hold) return;
+    lanes.entry(port, period & TIME_MASK, present, samples, registers, hits);
+    last_entry[port] = period;
+    foreach (hits[i]) begin
+      scoreboard.add(hits[i], hits_optional);
+      model_hits++;
+    end
+  endfunction
+
+  // stimulus: pedestal steps, single pulses and pulse trains per channel
+  int pedestal_level[CHANNELS][$];
+  int pedestal_from[CHANNELS][$];
+  int pulse_sum[CHANNELS][int];
+  int train_start[CHANNELS];
+  int train_stop[CHANNELS];
+  int train_spacing[CHANNELS];
+  int train_shape[CHANNELS][$];
+
+  function automatic void set_pedestal(int channel, int from, int level);
+    pedestal_level[channel].push_back(level);
+    pedestal_from[channel].push_back(from);
+  endfunction
+
+  function automatic void add_pulse(int channel, int start, int shape[$]);
+    foreach (shape[i]) begin
+      if (pulse_sum[channel].exists(start + i)) pulse_sum[channel][start+i] += shape[i];
+      else pulse_sum[channel][start+i] = shape[i];
+    end
+  endfunction
+
+  function automatic void set_train(int channel, int start, int stop, int spacing, int shape[$]);
+    train_start[channel] = start;
+    train_stop[channel] = stop;
+    train_spacing[channel] = spacing;
+    train_shape[channel] = shape;
+  endfunction
+
+  function automatic void clear_stimulus();
+    foreach (pulse_sum[c]) pulse_sum[c].delete();
+    train_start = '{default: 0};
+    train_stop = '{default: 0};
+  endfunction
+
+  function automatic int wave_value(int channel, int period);
+    int value = 0;
+    foreach (pedestal_from[channel][i]) begin
+      if (pedestal_from[channel][i] <= period) value = pedestal_level[channel][i];
+    end
+    if (pulse_sum[channel].exists(period)) value += pulse_sum[channel][period];
+    if (period >= train_start[channel] && period < train_stop[channel]) begin
+      int index = (period - train_start[channel]) % train_spacing[channel];
+      if (index < train_shape[channel].size()) value += train_shape[channel][index];
+    end
+    if (value < 0) value = 0;
+    if (value > 1023) value = 1023;
+    return value;
+  endfunction
+
+  // pulse shapes
+  function automatic void shape_fast(int amplitude, ref int shape[$]);
+    int percent[11] = '{55, 100, 80, 60, 45, 32, 22, 14, 8, 4, 2};
+    shape.delete();
+    foreach (percent[i]) shape.push_back((amplitude * percent[i] + 50) / 100);
+  endfunction
+
+  function automatic void shape_linear(int amplitude, int rise, int fall, ref int shape[$]);
+    shape.delete();
+    for (int i = 1; i <= rise; i++) shape.push_back(amplitude * i / rise);
+    for (int i = 1; i < fall; i++) shape.push_back(amplitude * (fall - i) / fall);
+  endfunction
+
+  // semi-gaussian CR-RC with a sub-sample start phase and an optional undershoot
+  function automatic void shape_crrc(int amplitude, real tau, real phase, real undershoot,
+                                     ref int shape[$]);
+    shape.delete();
+    for (int i = 0; i < 14; i++) begin
+      real t = (i + phase) / tau;
+      real v = amplitude * t * $exp(1.0 - t);
+      if (undershoot > 0.0 && i >= 6) v -= undershoot * amplitude * $exp(-(i - 6) / 3.0);
+      shape.push_back($rtoi(v + (v >= 0.0 ? 0.5 : -0.5)));
+    end
+  endfunction
+
+  // ADC frame drivers
+  int  adc_edge;
+  real edge3_time;
+  int  frame_start[PORTS];
+  bit  frame_run[PORTS];
+  bit  frame_stop[PORTS];
+  bit  port_silent[PORTS];
+  int  frame_period[PORTS];
+  int  frame_samples[PORTS][8];
+  int  frames_sent[PORTS];
+  int  restart_period;
+
+  always @(posedge rst_n) adc_edge = 0;
+
+  always @(negedge adc_clk) begin
+    automatic int edge_index = adc_edge + 1;
+    for (int p = 0; p < PORTS; p++) begin
+      automatic logic       frame_bit = 0;
+      automatic logic [3:0] data = '0;
+      if (frame_run[p] && !port_silent[p] && edge_index >= frame_start[p]) begin
+        automatic int bit_time = edge_index - frame_start[p];
+        if (bit_time == 0) begin
+          frame_period[p] = (edge_index + 16) / 20;
+          for (int i = 0; i < 8; i++) frame_samples[p][i] = wave_value(8 * p + i, frame_period[p]);
+        end
+        frame_bit = bit_time < 10;
+        for (int j = 0; j < 4; j++) begin
+          automatic int sample = bit_time < 10 ? frame_samples[p][2*j] : frame_samples[p][2*j+1];
+          automatic int position = bit_time < 10 ? 9 - bit_time : 19 - bit_time;
+          data[j] = sample[position];
+        end
+      end
+      adc_frame[p] = frame_bit;
+      adc_data[4*p+:4] = data;
+    end
+  end
+
+  always @(posedge adc_clk) begin
+    adc_edge++;
+    if (adc_edge == 3) edge3_time = $realtime;
+    for (int p = 0; p < PORTS; p++) begin
+      if (frame_run[p] && adc_edge == frame_start[p] + 19) begin
+        if (!port_silent[p]) begin
+          frames_sent[p]++;
+          if (!(model_adc_hold || model_core_hold)) begin
+            if (!frame_end.exists(frame_period[p]) || frame_end[frame_period[p]] < $realtime) begin
+              frame_end[frame_period[p]] = $realtime;
+            end
+          end
+          model_entry(p, frame_period[p], 1, frame_samples[p]);
+        end
+        frame_start[p] += 20;
+        if (frame_stop[p]) begin
+          frame_run[p] = 0;
+          frame_stop[p] = 0;
+        end
+      end
+    end
+
+    // empty entries at the end of a period
+    if (rst_n && adc_edge >= 22 && (adc_edge - 22) % 20 == 0) begin
+      automatic int period = (adc_edge - 22) / 20;
+      automatic int none[8] = '{default: 0};
+      for (int p = 0; p < PORTS; p++) begin
+        if (last_entry[p] < period) model_entry(p, period, 0, none);
+      end
+    end
+  end
+
+  function automatic real period_end_time(int period);
+    return edge3_time + (19 + 20 * period) * ADC_PERIOD;
+  endfunction
+
+  function automatic int current_period();
+    return adc_edge < 3 ? -1 : (adc_edge - 3) / 20;
+  endfunction
+
+  task automatic wait_period(int period);
+    while (current_period() < period) @(posedge adc_clk);
+  endtask
+
+  task automatic wait_periods(int count);
+    wait_period(current_period() + count);
+  endtask
+
+  // frames back to back from a given edge
+  task automatic start_frames(int port, int first_edge);
+    frame_start[port] = first_edge;
+    frame_run[port] = 1;
+    frame_stop[port] = 0;
+  endtask
+
+  task automatic stop_frames();
+    for (int p = 0; p < PORTS; p++) begin
+      if (frame_run[p]) frame_stop[p] = 1;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      while (frame_run[p]) @(posedge adc_clk);
+    end
+  endtask
+
+  // first frames at least 4 ADC cycles after a given time
+  task automatic restart_frames_after(real moment);
+    int first_edge;
+    while ($realtime < moment + 4 * ADC_PERIOD - ADC_PERIOD / 2.0) @(negedge adc_clk);
+    // the frame driver also runs on this negedge, so the first frame starts one edge later
+    first_edge = adc_edge + 2;
+    for (int p = 0; p < PORTS; p++) begin
+      start_frames(p, first_edge);
+    end
+    restart_period = (first_edge + 16) / 20;
+  endtask
+
+  // downlink symbol driver
+  logic [1:0] dl_queue[$];
+  int         dl_idle_run;
+  bit         dl_lock;
+  logic [1:0] dl_reset_fill = 2'b00;
+
+  bit         dl_packet_symbol;
+
+  always @(negedge dl_clk) begin
+    dl_packet_symbol = dl_queue.size() > 0;
+    if (dl_queue.size() > 0) dl_data = dl_queue.pop_front();
+    else if (!rst_n) dl_data = dl_reset_fill;
+    else dl_data = 2'b00;
+  end
+
+  // symbols of a packet never count as idle, nor do those before the fourth edge after rst_n
+  always @(posedge dl_clk) begin
+    if (dl_data == 2'b00 && !dl_packet_symbol) dl_idle_run++;
+    else dl_idle_run = 0;
+  end
+
+  always @(posedge rst_n) dl_idle_run = -3;
+
+  task automatic dl_acquire();
+    forever begin
+      if (!dl_lock) break;
+      @(negedge dl_clk);
+    end
+    dl_lock = 1;
+  endtask
+
+  // returns when the symbol ahead of the last `left` symbols is sampled
+  task automatic dl_push(logic [55:0] bits, int symbols, int gap, output real last_time,
+                         input int left = 0);
+    forever begin
+      @(posedge dl_clk);
+      #1;
+      if (dl_idle_run >= gap && dl_queue.size() == 0) break;
+    end
+    for (int i = 0; i < symbols; i++) dl_queue.push_back(bits[55-2*i-:2]);
+    wait (dl_queue.size() == left);
+    @(posedge dl_clk);
+    last_time = $realtime;
+  endtask
+
+  // replies expected in packet order
+  typedef struct {
+    int command;
+    int address;
+    int data;
+    int id;
+  } request_t;
+
+  request_t    pending_requests[$];
+  logic [63:0] reply_word_of[int];
+  real         reply_time_of[int];
+  int          next_sequence;
+  int          replies_received;
+
+  function automatic int new_sequence();
+    return next_sequence++;
+  endfunction
+
+  task automatic send_packet(int command, int address, int data, int gap, int packet_id);
+    real last_time;
+    dl_acquire();
+    pending_requests.push_back('{command: command, address: address, data: data,
+                                 id: packet_id});
+    dl_push(packet_bits(command, address, data), 28, gap, last_time);
+    dl_lock = 0;
+  endtask
+
+  task automatic wait_reply(int packet_id, output logic [15:0] value);
+    real limit = $realtime + 20000.0;
+    while (!reply_word_of.exists(packet_id) && $realtime < limit) @(posedge core_clk);
+    if (!reply_word_of.exists(packet_id)) begin
+      fail($sformatf("no reply to packet %0d by %0.1f ns", packet_id, $realtime));
+      value = 'x;
+    end else begin
+      value = reply_word_of[packet_id][39:24];
+    end
+  endtask
+
+  task automatic access(int command, int address, int data, output logic [15:0] value);
+    int packet_id = new_sequence();
+    send_packet(command, address, data, 4, packet_id);
+    wait_reply(packet_id, value);
+  endtask
+
+  task automatic write_reg(int address, int data);
+    logic [15:0] value;
+    access(CMD_WRITE, address, data, value);
+  endtask
+
+  task automatic read_reg(int address, output logic [15:0] value);
+    access(CMD_READ, address, 0, value);
+  endtask
+
+  task automatic expect_reg(int address, int expected);
+    logic [15:0] value;
+    read_reg(address, value);
+    if (value !== 16'(expected)) begin
+      fail($sformatf("register 0x%02x reads 0x%04x, expected 0x%04x", address, value, expected));
+    end
+  endtask
+
+  // a packet that must not be answered
+  task automatic send_unanswered(logic [55:0] bits, int symbols, int gap);
+    real last_time;
+    dl_acquire();
+    dl_push(bits, symbols, gap, last_time);
+    dl_lock = 0;
+  endtask
+
+  function automatic void expected_reply(request_t request, output int status, output int data,
+                                         output bit fixed_data);
+    fixed_data = 1;
+    if (request.command == CMD_WRITE && registers.writable(request.address)) begin
+      status = STATUS_WRITE;
+      data = request.data;
+    end else if (request.command == CMD_READ && registers.readable(request.address)) begin
+      status = STATUS_READ;
+      data = registers.read(request.address);
+      fixed_data = registers.fixed(request.address);
+    end else if (request.command == CMD_READ) begin
+      status = STATUS_ERROR;
+      data = 0;
+    end else begin
+      status = STATUS_ERROR;
+      data = request.data;
+    end
+  endfunction
+
+  function automatic void check_reply(logic [63:0] word, real start_time);
+    request_t request;
+    int       status;
+    int       data;
+    bit       fixed_data;
+    int       match = -1;
+
+    // replies come in packet order, so earlier packets without a reply were lost
+    foreach (pending_requests[i]) begin
+      if (word[55:48] == 8'(pending_requests[i].command)
+          && word[47:40] == 8'(pending_requests[i].address)) begin
+        match = i;
+        break;
+      end
+    end
+    if (match < 0) begin
+      fail($sformatf("reply 0x%016x without a packet", word));
+      return;
+    end
+    for (int i = 0; i < match; i++) begin
+      request = pending_requests.pop_front();
+      fail($sformatf("packet %0d (command 0x%02x address 0x%02x) has no reply", request.id,
+                     request.command, request.address));
+    end
+    request = pending_requests.pop_front();
+    expected_reply(request, status, data, fixed_data);
+    if (word[57:56] != 2'(status) || word[55:48] != 8'(request.command)
+        || word[47:40] != 8'(request.address) || word[23:0] != 0
+        || (fixed_data && word[39:24] != 16'(data))) begin
+      fail($sformatf("reply 0x%016x to command 0x%02x address 0x%02x data 0x%04x, expected %016x",
+                     word, request.command, request.address, request.data,
+                     reply_word(status, request.command, request.address, data)));
+    end
+    if (status == STATUS_WRITE) registers.write(request.address, request.data);
+    reply_word_of[request.id] = word;
+    reply_time_of[request.id] = start_time;
+    replies_received++;
+  endfunction
+
+  // uplink receiver
+  typedef enum {
+    RX_BOUNDARY,
+    RX_PENDING,
+    RX_WORD
+  } rx_state_t;
+
+  rx_state_t   rx_state;
+  hit_t        received_log[$];
+  logic [7:0]  rx_bytes[8];
+  int          rx_count;
+  int          group_words = 0;
+  logic [15:0] group_crc = 16'hFFFF;
+  real         word_start;
+  real         up_fall_time;
+  real         last_word_end;
+  real         last_word_before;
+  real         last_crc_end;
+  int          idle_bits;
+  int          crc_groups;
+  int          hits_received;
+  bit          saturation_check;
+  bit          latency_check;
+  real         latency_max;
+  int          latency_count;
+  int          latency_after_crc;
+  int          latency_limit = 64;
+
+  always @(negedge rst_n) begin
+    rx_state = RX_BOUNDARY;
+    group_words = 0;
+    group_crc = 16'hFFFF;
+  end
+
+  function automatic void receive_word(logic [63:0] word);
+    group_words++;
+    group_crc = crc16_word(group_crc, word);
+    last_word_end = up_fall_time + core_period;
+    if (word[63:58] == 6'(TAG_REPLY)) begin
+      check_reply(word, word_start);
+    end else if (word[63] == 1'b0) begin
+      hit_t  hit = hit_from_word(word);
+      string text = scoreboard.receive(hit);
+      hits_received++;
+      received_log.push_back(hit);
+      if (text != "") fail(text);
+      if (latency_check) measure_latency(hit);
+    end else begin
+      fail($sformatf("word 0x%016x with an unknown tag", word));
+    end
+  endfunction
+
+  function automatic void measure_latency(hit_t hit);
+    int  period = hit.coarse + 16;
+    real latency;
+    if (!frame_end.exists(period)) begin
+      fail($sformatf("no frame recorded for period %0d", period));
+      return;
+    end
+    // a hit counts as isolated when no other word was on the uplink after its last frame
+    if (last_word_before > frame_end[period]) return;
+    latency = (word_start - frame_end[period]) / core_period;
+    latency_count++;
+    if (last_crc_end > frame_end[period]) latency_after_crc++;
+    if (latency > latency_max) latency_max = latency;
+    if (latency > latency_limit) begin
+      fail($sformatf("hit %s started %0.1f core cycles after its last frame", hit_text(hit),
+                     latency));
+    end
+  endfunction
+
+  always @(posedge up_clk) begin
+    if (rst_n) begin
+      case (rx_state)
+        RX_BOUNDARY: begin
+          if (up_frame) begin
+            rx_bytes[0] = up_data;
+            word_start = up_fall_time;
+            rx_state = RX_PENDING;
+          end else begin
+            idle_bits++;
+            if (up_data != 0) fail($sformatf("idle bit time with data 0x%02x", up_data));
+            if (group_words > 0) fail($sformatf("idle bit time with %0d words unprotected",
+                                                group_words));
+            if (saturation_check) begin
+              fail("idle bit time while hits wait");
+            end
+          end
+        end
+        RX_PENDING: begin
+          if (up_frame) begin
+            automatic logic [15:0] crc = {rx_bytes[0], up_data};
+            if (group_words == 0) fail("CRC without words");
+            if (crc != group_crc) begin
+              fail($sformatf("CRC 0x%04x, expected 0x%04x over %0d words", crc, group_crc,
+                             group_words));
+            end
+            if (saturation_check && group_words != 16) begin
+              fail($sformatf("group of %0d words while hits wait", group_words));
+            end
+            crc_groups++;
+            group_words = 0;
+            group_crc = 16'hFFFF;
+            last_crc_end = $realtime + core_period;
+            rx_state = RX_BOUNDARY;
+          end else begin
+            if (group_words >= 16) fail("word after 16 words without a CRC");
+            rx_bytes[1] = up_data;
+            rx_count = 2;
+            rx_state = RX_WORD;
+          end
+        end
+        RX_WORD: begin
+          if (up_frame) fail("frame marker inside a word");
+          rx_bytes[rx_count] = up_data;
+          rx_count++;
+          if (rx_count == 8) begin
+            logic [63:0] word;
+            for (int i = 0; i < 8; i++) word[63-8*i-:8] = rx_bytes[i];
+            last_word_before = last_word_end;
+            receive_word(word);
+            rx_state = RX_BOUNDARY;
+          end
+        end
+      endcase
+    end
+  end
+
+  // uplink pins change only right after a falling edge of up_clk
+  real up_change_time;
+  real up_edge_time;
+  bit  pin_check;
+
+  always @(up_frame or up_data) up_change_time = $realtime;
+
+  always @(posedge up_clk) begin
+    if (pin_check && up_change_time > up_fall_time + 1.0) begin
+      fail($sformatf("uplink pins changed at %0.3f ns, not after a falling edge", up_change_time));
+    end
+  end
+
+  // the check runs before the falling edge time moves on
+  always @(negedge up_clk) begin
+    if (pin_check && up_change_time > up_fall_time + 1.0 && up_change_time < $realtime) begin
+      fail($sformatf("uplink pins changed at %0.3f ns, not after a falling edge", up_change_time));
+    end
+    up_fall_time = $realtime;
+  end
+
+  always @(up_clk) begin
+    if (pin_check && rst_n && up_edge_time > 0.0
+        && ($realtime - up_edge_time > core_period + 0.1
+            || $realtime - up_edge_time < core_period - 0.1)) begin
+      fail($sformatf("up_clk half period %0.3f ns", $realtime - up_edge_time));
+    end
+    up_edge_time = $realtime;
+  end
+
+  // outputs known after reset, low in reset, scan outputs low outside test mode
+  real reset_rise_time;
+  real reset_fall_time;
+
+  always @(negedge rst_n) reset_fall_time = $realtime;
+
+  always @(posedge core_clk) begin
+    if ($realtime > 20.0) begin
+      if (scan_out !== 4'b0000) fail($sformatf("scan_out 0x%0x outside test mode", scan_out));
+      if (!rst_n && $realtime - reset_fall_time > 1.0
+          && {up_clk, up_frame, up_data} !== '0) begin
+        fail("uplink outputs not low in reset");
+      end
+      if (rst_n && $realtime - reset_rise_time > 10 * core_period
+          && $isunknown({up_clk, up_frame, up_data})) begin
+        fail("unknown uplink output");
+      end
+    end
+  end
+
+  // chip reset, released at least 1 ns away from ADC and downlink edges
+  int early_sequence;
+
+  task automatic early_packet();
+    early_sequence = new_sequence();
+    pending_requests.push_back('{command: CMD_READ, address: REG_ID, data: 0,
+                                 id: early_sequence});
+
+    // fill symbols at the second and third edges, the start code at the fourth
+    @(posedge dl_clk);
+    #1;
+    dl_queue.push_back(dl_reset_fill);
+    dl_queue.push_back(dl_reset_fill);
+    for (int i = 0; i < 28; i++) dl_queue.push_back(packet_bits(CMD_READ, REG_ID, 0)[55-2*i-:2]);
+    wait (dl_queue.size() == 0);
+    @(posedge dl_clk);
+    dl_lock = 0;
+  endtask
+
+  task automatic chip_reset(real low_ns, bit early);
+    pin_check = 0;
+    rst_n = 0;
+    #(low_ns);
+    forever begin
+      real dl_phase;
+      @(posedge adc_clk);
+      #3.0;
+      dl_phase = $realtime - 2.71;
+      dl_phase = dl_phase - 12.5 * $floor(dl_phase / 12.5);
+      if (dl_phase > 1.5 && dl_phase < 11.0) break;
+    end
+
+    // model and checkers restart with the time base
+    registers.reset();
+    lanes.reset_all();
+    scoreboard.clear();
+    frame_end.delete();
+    last_entry = '{default: -1};
+    model_adc_hold = 0;
+    model_core_hold = 0;
+    pending_requests.delete();
+    dl_queue.delete();
+    up_edge_time = 0.0;
+    if (early) dl_lock = 1;
+    rst_n = 1;
+    reset_rise_time = $realtime;
+    for (int p = 0; p < PORTS; p++) start_frames(p, 3);
+    if (early) begin
+      fork
+        early_packet();
+      join_none
+    end
+
+    @(posedge up_clk);
+    if ($realtime - reset_rise_time > 4 * core_period + 0.5) begin
+      fail($sformatf("up_clk started %0.1f ns after reset", $realtime - reset_rise_time));
+    end
+    up_fall_time = $realtime;
+    up_change_time = 0.0;
+    pin_check = 1;
+  endtask
+
+  task automatic default_pedestals(int low, int high);
+    for (int c = 0; c < CHANNELS; c++) begin
+      pedestal_level[c].delete();
+      pedestal_from[c].delete();
+      set_pedestal(c, 0, random.range(low, high));
+    end
+  endtask
+
+  // wait for the model's hits to arrive, with the uplink quiet for a while at the end
+  task automatic drain(real quiet_ns, real limit_ns);
+    real limit = $realtime + limit_ns;
+    int  seen = hits_received;
+    real quiet_since = $realtime;
+    while ($realtime < limit) begin
+      @(posedge core_clk);
+      if (hits_received != seen) begin
+        seen = hits_received;
+        quiet_since = $realtime;
+      end
+      if (scoreboard.pending() == 0 && pending_requests.size() == 0
+          && $realtime - quiet_since > quiet_ns) break;
+    end
+  endtask
+
+  task automatic finish_run();
+    drain(2000.0, 100000.0);
+    if (scoreboard.pending() != 0) begin
+      fail($sformatf("%0d hits of the model never arrived", scoreboard.pending()));
+      for (int b = 0; b < BANKS; b++) begin
+        if (scoreboard.expected[b].size() > 0) begin
+          fail($sformatf("bank %0d waits for %s", b, hit_text(scoreboard.expected[b][0].hit)));
+        end
+      end
+    end
+    if (pending_requests.size() != 0) fail($sformatf("%0d packets not answered",
+                                                     pending_requests.size()));
+    $display("hits: model %0d, received %0d; replies %0d; CRC groups %0d; idle bit times %0d",
+             model_hits, hits_received, replies_received, crc_groups, idle_bits);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL with %0d errors", errors);
+      $error("%0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  // CONTROL write with the window in which it may or may not have acted
+  task automatic control_set(int value, bit core);
+    int          packet_id = new_sequence();
+    logic [15:0] data;
+    send_packet(CMD_WRITE, REG_CONTROL, value, 4, packet_id);
+    hits_optional = 1;
+    wait_reply(packet_id, data);
+    #300.0;
+    model_hold(core);
+    hits_optional = 0;
+  endtask
+
+  // CONTROL clear with the first frames at the first moment they must be accepted
+  task automatic release_on_reply(int packet_id, bit core);
+    while (!reply_time_of.exists(packet_id)) @(posedge core_clk);
+    model_release(core);
+    scoreboard.purge();
+    restart_frames_after(reply_time_of[packet_id]);
+  endtask
+
+  task automatic control_clear(int value, bit core);
+    int packet_id = new_sequence();
+    int follow = new_sequence();
+    logic [15:0] data;
+    stop_frames();
+    restart_period = -1;
+    fork
+      release_on_reply(packet_id, core);
+    join_none
+    send_packet(CMD_WRITE, REG_CONTROL, value, 4, packet_id);
+
+    // a read at the minimum gap right behind it
+    send_packet(CMD_READ, REG_CONTROL, 0, 4, follow);
+    wait_reply(follow, data);
+    while (restart_period < 0) @(posedge adc_clk);
+  endtask
+
+  // rst_n starts high for a few clock edges, so that every synchronized reset net falls when
+  // it is asserted and the asynchronous resets behind them act in simulation
+  task automatic begin_run(bit early);
+    clear_stimulus();
+    #100.0;
+    chip_reset(100.0, early);
+  endtask
+
+  function automatic void fast_train(int channel, int start, int stop, int spacing,
+                                     int amplitude);
+    int shape[$];
+    shape_fast(amplitude, shape);
+    set_train(channel, start, stop, spacing, shape);
+  endfunction
+
+  // full-scale trains on every channel, a pulse every 16 samples (17 on every fourth channel)
+  function automatic void full_scale_trains(int start, int stop);
+    for (int c = 0; c < CHANNELS; c++) begin
+      fast_train(c, start + random.range(0, 15), stop, c % 4 == 3 ? 17 : 16,
+                 1023 - pedestal_level[c][0]);
+    end
+  endfunction
+
+  function automatic void random_shape(int kind, int amplitude, ref int shape[$]);
+    int second[$];
+    case (kind)
+      0: shape_fast(amplitude, shape);
+      1: shape_linear(amplitude, random.range(1, 6), random.range(2, 20), shape);
+      2: shape_crrc(amplitude, 1.0 + random.range(0, 15) / 10.0, random.range(0, 9) / 10.0,
+                    0.0, shape);
+      3: shape_crrc(amplitude, 1.2 + random.range(0, 10) / 10.0, random.range(0, 9) / 10.0,
+                    0.3, shape);
+      4: shape_linear(random.range(120, 250), random.range(16, 24), 3, shape);
+      default: begin
+        int delay = random.range(3, 9);
+        shape_fast(amplitude, shape);
+        shape_fast(amplitude / 2, second);
+        for (int i = 0; i < delay; i++) second.push_front(0);
+        while (shape.size() < second.size()) shape.push_back(0);
+        foreach (second[i]) shape[i] += second[i];
+      end
+    endcase
+  endfunction
+
+  task automatic read_count(int address, output int count);
+    logic [15:0] low;
+    logic [15:0] high;
+    read_reg(address, low);
+    read_reg(address + 1, high);
+    count = {high, low};
+  endtask
+
+  // counter snapshot of one port, the capturing read timed to a period end
+  task automatic snapshot(int port, int extra_edges, output int accepted, output int dropped,
+                          output int period);
+    logic [15:0] low;
+    logic [15:0] high;
+    int          packet_id = new_sequence();
+    real         last_time;
+    wait_periods(2);
+    do @(posedge adc_clk); while (adc_edge % 20 != 2);
+    period = (adc_edge - 22) / 20;
+    repeat (extra_edges) @(posedge dl_clk);
+    dl_acquire();
+    pending_requests.push_back('{command: CMD_READ, address: REG_COUNTERS + 4 * port, data: 0,
+                                 id: packet_id});
+    dl_push(packet_bits(CMD_READ, REG_COUNTERS + 4 * port, 0), 28, 0, last_time);
+    dl_lock = 0;
+    wait_reply(packet_id, low);
+    read_reg(REG_COUNTERS + 4 * port + 1, high);
+    accepted = {high, low};
+    read_count(REG_COUNTERS + 4 * port + 2, dropped);
+  endtask
+
+  // every dropped hit is counted in its bank
+  task automatic lost_accounting(bit require_loss);
+    logic [15:0] lost;
+    for (int b = 0; b < BANKS; b++) begin
+      int remaining = 0;
+      foreach (scoreboard.expected[b][i]) if (!scoreboard.expected[b][i].optional) remaining++;
+      read_reg(REG_LOST + b, lost);
+      $display("bank %0d: %0d hits stored by the model, %0d received, LOST %0d", b,
+               scoreboard.stored[b], scoreboard.received[b], lost);
+      if (lost != scoreboard.dropped[b] + remaining) begin
+        fail($sformatf("bank %0d LOST %0d, but %0d hits were dropped", b, lost,
+                       scoreboard.dropped[b] + remaining));
+      end
+      if (require_loss && lost == 0) fail($sformatf("bank %0d never dropped a hit", b));
+      scoreboard.expected[b].delete();
+    end
+  endtask
+
+  task automatic run_workload();
+    int  start;
+    int  accepted_before[PORTS];
+    int  accepted_after[PORTS];
+    int  dropped_before[PORTS];
+    int  dropped_after[PORTS];
+    int  period_before[PORTS];
+    int  period_after[PORTS];
+    real input_msps = 0.0;
+    int  dropped_samples = 0;
+    int  edges = 8;
+
+    default_pedestals(20, 60);
+    begin_run(0);
+    write_reg(REG_CFD, 'h08);
+    start = current_period() + 4;
+    full_scale_trains(start, start + 100000);
+
+    // replies at the highest packet rate take uplink time from the hits
+    wait_period(start + 200);
+    for (int p = 0; p < PORTS; p++) begin
+      snapshot(p, edges, accepted_before[p], dropped_before[p], period_before[p]);
+    end
+    saturation_check = 1;
+    start_flood();
+    wait_period(start + 3200);
+    flood_pause = 1;
+    wait_periods(4);
+    for (int p = 0; p < PORTS; p++) begin
+      snapshot(p, edges, accepted_after[p], dropped_after[p], period_after[p]);
+    end
+    flood_pause = 0;
+
+    for (int p = 0; p < PORTS; p++) begin
+      int frames = period_after[p] - period_before[p];
+      int accepted = accepted_after[p] - accepted_before[p];
+      $display("port %0d: %0d samples accepted and %0d dropped in %0d frames", p, accepted,
+               dropped_after[p] - dropped_before[p], frames);
+      if (accepted != 8 * frames) begin
+        fail($sformatf("port %0d accepted %0d samples in %0d frames", p, accepted, frames));
+      end
+      input_msps += accepted / (frames * FRAME_NS / 1000.0);
+      dropped_samples += dropped_after[p] - dropped_before[p];
+    end
+    $display("FIGURE input_msps %0.3f", input_msps);
+    $display("FIGURE dropped_samples %0d", dropped_samples);
+
+    // every bank full, then drained and accounted for
+    wait_overflow(600000.0);
+    #20000.0;
+    for (int c = 0; c < CHANNELS; c++) train_stop[c] = current_period();
+    stop_flood();
+    wait_periods(20);
+    saturation_check = 0;
+    drain(5000.0, 400000.0);
+    lost_accounting(1);
+
+    // a core datapath reset clears the LOST counters
+    control_set(2, 1);
+    for (int b = 0; b < BANKS; b++) expect_reg(REG_LOST + b, 0);
+    control_clear(0, 1);
+  endtask
+
+  task automatic run_single();
+    int cfd[4] = '{'h18, 'h0C, 'h34, 'h2F};
+    int shift[4] = '{4, 0, 6, 15};
+    int freeze[4] = '{32, 0, 255, 8};
+    default_pedestals(80, 400);
+    begin_run(0);
+
+    // thresholds, one channel off
+    write_reg(REG_CHANNEL + 3, 'h8064);
+    write_reg(REG_CHANNEL + 9, 'h8014);
+    write_reg(REG_CHANNEL + 17, 'h812C);
+    write_reg(REG_CHANNEL + 22, 'h8000);
+    write_reg(REG_CHANNEL + 30, 'h0028);
+
+    for (int phase = 0; phase < 4; phase++) begin
+      int base;
+      if (phase > 0) begin
+        control_set(1, 0);
+        write_reg(REG_CFD, cfd[phase]);
+        write_reg(REG_BASELINE, shift[phase]);
+        write_reg(REG_FREEZE, freeze[phase]);
+        control_clear(0, 0);
+      end
+      base = current_period() + 6;
+      for (int slot = 0; slot < 2; slot++) begin
+        int order[CHANNELS];
+        foreach (order[i]) order[i] = i;
+        for (int i = CHANNELS - 1; i > 0; i--) begin
+          int j = random.range(0, i);
+          int keep = order[i];
+          order[i] = order[j];
+          order[j] = keep;
+        end
+        for (int n = 0; n < 18; n++) begin
+          int c = order[n];
+          int shape[$];
+          int kind = random.range(0, 6);
+          int threshold = registers.channel[c] & 'h3FF;
+          if (kind == 6) begin
+            shape = '{threshold, threshold, threshold, 0, 0, 0, 0, 0, 0, threshold + 1,
+                      threshold + 1, threshold + 1};
+          end else begin
+            random_shape(kind, random.range(30, 600), shape);
+          end
+          add_pulse(c, base + 40 * slot + random.range(0, 12), shape);
+        end
+      end
+      wait_period(base + 2 * 40 + 30);
+    end
+  endtask
+
+  task automatic run_pedestal();
+    int step;
+    int shape[$];
+    default_pedestals(150, 600);
+    begin_run(0);
+
+    // pulses on the pedestal found at reset release
+    for (int c = 0; c < CHANNELS; c++) begin
+      shape_fast(random.range(100, 350), shape);
+      add_pulse(c, 3 + c % 5, shape);
+    end
+
+    // steps above the threshold, below it, and down
+    step = 60;
+    for (int phase = 0; phase < 3; phase++) begin
+      if (phase == 1) begin
+        control_set(1, 0);
+        write_reg(REG_FREEZE, 8);
+        write_reg(REG_BASELINE, 2);
+        control_clear(0, 0);
+        step = restart_period + 10;
+      end else if (phase == 2) begin
+        control_set(1, 0);
+        write_reg(REG_FREEZE, 0);
+        write_reg(REG_BASELINE, 7);
+        control_clear(0, 0);
+        step = restart_period + 10;
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        int level = pedestal_level[c][$];
+        int size = c < 16 ? random.range(200, 300) : c < 24 ? -random.range(120, 200)
+                 : random.range(10, 30);
+        if (level + size > 900) size = -size;
+        if (level + size < 30) size = -size;
+        set_pedestal(c, step + c % 4, level + size);
+        foreach (shape[i]) shape[i] = 0;
+        for (int k = 0; k < 3; k++) begin
+          shape_fast(random.range(80, 300), shape);
+          add_pulse(c, step + (k == 0 ? 10 : k == 1 ? 40 : 90) + c % 3, shape);
+        end
+      end
+      wait_period(step + 125);
+    end
+  endtask
+
+  task automatic run_config();
+    int          unmapped[9] = '{'h0A, 'h0F, 'h18, 'h1F, 'h30, 'h3F, 'h60, 'h80, 'hFF};
+    int          read_only[11] = '{'h00, 'h06, 'h07, 'h08, 'h09, 'h13, 'h20, 'h2F, 'h0B, 'h50, 'hFF};
+    int          unknown[4] = '{'h00, 'h03, 'h80, 'hFF};
+    logic [15:0] value;
+    int          packet_id;
+    logic [55:0] bits;
+    default_pedestals(80, 200);
+    dl_reset_fill = 2'b00;
+    begin_run(1);
+    wait_reply(early_sequence, value);
+
+    // reset values
+    expect_reg(REG_ID, 'h7C01);
+    for (int a = REG_CONTROL; a <= REG_TIMEOUTS; a++) begin
+      int reset_value = a == REG_BASELINE ? 4 : a == REG_CFD ? 'h18 : a == REG_FREEZE ? 32 : 0;
+      expect_reg(a, reset_value);
+    end
+    for (int b = 0; b < BANKS; b++) expect_reg(REG_LOST + b, 0);
+    for (int c = 0; c < CHANNELS; c++) expect_reg(REG_CHANNEL + c, 'h8028);
+    for (int p = 0; p < PORTS; p++) begin
+      int accepted;
+      int dropped;
+      int sent = frames_sent[p];
+      read_count(REG_COUNTERS + 4 * p, accepted);
+      read_count(REG_COUNTERS + 4 * p + 2, dropped);
+      if (accepted > 8 * frames_sent[p] || accepted < 8 * (sent - 3) || dropped != 0) begin
+        fail($sformatf("port %0d counts %0d accepted and %0d dropped after %0d frames", p,
+                       accepted, dropped, sent));
+      end
+    end
+
+    // unmapped and read-only addresses, unknown commands
+    foreach (unmapped[i]) read_reg(unmapped[i], value);
+    foreach (read_only[i]) write_reg(read_only[i], 'hFFFF);
+    foreach (unknown[i]) access(unknown[i], REG_CONTROL, 'h0003, value);
+    expect_reg(REG_ID, 'h7C01);
+    expect_reg(REG_CONTROL, 0);
+    expect_reg(REG_BIST_STATUS, 0);
+    expect_reg(REG_CRC_ERRORS, 0);
+
+    // field masks
+    write_reg(REG_BASELINE, 'hFFF7);
+    write_reg(REG_CFD, 'hFFFF);
+    write_reg(REG_FREEZE, 'hAB12);
+    write_reg(REG_CONTROL, 'hFFFC);
+    write_reg(REG_BIST_CONTROL, 'hFFFE);
+    expect_reg(REG_BASELINE, 7);
+    expect_reg(REG_CFD, 'h3F);
+    expect_reg(REG_FREEZE, 'h12);
+    expect_reg(REG_CONTROL, 0);
+    expect_reg(REG_BIST_CONTROL, 0);
+    expect_reg(REG_BIST_STATUS, 0);
+    for (int c = 0; c < CHANNELS; c++) write_reg(REG_CHANNEL + c, (c * 'h1357) ^ 'h5A5A);
+    for (int c = 0; c < CHANNELS; c++) expect_reg(REG_CHANNEL + c, ((c * 'h1357) ^ 'h5A5A) & 'h83FF);
+    for (int c = 0; c < CHANNELS; c++) write_reg(REG_CHANNEL + c, 'h8028);
+    write_reg(REG_BASELINE, 4);
+    write_reg(REG_CFD, 'h18);
+    write_reg(REG_FREEZE, 32);
+
+    // bad CRC
+    bits = packet_bits(CMD_WRITE, REG_CHANNEL + 7, 'h1111);
+    send_unanswered(bits ^ 56'h100, 28, 4);
+    expect_reg(REG_CRC_ERRORS, 1);
+    expect_reg(REG_CHANNEL + 7, 'h8028);
+
+    // a start code after 3 idle symbols is not recognised
+    packet_id = new_sequence();
+    send_packet(CMD_READ, REG_ID, 0, 4, packet_id);
+    send_unanswered(packet_bits(CMD_WRITE, REG_CHANNEL + 7, 'h5555), 28, 3);
+    wait_reply(packet_id, value);
+    expect_reg(REG_CHANNEL + 7, 'h8028);
+
+    // a pause well short of the time-out is no drop
+    packet_id = new_sequence();
+    dl_acquire();
+    pending_requests.push_back('{command: CMD_WRITE, address: REG_CHANNEL + 8, data: 'h8111,
+                                 id: packet_id});
+    begin
+      real last_time;
+      bits = packet_bits(CMD_WRITE, REG_CHANNEL + 8, 'h8111);
+      dl_push(bits, 28, 4, last_time, 16);
+      dl_run = 0;
+      #(25 * core_period);
+      dl_run = 1;
+      wait (dl_queue.size() == 0);
+    end
+    dl_lock = 0;
+    wait_reply(packet_id, value);
+    expect_reg(REG_CHANNEL + 8, 'h8111);
+
+    // downlink clock stopped mid-packet
+    dl_acquire();
+    begin
+      real last_time;
+      dl_push(packet_bits(CMD_WRITE, REG_CHANNEL + 9, 'h1234), 12, 4, last_time, 0);
+      dl_run = 0;
+      #1000.0;
+      dl_run = 1;
+    end
+    dl_lock = 0;
+    expect_reg(REG_TIMEOUTS, 1);
+    expect_reg(REG_CHANNEL + 9, 'h8028);
+
+    // cut short and followed by idle, whose symbols complete it with a bad CRC
+    bits = packet_bits(CMD_WRITE, REG_CHANNEL + 10, 'h4321);
+    if (packet_bits(CMD_WRITE, REG_CHANNEL + 10, 'h4000) == (bits & ~56'h3FFFFFF)) begin
+      fail("cut-short packet would pass its CRC");
+    end
+    send_unanswered(bits, 15, 4);
+    packet_id = new_sequence();
+    send_packet(CMD_READ, REG_CRC_ERRORS, 0, 13 + 4, packet_id);
+    wait_reply(packet_id, value);
+    if (value != 2) fail($sformatf("CRC_ERRORS %0d after the cut-short packet", value));
+    expect_reg(REG_TIMEOUTS, 1);
+    expect_reg(REG_CHANNEL + 10, 'h8028);
+
+    // good packets afterwards
+    for (int i = 0; i < 6; i++) begin
+      write_reg(REG_CHANNEL + 11 + i, 'h8100 + i);
+      expect_reg(REG_CHANNEL + 11 + i, 'h8100 + i);
+    end
+    expect_reg(REG_CRC_ERRORS, 2);
+  endtask
+
+  task automatic poll_bist(real limit_ns, output logic [15:0] status, output int packet_id);
+    real limit = $realtime + limit_ns;
+    do begin
+      #5000.0;
+      packet_id = new_sequence();
+      send_packet(CMD_READ, REG_BIST_STATUS, 0, 4, packet_id);
+      wait_reply(packet_id, status);
+    end while (!status[0] && $realtime < limit);
+    if (status !== 16'hFF01) fail($sformatf("BIST_STATUS 0x%04x at the end of a run", status));
+  endtask
+
+  task automatic start_bist();
+    int          packet_id = new_sequence();
+    logic [15:0] value;
+    send_packet(CMD_WRITE, REG_BIST_CONTROL, 1, 4, packet_id);
+    hits_optional = 1;
+    wait_reply(packet_id, value);
+    #300.0;
+    if (!model_core_hold) model_hold(1);
+    hits_optional = 0;
+    read_reg(REG_BIST_STATUS, value);
+    if (value[1:0] != 2'b10) fail($sformatf("BIST_STATUS 0x%04x after the start", value));
+  endtask
+
+  task automatic single_pulses(int first, int count);
+    int shape[$];
+    for (int i = 0; i < count; i++) begin
+      int c = random.range(0, 31);
+      random_shape(random.range(0, 3), random.range(80, 500), shape);
+      add_pulse(c, first + 30 * (i / 8) + random.range(0, 20), shape);
+    end
+  endtask
+
+  task automatic run_bist();
+    int          packet_id;
+    int          start;
+    logic [15:0] status;
+    default_pedestals(30, 60);
+    begin_run(0);
+    write_reg(REG_CFD, 'h08);
+    start = current_period() + 4;
+    full_scale_trains(start, start + 1000);
+    wait_period(start + 120);
+
+    // run started in mid-traffic, with a second start ignored
+    start_bist();
+    write_reg(REG_BIST_CONTROL, 1);
+    start = current_period();
+    for (int c = 0; c < CHANNELS; c++) train_stop[c] = start + 500;
+    wait_period(start + 600);
+    stop_frames();
+    poll_bist(300000.0, status, packet_id);
+    expect_reg(REG_BIST_FAIL, 0);
+    model_release(1);
+    scoreboard.purge();
+    restart_frames_after(reply_time_of[packet_id]);
+    single_pulses(restart_period + 10, 24);
+    wait_period(restart_period + 70);
+
+    // run with the core datapath held in reset
+    control_set(2, 1);
+    start_bist();
+    poll_bist(300000.0, status, packet_id);
+    expect_reg(REG_BIST_FAIL, 0);
+    control_clear(0, 1);
+    single_pulses(restart_period + 10, 24);
+    wait_period(restart_period + 70);
+  endtask
+
+  // back-to-back reads take uplink time from the hits, so the banks fill sooner
+  bit  flood_run;
+  bit  flood_pause;
+  int  lost_seen[BANKS];
+
+  task automatic flood_reads();
+    logic [15:0] lost;
+    int          bank = 0;
+    while (flood_run) begin
+      if (flood_pause) begin
+        @(posedge dl_clk);
+        continue;
+      end
+      read_reg(REG_LOST + bank, lost);
+      if (lost < lost_seen[bank]) fail($sformatf("LOST_%0d fell from %0d to %0d", bank,
+                                                 lost_seen[bank], lost));
+      lost_seen[bank] = lost;
+      bank = (bank + 1) % BANKS;
+    end
+  endtask
+
+  task automatic start_flood();
+    lost_seen = '{default: 0};
+    flood_run = 1;
+    flood_pause = 0;
+    fork
+      flood_reads();
+    join_none
+  endtask
+
+  task automatic stop_flood();
+    flood_run = 0;
+    #2000.0;
+  endtask
+
+  // until every bank has dropped hits
+  task automatic wait_overflow(real limit_ns);
+    real limit = $realtime + limit_ns;
+    int  full;
+    do begin
+      #5000.0;
+      full = 0;
+      foreach (lost_seen[b]) if (lost_seen[b] > 0) full++;
+    end while (full < BANKS && $realtime < limit);
+    if (full < BANKS) fail($sformatf("only %0d banks dropped hits", full));
+  endtask
+
+  task automatic run_order();
+    int shape[$];
+    int first = -1;
+    int second = -1;
+    default_pedestals(60, 120);
+    pedestal_level[0][0] = 20;
+    pedestal_level[1][0] = 20;
+    begin_run(0);
+
+    // a large pulse on channel 0 and a later-triggering but earlier small one on channel 1
+    shape_linear(1000, 4, 10, shape);
+    add_pulse(0, 100, shape);
+    shape_linear(60, 4, 8, shape);
+    add_pulse(1, 99, shape);
+    write_reg(REG_CHANNEL + 0, 'h8032);
+    write_reg(REG_CHANNEL + 1, 'h8032);
+
+    // long and short pulses starting together in one bank and across banks
+    for (int group = 0; group < 12; group++) begin
+      int start = 130 + 25 * group;
+      int banks[3] = '{random.range(0, 7), random.range(0, 7), random.range(0, 7)};
+      foreach (banks[b]) begin
+        for (int i = 0; i < 4; i++) begin
+          int c = 4 * banks[b] + i;
+          if (c > 1 && random.range(0, 2) > 0) begin
+            shape_linear(random.range(60, 900), random.range(1, 6), random.range(2, 40), shape);
+            add_pulse(c, start + random.range(0, 2), shape);
+          end
+        end
+      end
+    end
+    wait_period(130 + 25 * 12 + 60);
+    drain(2000.0, 100000.0);
+    foreach (received_log[i]) begin
+      if (received_log[i].channel == 0 && received_log[i].coarse < 130) first = i;
+      if (received_log[i].channel == 1 && received_log[i].coarse < 130) second = i;
+    end
+    if (first < 0 || second < 0 || second > first) begin
+      fail($sformatf("channel 1 hit at %0d and channel 0 hit at %0d in the wrong order", second,
+                     first));
+    end
+  endtask
+
+  task automatic run_latency();
+    int shape[$];
+    default_pedestals(60, 120);
+    begin_run(0);
+    latency_check = 1;
+    for (int segment = 0; segment < 30; segment++) begin
+      int  base;
+      int  pulse;
+      int  c;
+      real target;
+      stop_frames();
+      base = adc_edge + 2;
+      for (int p = 0; p < PORTS; p++) begin
+        int offset = (segment * 7 + p * 5) % 20;
+        int first = base;
+        while ((first - 3) % 20 != offset) first++;
+        start_frames(p, first);
+      end
+      pulse = current_period() + 4;
+      c = random.range(0, 31);
+      shape_fast(random.range(200, 700), shape);
+      add_pulse(c, pulse, shape);
+      if (segment % 3 == 1) begin
+        shape_fast(random.range(200, 700), shape);
+        add_pulse((c + 8) % CHANNELS, pulse + 1, shape);
+      end
+
+      // in every other segment a reply ends around the time the hit becomes eligible
+      if (segment % 2 == 0) begin
+        target = period_end_time(pulse + 17) - 28 * DL_PERIOD - 400.0 + 25.0 * (segment % 16);
+        while ($realtime < target) @(posedge dl_clk);
+        expect_reg(REG_ID, 'h7C01);
+      end
+      wait_period(pulse + 20);
+    end
+    latency_check = 0;
+    $display("latency: %0d isolated hits, %0d right after a CRC, worst %0.1f core cycles",
+             latency_count, latency_after_crc, latency_max);
+    $display("FIGURE merge_latency_cycles %0.1f", latency_max);
+    if (latency_count < 15) fail($sformatf("only %0d isolated hits measured", latency_count));
+  endtask
+
+  task automatic run_chip_reset();
+    int          shape[$];
+    logic [15:0] value;
+    default_pedestals(80, 300);
+    begin_run(0);
+    write_reg(REG_CFD, 'h0B);
+    for (int c = 0; c < CHANNELS; c++) begin
+      random_shape(random.range(0, 3), random.range(100, 500), shape);
+      set_train(c, current_period() + 5 + random.range(0, 20), 100000, random.range(24, 40),
+                shape);
+    end
+    wait_period(200);
+    expect_reg(REG_ID, 'h7C01);
+    wait_period(230);
+
+    // reset in mid-traffic, with every hit older than 50 periods already sent
+    foreach (scoreboard.expected[b]) begin
+      foreach (scoreboard.expected[b][i]) begin
+        if (scoreboard.expected[b][i].hit.coarse < current_period() - 50) begin
+          fail($sformatf("%s never arrived", hit_text(scoreboard.expected[b][i].hit)));
+        end
+      end
+    end
+
+    // new pulses from the first periods of the new time base
+    clear_stimulus();
+    for (int c = 0; c < CHANNELS; c++) begin
+      shape_fast(random.range(100, 500), shape);
+      add_pulse(c, 1 + c % 6, shape);
+      add_pulse(c, 40 + c, shape);
+    end
+    dl_reset_fill = 2'b11;
+    chip_reset(500.0, 1);
+    wait_reply(early_sequence, value);
+    expect_reg(REG_CFD, 'h18);
+    wait_period(100);
+  endtask
+
+  task automatic run_adc_reset();
+    int          shape[$];
+    int          accepted;
+    int          again;
+    real         limit;
+    default_pedestals(40, 150);
+    begin_run(0);
+    write_reg(REG_CFD, 'h08);
+    full_scale_trains(current_period() + 4, 100000);
+    wait_period(250);
+
+    // set in mid-traffic, stored hits must all come out
+    control_set(1, 0);
+    read_count(REG_COUNTERS, accepted);
+    limit = $realtime + 300000.0;
+    while (scoreboard.pending() > 0 && $realtime < limit) #1000.0;
+    if (scoreboard.pending() > 0) fail($sformatf("%0d stored hits held back in ADC reset",
+                                                 scoreboard.pending()));
+    read_count(REG_COUNTERS, again);
+    if (again != accepted) fail($sformatf("port 0 accepted %0d samples in ADC reset",
+                                          again - accepted));
+
+    // release with port 3 silent, pulses from the second frame on
+    for (int c = 0; c < CHANNELS; c++) train_stop[c] = 0;
+    port_silent[3] = 1;
+    control_clear(0, 0);
+    for (int c = 0; c < 24; c++) begin
+      shape_fast(random.range(100, 600), shape);
+      add_pulse(c, restart_period + 1 + c % 3, shape);
+      add_pulse(c, restart_period + 30 + c, shape);
+    end
+    wait_period(restart_period + 100);
+  endtask
+
+  task automatic run_core_reset();
+    int          shape[$];
+    int          accepted[PORTS];
+    int          dropped[PORTS];
+    int          again;
+    logic [15:0] lost;
+    default_pedestals(30, 60);
+    begin_run(0);
+    write_reg(REG_CFD, 'h08);
+    full_scale_trains(current_period() + 4, 100000);
+    wait_period(250);
+
+    // set in mid-traffic with hits stored
+    control_set(2, 1);
+    for (int b = 0; b < BANKS; b++) begin
+      read_reg(REG_LOST + b, lost);
+      if (lost != 0) fail($sformatf("LOST_%0d is %0d in core datapath reset", b, lost));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      read_count(REG_COUNTERS + 4 * p, accepted[p]);
+      read_count(REG_COUNTERS + 4 * p + 2, dropped[p]);
+    end
+    #5000.0;
+    for (int p = 0; p < PORTS; p++) begin
+      read_count(REG_COUNTERS + 4 * p, again);
+      if (again != accepted[p]) fail($sformatf("port %0d accepted samples in reset", p));
+      read_count(REG_COUNTERS + 4 * p + 2, again);
+      if (again != dropped[p]) fail($sformatf("port %0d dropped samples in reset", p));
+    end
+    expect_reg(REG_ID, 'h7C01);
+
+    // release, then light traffic
+    for (int c = 0; c < CHANNELS; c++) train_stop[c] = 0;
+    control_clear(0, 1);
+    for (int c = 0; c < CHANNELS; c++) begin
+      shape_fast(random.range(100, 600), shape);
+      add_pulse(c, restart_period + 1 + c % 3, shape);
+      add_pulse(c, restart_period + 30 + c, shape);
+    end
+    wait_period(restart_period + 100);
+    drain(2000.0, 100000.0);
+    lost_accounting(0);
+  endtask
+
+
+  initial begin
+    int limit_us;
+    last_entry = '{default: -1};
+    #1.0;
+    limit_us = test_name == "workload" ? 1600 : 800;
+    fork
+      begin
+        #(limit_us * 1000.0);
+        $display("BENCH FAIL watchdog at %0d us", limit_us);
+        $error("watchdog");
+        $finish;
+      end
+    join_none
+    case (test_name)
+      "workload":   run_workload();
+      "single":     run_single();
+      "pedestal":   run_pedestal();
+      "config":     run_config();
+      "bist":       run_bist();
+      "order":      run_order();
+      "latency":    run_latency();
+      "chip_reset": run_chip_reset();
+      "adc_reset":  run_adc_reset();
+      "core_reset": run_core_reset();
+      default: begin
+        fail($sformatf("unknown test '%s'", test_name));
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
