@@ -1,0 +1,151 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN := troon_roc
+THREADS ?= 8
+
+BUILD ?= build/$(DESIGN)
+REPORTS := $(BUILD)/reports
+STAMPS := $(BUILD)/stamps
+
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+YOSYS := env TMPDIR=/tmp YOSYS_MAX_THREADS=$(THREADS) yosys
+TIME := /usr/bin/time -f "%e s, %M kB"
+
+export THREADS
+export BUILD_DIR := $(BUILD)
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+SDC := constraints/func.sdc
+MODES := func bist shift
+COMMON := flow/setup.tcl flow/settings.tcl
+
+# A stage runs again when the hash of its inputs changes, whatever their dates.
+define stamp
+	@mkdir -p $(STAMPS) $(REPORTS)
+	@{ echo "THREADS=$(THREADS)"; sha1sum $(1); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth floorplan pdn place cts route finish ci-flow check-floorplan check-floorplan-fault \
+  report-modes early clean FORCE ci function
+
+all: finish
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+finish: $(BUILD)/final.gds
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(COMMON) flow/synth.tcl)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	$(TIME) -o $(REPORTS)/synth.time $(YOSYS) -c flow/synth.tcl > $(REPORTS)/synth.log 2>&1 \
+	  || { tail -20 $(REPORTS)/synth.log; exit 1; }
+
+$(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
+	$(call stamp,$(BUILD)/1_synth.v $(COMMON) flow/floorplan.tcl)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
+	$(TIME) -o $(REPORTS)/floorplan.time $(OPENROAD) flow/floorplan.tcl > $(REPORTS)/floorplan.log 2>&1 \
+	  || { tail -20 $(REPORTS)/floorplan.log; exit 1; }
+
+$(STAMPS)/pdn.sha: $(BUILD)/2_floorplan.odb FORCE
+	$(call stamp,$(BUILD)/2_floorplan.odb $(COMMON) flow/pdn.tcl)
+
+$(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha
+	$(TIME) -o $(REPORTS)/pdn.time $(OPENROAD) flow/pdn.tcl > $(REPORTS)/pdn.log 2>&1 \
+	  || { tail -20 $(REPORTS)/pdn.log; exit 1; }
+
+$(STAMPS)/place.sha: $(BUILD)/3_pdn.odb FORCE
+	$(call stamp,$(BUILD)/3_pdn.odb $(SDC) $(COMMON) flow/place.tcl)
+
+# an SDC line that matches nothing only warns in OpenSTA, so the log is searched for it
+$(BUILD)/4_place.odb: $(STAMPS)/place.sha
+	$(TIME) -o $(REPORTS)/place.time $(OPENROAD) flow/place.tcl > $(REPORTS)/place.log 2>&1 \
+	  || { tail -20 $(REPORTS)/place.log; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+\].*not found' $(REPORTS)/place.log; then rm -f $@; exit 1; fi
+
+$(STAMPS)/cts.sha: $(BUILD)/4_place.odb FORCE
+	$(call stamp,$(BUILD)/4_place.odb $(SDC) constraints/shift.sdc $(COMMON) flow/cts.tcl flow/cts_repair.tcl)
+
+# the tree in func, then repair in func and shift together
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.sha
+	$(TIME) -o $(REPORTS)/cts.time $(OPENROAD) flow/cts.tcl > $(REPORTS)/cts.log 2>&1 \
+	  || { tail -20 $(REPORTS)/cts.log; exit 1; }
+	$(TIME) -o $(REPORTS)/cts_repair.time $(OPENROAD) flow/cts_repair.tcl > $(REPORTS)/cts_repair.log 2>&1 \
+	  || { tail -20 $(REPORTS)/cts_repair.log; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+\].*not found' $(REPORTS)/cts.log $(REPORTS)/cts_repair.log; then rm -f $@; exit 1; fi
+
+$(STAMPS)/route.sha: $(BUILD)/5_cts.odb FORCE
+	$(call stamp,$(BUILD)/5_cts.odb $(COMMON) flow/route.tcl)
+
+$(BUILD)/6_route.odb: $(STAMPS)/route.sha
+	$(TIME) -o $(REPORTS)/route.time $(OPENROAD) flow/route.tcl > $(REPORTS)/route.log 2>&1 \
+	  || { tail -20 $(REPORTS)/route.log; exit 1; }
+
+$(STAMPS)/finish.sha: $(BUILD)/6_route.odb FORCE
+	$(call stamp,$(BUILD)/6_route.odb $(COMMON) flow/finish.tcl scripts/stream_gds.py)
+
+$(BUILD)/final.gds: $(STAMPS)/finish.sha
+	$(TIME) -o $(REPORTS)/finish.time $(OPENROAD) flow/finish.tcl > $(REPORTS)/finish.log 2>&1 \
+	  || { tail -20 $(REPORTS)/finish.log; exit 1; }
+	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD) > $(REPORTS)/stream.log 2>&1 \
+	  || { tail -20 $(REPORTS)/stream.log; exit 1; }
+
+# CI: the flow through placement, the floorplan and scan targets, and the
+# constraints of every mode
+ci-flow: check-floorplan early
+
+# CI: the function sign-off, the flow, and the project's own checks with
+# their fault cases
+SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
+
+ci: function ci-flow check-floorplan-fault x-check x-check-fault bist-fault bist-fault-fault \
+  scan-shift scan-shift-fault
+
+function:
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/function \
+	  | tee build/signoff-function.log
+	tail -1 build/signoff-function.log | grep -qE '^SIGNOFF (PARTIAL|OPEN)'
+
+# setup and hold of each mode, one session for each mode and corner, so that
+# the forwarded clock never mixes the corners
+STAGE ?= 4_place
+report-modes: $(BUILD)/$(STAGE).odb
+	for mode in $(MODES); do for corner in slow fast; do \
+	  MODE=$$mode CORNER=$$corner ODB=$< $(OPENROAD) scripts/report_modes.tcl \
+	    > $(REPORTS)/modes_$(STAGE)_$${mode}_$$corner.log 2>&1 \
+	    || { tail -20 $(REPORTS)/modes_$(STAGE)_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $(foreach mode,$(MODES),$(REPORTS)/modes_$(STAGE)_$(mode)_slow.txt $(REPORTS)/modes_$(STAGE)_$(mode)_fast.txt) \
+	  > $(REPORTS)/modes$(if $(filter 4_place,$(STAGE)),,_$(STAGE)).txt
+	cat $(REPORTS)/modes$(if $(filter 4_place,$(STAGE)),,_$(STAGE)).txt
+
+# the sign-off's judgement of the constraints on the placed design
+early: $(BUILD)/4_place.odb
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/early \
+	  | tee $(REPORTS)/early.log
+	tail -1 $(REPORTS)/early.log | grep -q '^SIGNOFF PARTIAL'
+
+check-floorplan: $(BUILD)/4_place.odb
+	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# the check must fail on a database with one SRAM turned and one pad moved
+check-floorplan-fault: $(BUILD)/4_place.odb
+	ODB=$< OUTPUT=$(BUILD)/fault.odb $(OPENROAD) tests/cases/floorplan_fault.tcl
+	if ODB=$(BUILD)/fault.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "check_floorplan passed a faulty floorplan"; exit 1; fi
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:
+
+include tests/own.mk

@@ -1,0 +1,36 @@
+source flow/setup.tcl
+source flow/settings.tcl
+
+# port budgets follow the tree, since every SDC is read with the tree built
+read_stage_modes $build_dir/5_1_cts.odb
+set_parasitics
+set_dont_use $settings(dont_use)
+estimate_parasitics -placement
+
+# With both corners in one session OpenSTA mixes their latencies on the
+# forwarded up_clk (slow data against a fast strobe), so the uplink ports are
+# cut here and judged by the one-corner reports instead.
+set_false_path -to [get_ports {up_data[*] up_frame}]
+
+# timing repair
+repair_timing -setup -repair_tns 100 -setup_margin $settings(setup_margin_cts)
+repair_timing -hold -hold_margin $settings(hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
+global_connect
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -scenes func_slow -fields {slew cap fanout} > $report_dir/cts_setup.txt
+report_checks -path_delay min -scenes {func_fast shift_fast} -fields {slew cap fanout} > $report_dir/cts_hold.txt
+
+# clock arrival at the uplink divider and output flops
+set file [open $report_dir/cts_uplink.txt w]
+foreach pin [get_pins {*u_uplink.launch_reg/CLK *u_uplink.up_frame_reg/CLK *u_uplink.up_data*_reg/CLK}] {
+  set path [sta::vertex_worst_arrival_path [lindex [$pin vertices] 0] max]
+  puts $file [format "%-48s %8.3f ns" [get_full_name $pin] [sta::time_sta_ui [$path arrival]]]
+}
+close $file
+
+write_db $build_dir/5_cts.odb.tmp
+file rename -force $build_dir/5_cts.odb.tmp $build_dir/5_cts.odb

@@ -1,0 +1,277 @@
+source flow/setup.tcl
+source flow/settings.tcl
+
+read_stage $build_dir/3_pdn.odb
+set block [ord::get_db_block]
+
+# constraints
+read_sdc $sdc_file
+set_parasitics
+set_timing_derate -early -cell_delay $settings(derate_early)
+set_timing_derate -early -net_delay $settings(derate_early)
+set_timing_derate -late -cell_delay $settings(derate_late)
+set_timing_derate -late -net_delay $settings(derate_late)
+set_dont_use $settings(dont_use)
+
+global_placement -timing_driven -density $settings(place_density)
+
+# The channel density limits serve global placement only, and the detailed
+# placer stalls on partial blockages, so they go once the cells are spread.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# scan chains
+proc pad_core_net {port} {
+  global block
+  set bterm [$block findBTerm $port]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "CORE"} {
+      continue
+    }
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [[$pin getMTerm] getName] ne "pad" && [$net getSigType] eq "SIGNAL"} {
+        return $net
+      }
+    }
+  }
+  utl::error FLW 20 "no pad net for port $port"
+}
+
+# A flop's domain is the clock pad found by tracing its clock back through
+# buffers, clock gates and the functional input of each clock mux.
+proc clock_source {net} {
+  global clock_of
+  if {[info exists clock_of([$net getName])]} {
+    return $clock_of([$net getName])
+  }
+  set source ""
+  foreach bterm [$net getBTerms] {
+    set source [$bterm getName]
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    switch -glob $master {
+      sg13g2_IOPad* { set input pad }
+      sg13g2_mux2_* { set input A0 }
+      sg13g2_slgcp_* { set input CLK }
+      default { set input A }
+    }
+    if {$input eq "pad"} {
+      set source [[[$inst findITerm pad] getNet] getName]
+    } else {
+      set source [clock_source [[$inst findITerm $input] getNet]]
+    }
+  }
+  set clock_of([$net getName]) $source
+  return $source
+}
+
+set scan_enable [pad_core_net scan_en]
+set test_mode [pad_core_net test_mode]
+set domain_order {core_clk adc_clk dl_clk}
+set band 50.0
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set entries {}
+set unscanned 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[lsearch -exact $settings(scan_flop_masters) $master] < 0} {
+    if {[string match sg13g2_*df* $master]} {
+      incr unscanned
+    }
+    continue
+  }
+  set domain [clock_source [[$inst findITerm CLK] getNet]]
+  set rank [lsearch -exact $domain_order $domain]
+  if {$rank < 0} {
+    utl::error FLW 21 "[$inst getName] is clocked from $domain"
+  }
+  lassign [$inst getLocation] x y
+  set row [expr {int($y / $dbu / $band)}]
+  if {$row % 2} {
+    set x [expr {-$x}]
+  }
+  lappend entries [list $inst $rank $row $x]
+}
+if {$unscanned > 0} {
+  utl::error FLW 22 "$unscanned flops have no scan equivalent"
+}
+
+# domains one after another, each in a serpentine of 50 um bands
+set entries [lsort -integer -index 3 $entries]
+set entries [lsort -integer -index 2 $entries]
+set entries [lsort -integer -index 1 $entries]
+set flops [lmap entry $entries {lindex $entry 0}]
+
+proc not_first_stage {members} {
+  set index 0
+  while {[string match *stage1* [[lindex $members $index] getName]]} {
+    incr index
+  }
+  return [linsert [lreplace $members $index $index] 0 [lindex $members $index]]
+}
+
+set chains $settings(scan_chains)
+set total [llength $flops]
+set start 0
+set report [open $report_dir/scan_chains.txt w]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$total / $chains + ($chain < $total % $chains ? 1 : 0)}]
+  set members [lrange $flops $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  # no chain ends on a synchronizer's first stage
+  set members [lreverse [not_first_stage [lreverse [not_first_stage $members]]]]
+
+  # scan_out[i] is a gate of test_mode and the chain tail, whose input moves to the last flop
+  set tail_loads {}
+  foreach iterm [[pad_core_net scan_out\[$chain\]] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      foreach pin [[$iterm getInst] getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne $test_mode} {
+          lappend tail_loads $pin
+        }
+      }
+    }
+  }
+  if {[llength $tail_loads] != 1} {
+    utl::error FLW 23 "scan_out\[$chain\] has no single chain tail input"
+  }
+
+  set previous [pad_core_net scan_in\[$chain\]]
+  set domains {}
+  foreach inst $members {
+    [$inst findITerm SCE] connect $scan_enable
+    [$inst findITerm SCD] connect $previous
+    set previous [[$inst findITerm Q] getNet]
+    lappend domains [clock_source [[$inst findITerm CLK] getNet]]
+  }
+  foreach iterm $tail_loads {
+    $iterm disconnect
+    $iterm connect $previous
+  }
+  puts $report [format "chain %d  length %5d  first %s  last %s  domains %s" $chain $length \
+    [[lindex $members 0] getName] [[lindex $members end] getName] [lsort -unique $domains]]
+}
+close $report
+
+# checks on constraints, macros and supplies
+estimate_parasitics -placement
+set file $report_dir/check_setup.txt
+check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $file
+set handle [open $file]
+set findings {}
+foreach line [split [read $handle] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning:* $name]} {
+    continue
+  }
+
+  # the forwarded clock's port is the source of up_clk, which is timed as a clock
+  set port [get_ports -quiet $name]
+  if {$port ne "" && [sta::is_clock_src [sta::get_port_pin $port]]} {
+    continue
+  }
+  lappend findings $name
+}
+close $handle
+if {[llength $findings]} {
+  utl::warn FLW 29 "check_setup: [lrange $findings 0 9]"
+  utl::error FLW 24 "check_setup found problems, see $file"
+}
+
+set core [$block getCoreArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  lassign [$inst getLocation] x y
+  if {![$inst isFixed] || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+      || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+      || $x % $grid || $y % $grid} {
+    utl::error FLW 25 "[$inst getName] is not placed legally"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+        && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      utl::error FLW 26 "[$inst getName] overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+
+global_connect
+set floating 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::warn FLW 27 "[$inst getName]/[[$iterm getMTerm] getName] is not connected"
+      incr floating
+    }
+  }
+}
+if {$floating} {
+  utl::error FLW 28 "$floating supply pins are not connected"
+}
+# cells are not on rows yet, so only the grid itself is checked here
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+write_db $build_dir/4_1_global.odb
+
+# repair and legalize
+
+# scan_en reaches every flop, but it is constant in func and repair_design
+# leaves constant nets alone, so its case analysis is lifted for the repair.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+model_forwarded_clock
+repair_timing -setup -repair_tns 100 -setup_margin $settings(setup_margin_place)
+global_connect
+detailed_placement
+check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -fields {slew cap fanout} > $report_dir/place_setup.txt
+report_checks -path_delay min -scenes fast -fields {slew cap fanout} > $report_dir/place_hold.txt
+report_design_area > $report_dir/place_area.txt
+
+set mode [file rootname [file tail $sdc_file]]
+set cells 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE"} {
+    incr cells
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+}
+set file [open $report_dir/place_summary.txt w]
+puts $file [format "%-32s %10.3f ns" "setup WNS, $mode, slow" [expr {[sta::worst_slack_scene slow max] * 1e9}]]
+puts $file [format "%-32s %10.3f ns" "setup TNS, $mode, slow" [expr {[sta::total_negative_slack_scene_cmd slow max] * 1e9}]]
+puts $file [format "%-32s %10.3f ns" "hold WNS, $mode, fast" [expr {[sta::worst_slack_scene fast min] * 1e9}]]
+puts $file [format "%-32s %10.3f ns" "hold TNS, $mode, fast" [expr {[sta::total_negative_slack_scene_cmd fast min] * 1e9}]]
+puts $file [format "%-32s %10d" "standard cells" $cells]
+puts $file [format "%-32s %10.0f um2" "standard cell area" $cell_area]
+close $file
+
+write_db $build_dir/4_place.odb.tmp
+file rename -force $build_dir/4_place.odb.tmp $build_dir/4_place.odb

@@ -1,0 +1,63 @@
+import os
+import subprocess
+import sys
+from pathlib import Path
+
+import klayout.db as db
+
+design = "troon_roc"
+build = Path(sys.argv[1])
+platform = Path(os.environ["FLOW_HOME"]) / "platforms" / "ihp-sg13g2"
+kit_scripts = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.tech" / "klayout" / "tech" / "scripts"
+sram = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+lefs = [platform / "lef" / name for name in
+        ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef", f"{sram}.lef")]
+cell_gds = [platform / "gds" / name for name in
+            ("sg13g2_stdcell.gds", "sg13g2_io.gds", "bondpad_70x70.gds", f"{sram}.gds")]
+
+# The LEFs are given by absolute path, because the .lyt counts relative ones
+# from the DEF's folder and the GDS then loses its vias with a warning only.
+technology = db.Technology()
+technology.load(str(platform / "sg13g2.lyt"))
+options = technology.load_layout_options
+options.lefdef_config.map_file = str(platform / "sg13g2.map")
+options.lefdef_config.lef_files = [str(path) for path in lefs]
+options.lefdef_config.read_lef_with_def = True
+
+# database layout and the kit's cells
+layout = db.Layout()
+layout.read(str(build / "final.def"), options)
+top_index = layout.cell(design).cell_index()
+for cell in layout.each_cell():
+    if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        cell.clear()
+for path in cell_gds:
+    layout.read(str(path))
+
+merged = db.Layout()
+merged.dbu = layout.dbu
+top = merged.create_cell(design)
+top.copy_tree(layout.cell(design))
+missing = [cell.name for cell in merged.each_cell() if cell.is_empty() and not cell.name.startswith("VIA_")]
+if missing:
+    sys.exit(f"cells without layout: {missing[:5]}")
+plain = build / "final_plain.gds"
+merged.write(str(plain))
+
+# seal ring and metal fill in the top cell
+die = layout.cell(design).dbbox()
+environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=str(kit_scripts.parent.parent))
+sealed = build / "final_sealed.gds"
+subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", str(kit_scripts / "sealring.py"),
+                "-rd", f"width={die.width()}", "-rd", f"height={die.height()}",
+                "-rd", f"input={plain}", "-rd", f"output={sealed}"], check=True, env=environment)
+subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", str(kit_scripts / "filler.py"),
+                "-rd", "no_activ", "-rd", f"output_file={build / 'final.gds'}", str(sealed)],
+               check=True, env=environment)
+
+final = db.Layout()
+final.read(str(build / "final.gds"))
+if final.top_cell().name != design:
+    sys.exit(f"top cell of final.gds is {final.top_cell().name}")
+print(f"final.gds: top cell {design}, {die.width():.1f} x {die.height():.1f} um")
