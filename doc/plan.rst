@@ -152,7 +152,7 @@ Data path
      - 1
      - period counter in the ADC domain, reset by ``rst_n`` only
    * - pickoff lane (``troon_lane``)
-     - ``LANES`` = 4
+     - ``LANES`` = 2
      - baseline, trigger, constant fraction, hit window, hit word
    * - bank (``troon_bank``)
      - 8
@@ -177,9 +177,14 @@ Rates
 ~~~~~
 
 Each port delivers 8 samples per 20 ``adc_clk`` cycles, one entry every 200 ns
-or 27 core cycles. A lane takes one sample per core cycle, so at ``LANES`` = 4
-it is busy 8 of every 27 cycles (30%), and the 4-entry FIFO never fills while
-both clocks run. The uplink sends 16 words in 130 bit times of 14.814 ns,
+or 27 core cycles. A lane takes one sample per core cycle and serves two
+ports, so at ``LANES`` = 2 it is busy 16 of every 27 cycles (59%), and the
+4-entry FIFO never fills while both clocks run.
+
+``LANES`` was set from the first synthesis to the count nearest the planned
+31,000 cells: 34,300 cells without buffers and ties at ``LANES`` = 2, 40,437
+at 4 and 51,522 at 8 (run record ``runs/synth-lanes.rst``). Most of the
+excess over the plan is per-channel state that the specification requires. The uplink sends 16 words in 130 bit times of 14.814 ns,
 8.31 million words per second. Back-to-back pulses on all 32 channels produce
 one hit per channel every 16 to 17 samples, 9.4 to 10 million hits per
 second, so the banks fill and drop in the power-virus workload, as intended.
@@ -195,6 +200,38 @@ therefore releases a head with time ``tc`` once every running lane has
 finished ``tc + 16``. A bank that holds hits but has not yet loaded its head
 register blocks all releases, so no older hit can hide in an SRAM. Lanes of a
 port in reset take no part, so stored hits drain during an ADC domain reset.
+
+Merge latency
+~~~~~~~~~~~~~
+
+The specification allows 10 core cycles from a head becoming the oldest
+eligible head to the first bit time of its word. Edge 0 below is the core edge
+at which the head register or the release time first makes the head the
+oldest eligible one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - 0
+     - head or release time visible to the merge
+   * - 1
+     - eligibility of the 8 heads and the 28 pairwise age bits registered
+   * - 2
+     - winner registered as ``head_take``
+   * - 3
+     - hit register loaded, bank head cleared
+   * - 4 or 5
+     - first edge at which ``up_clk`` falls: ``up_frame`` rises with bits 63:56
+
+A CRC starts only at the first free bit time after a word, so when the head
+becomes eligible at or after the end of a word the CRC overlaps edges 1 to 3
+and the word still starts at edge 4 or 5. The worst case, with an early CRC
+starting just before, is 7 cycles. An assertion in ``troon_merge`` checks the
+bound in every simulation, and the testbench run ``latency`` measures the
+whole path from the ADC frame (26.5 core cycles at most, against the
+specification's 64).
 
 Resets
 ------
@@ -225,17 +262,23 @@ Floorplan
 Size
 ~~~~
 
-The standard cells are planned at about 0.76 mm2 after the clock tree and
-repair, and the eight SRAMs cover 8 x 784.48 x 118.78 um = 0.745 mm2. At 53%
-utilization the core is (0.76 + 0.745) / 0.53 = 2.84 mm2, a square of about
-1,690 um. The pad ring takes about 337 um on each side (70 um seal-ring
-offset, 70 um bond pad, 180 um pad and the core ring), so the die is about
-2,360 um square. Utilization counts standard cells (without fill, taps and
-decap) and macros over the whole core, on the routed design. The outline is
-fixed from the first routed pass.
+Utilization counts standard cells (without fill, taps and decap) and macros
+over the whole core, on the routed design. The eight SRAMs cover
+8 x 784.48 x 118.78 um = 0.745 mm2. The placed standard cells of the chosen
+RTL cover 1.020 mm2, and the clock trees and hold repair of func and shift
+added a measured 17%, which gives 1.194 mm2. At 53% the core needs
+(1.194 + 0.745) / 0.53 = 3.66 mm2, a side of 1,913 um, and the side is taken
+as 63 x 30.24 um = 1,905.12 um. The step of 30.24 um is the least common
+multiple of the site width (0.48 um) and the row height (3.78 um). The tree
+stage measured 53.5%. The plan's first estimate (0.76 mm2 of cells, a
+1,690 um core) was too low by the per-channel state and the scan flip-flops.
 
-Each edge has 1,720 um of pad row between the corner cells, and the longest
+The pad ring takes 70 um of seal-ring offset, a 70 um bond pad, the 180 um
+pad and the core ring (2 + 8 + 2 + 8 um with 3 um of clearance), and the core
+origin sits on the 30.24 um grid, so the die is 2,611 um square. Each edge
+then has about 1,950 um of pad row between the corner cells, and the longest
 edge holds 17 pads of 80 um (1,360 um), so the pads are spread with fillers.
+On the south and east edges no pad faces the keep-out.
 
 Pads
 ~~~~
@@ -272,9 +315,10 @@ Macros and channels
 The SRAMs form a column in the middle of the core, four pairs stacked from
 south to north. Pair ``P`` holds banks ``2P`` and ``2P + 1``, with bank ``2P``
 below. The lower SRAM is mirrored so that both face a shared channel of about
-90 um, which holds both banks' logic and registers. Lanes 0 and 1 sit in the
-west strip at the west mouths of their pairs' channels, lanes 2 and 3 in the
-north strip. The merge sits in the east strip at the east mouths, the uplink
+90 um, which holds both banks' logic and registers. Pairs are 41 um apart.
+At ``LANES`` = 2 each lane writes two pairs and sits between them: lane 0 in
+the west strip between pairs 0 and 1, lane 1 between pairs 2 and 3 near the
+ADC ports of the north edge. The merge sits in the east strip at the east mouths, the uplink
 below it next to the uplink pads, and the downlink, registers and BIST in the
 north-east.
 
@@ -296,6 +340,20 @@ The limit is 2% static drop on each rail at 1.25 times the power-virus power.
 Static drop is linear in current, so the drop at the virus power itself is
 held to 2% / 1.25 = 1.6%, which is 19.2 mV of the 1.2 V typical supply. The
 chip is flat, so the whole budget belongs to one level.
+
+Clock trees
+-----------
+
+Each input clock gets its own tree, built with at most 8 sinks per buffer
+because the kit's Liberty limits fanout to 8. The test inputs of the clock
+multiplexers are kept off the core tree while it is built and joined to its
+root afterwards, which keeps the test-mode insertion of the ADC and downlink
+domains short. After the tree the constraints are read again with the tree
+built, so that port budgets follow it, and setup and hold are repaired with
+``func`` and ``shift`` loaded together, since a tree built for ``func`` alone
+left hold misses of up to 1.6 ns in ``shift``. The forwarded clock is judged
+with one corner loaded at a time, because with two corners OpenSTA mixes the
+latencies of the generated clock.
 
 Test
 ----

@@ -2,9 +2,13 @@ include = "signoff/troon_roc.limits.toml"
 design = "design.json"
 patience = 4
 
+# the database judged; an earlier stage can be named with -D stage=5_cts
+[vars]
+stage = "final"
+
 [files]
 synth = "build/troon_roc/1_synth.v"
-odb = "build/troon_roc/final.odb"
+odb = "build/troon_roc/$stage.odb"
 gds = "build/troon_roc/final.gds"
 
 # pad views join the kit's cells at every corner
@@ -44,3 +48,40 @@ reason = "The SRAM views give A_DOUT a max_capacitance of 6.4e-14 in a library w
 [[timing.macro_pin]]
 name = ["u_pad_up_clk/pad", "u_pad_up_frame/pad", "gen_up_data*.u_pad/pad", "gen_scan_out*.u_pad/pad"]
 reason = "The output pads' Liberty limits of 0.7 to 2.6 pF and 1.2 ns lie below the 5 pF board load, while their delay tables reach 10 to 30 pF, so the pad pins are held to their tables' range."
+
+# scan is stitched by the flow after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flip-flop by a scan flip-flop and stitches four chains from scan_in to the scan_out gates after placement"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.gen_port[*].u_adc_port.u_fifo.gen_read_sync[*].u_sync.d_reg", "u_core.gen_port[*].u_adc_port.u_fifo.gen_write_sync[*].u_sync.d_reg", "u_core.u_dl_rx.u_fifo.gen_read_sync[*].u_sync.d_reg", "u_core.u_dl_rx.u_fifo.gen_write_sync[*].u_sync.d_reg"]
+reason = "Gray-coded FIFO pointers, one bit into each two-stage synchronizer"
+
+# In test mode rst_n drives every domain's reset directly, past the
+# synchronizers, and the tester holds it static through shift and capture.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "test-mode reset bypass: rst_n is held high by the tester while patterns shift and capture"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "bist"]
+from = ["rst_n", "u_core.adc_hold_reg", "u_core.u_reset_ctrl.u_adc_reset.stage2_reg", "u_core.u_reset_ctrl.u_core_reset.stage2_reg", "u_core.u_reset_ctrl.u_datapath_reset.stage2_reg", "u_core.u_reset_ctrl.u_dl_reset.stage2_reg"]
+reason = "the chip reset pin, the ADC hold bit of CONTROL and each domain's synchronized reset reach other domains only as the asynchronous assertion of a reset synchronizer, which releases on its own clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.gen_port[*].u_adc_port.u_fifo.gen_entry[*].stored[*]_reg"]
+reason = "ADC port FIFO entries, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_dl_rx.u_fifo.gen_entry[*].stored[*]_reg"]
+reason = "downlink FIFO entries, read only behind the synchronized write pointer"
