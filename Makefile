@@ -29,7 +29,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish ci-flow check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place cts route finish views signoff ci-flow check-floorplan check-floorplan-fault \
   report-modes early clean FORCE ci function
 
 all: finish
@@ -99,6 +99,37 @@ $(BUILD)/final.gds: $(STAMPS)/finish.sha
 	$(PYTHON_EXE) scripts/stream_gds.py $(BUILD) > $(REPORTS)/stream.log 2>&1 \
 	  || { tail -20 $(REPORTS)/stream.log; exit 1; }
 
+# hand-off views, each timing view in a session of its own corner
+VIEWS := $(BUILD)/handoff
+VIEW_FILES := $(DESIGN).gds $(DESIGN).lef $(DESIGN).v \
+  $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(DESIGN)_$(corner).lib $(DESIGN)_$(corner).spef) \
+  $(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
+
+views: $(BUILD)/final.gds
+	mkdir -p $(VIEWS)
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	VIEW=abstract $(OPENROAD) flow/views.tcl > $(REPORTS)/views_abstract.log 2>&1 \
+	  || { tail -20 $(REPORTS)/views_abstract.log; exit 1; }
+	for corner in slow fast; do \
+	  VIEW=timing CORNER=$$corner $(OPENROAD) flow/views.tcl > $(REPORTS)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(REPORTS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in $(MODES); do \
+	  VIEW=sdc MODE=$$mode $(OPENROAD) flow/views.tcl > $(REPORTS)/views_$$mode.log 2>&1 \
+	    || { tail -20 $(REPORTS)/views_$$mode.log; exit 1; }; \
+	done
+	cd $(VIEWS) && for file in $(VIEW_FILES); do test -s $$file || { echo "no $$file"; exit 1; }; done
+	ls -l $(VIEWS)
+
+# the whole sign-off from a clean build: the command, then the own checks on
+# the final netlist, each run even if an earlier one fails
+signoff:
+	$(MAKE) finish views
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) | tee build/signoff-$(DESIGN).log || status=1; \
+	$(MAKE) x-check scan-shift bist-fault NETLIST_ODB=$(BUILD)/final.odb || status=1; \
+	exit $$status
+
 # CI: the flow through placement, the floorplan and scan targets, and the
 # constraints of every mode
 ci-flow: check-floorplan early
@@ -111,6 +142,7 @@ ci: function ci-flow check-floorplan-fault x-check x-check-fault bist-fault bist
   scan-shift scan-shift-fault
 
 function:
+	mkdir -p build
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out build/signoff/function \
 	  | tee build/signoff-function.log
 	tail -1 build/signoff-function.log | grep -qE '^SIGNOFF (PARTIAL|OPEN)'

@@ -16,3 +16,13 @@ file copy -force $build_dir/7_final.odb $build_dir/final.odb
 # netlist without the physical cells, and the DEF for streaming
 write_verilog -remove_cells $settings(fill_cells) $build_dir/final.v
 write_def $build_dir/final.def
+
+# keep-out corner for the fill step, in microns
+set core [$block getCoreArea]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set side [expr {round($settings(keepout_side) * $dbu)}]
+set file [open $build_dir/keepout.txt w]
+puts $file [lmap value [list [expr {[$core xMax] - $side}] [$core yMin] [$core xMax] [expr {[$core yMin] + $side}]] {
+  expr {$value / double($dbu)}
+}]
+close $file

@@ -210,6 +210,22 @@ for {set pair 0} {$pair < 4} {incr pair} {
   create_blockage -region $channel -max_density [expr {round($settings(channel_density) * 100)}]
 }
 
+# The SRAMs leave no vertical track over them in global routing, so a cell
+# between two pairs or just above or below the column reaches its bank's pins
+# only across a macro. The gaps and a band at each end of the column therefore
+# take no cells, and a bank's logic stays in its channel or at the mouths.
+set column_x1 [expr {[$sram_box(0) xMin] / double($dbu) - $settings(sram_halo)}]
+set column_x2 [expr {[$sram_box(0) xMax] / double($dbu) + $settings(sram_halo)}]
+set column_y1 [expr {[$sram_box(0) yMin] / double($dbu)}]
+set column_y2 [expr {[$sram_box(7) yMax] / double($dbu)}]
+create_blockage -region [list $column_x1 [expr {$column_y1 - $settings(column_band)}] $column_x2 $column_y1]
+create_blockage -region [list $column_x1 $column_y2 $column_x2 [expr {$column_y2 + $settings(column_band)}]]
+for {set pair 0} {$pair < 3} {incr pair} {
+  set gap_y1 [expr {[$sram_box([expr {2 * $pair + 1}]) yMax] / double($dbu)}]
+  set gap_y2 [expr {[$sram_box([expr {2 * $pair + 2}]) yMin] / double($dbu)}]
+  create_blockage -region [list $column_x1 $gap_y1 $column_x2 $gap_y2]
+}
+
 # netlist clean-up
 remove_buffers
 foreach tie [list $settings(tie_low) $settings(tie_high)] {

@@ -240,6 +240,102 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# channel mouth buffers
+
+# The global router takes each SRAM layer's obstruction as one box over the
+# whole macro, so it finds no vertical track across an SRAM. A net that joins
+# two pair channels, or a channel and the area above the column, would then
+# cross a macro. Each channel's loads of such a net get a buffer of their own
+# at the channel's mouth on the driver's side, and the wire between channels
+# runs in the strip beside the column.
+foreach inst [$block getInsts] {
+  if {[regexp {gen_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank] && [[$inst getMaster] isBlock]} {
+    set sram_box($bank) [$inst getBBox]
+  }
+}
+set halo [expr {round($settings(sram_halo) * $dbu)}]
+set column_x1 [expr {[$sram_box(0) xMin] - $halo}]
+set column_x2 [expr {[$sram_box(0) xMax] + $halo}]
+set column_middle [expr {($column_x1 + $column_x2) / 2}]
+set column_top [$sram_box(7) yMax]
+set pin_depth [expr {round(5.0 * $dbu)}]
+
+proc column_area {x y} {
+  global column_x1 column_x2 column_top sram_box pin_depth
+  if {$x < $column_x1 || $x > $column_x2} {
+    return ""
+  }
+  if {$y > $column_top} {
+    return north
+  }
+  for {set pair 0} {$pair < 4} {incr pair} {
+    if {$y >= [$sram_box([expr {2 * $pair}]) yMax] - $pin_depth
+        && $y <= [$sram_box([expr {2 * $pair + 1}]) yMin] + $pin_depth} {
+      return $pair
+    }
+  }
+  return ""
+}
+
+set clock_nets [dict create]
+foreach clock_net [sta::find_all_clk_nets] {
+  dict set clock_nets [$clock_net getName] 1
+}
+
+set buffer_master [[ord::get_db] findMaster $settings(mouth_buffer)]
+set buffer_width [$buffer_master getWidth]
+set mouth_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] < 2 || [dict exists $clock_nets [$net getName]]} {
+    continue
+  }
+  set driver_area ""
+  set driver_x $column_middle
+  set loads [dict create]
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set area [column_area $x $y]
+    if {[$iterm isOutputSignal]} {
+      set driver_area $area
+      set driver_x $x
+    } elseif {[$iterm isInputSignal] && $area ne ""} {
+      dict lappend loads $area $iterm
+    }
+  }
+  set areas [lsort -unique [concat [dict keys $loads] [expr {$driver_area eq "" ? {} : [list $driver_area]}]]]
+  if {[llength $areas] < 2} {
+    continue
+  }
+  dict for {area pins} $loads {
+    if {$area eq "north" || $area eq $driver_area} {
+      continue
+    }
+    set channel_y1 [$sram_box([expr {2 * $area}]) yMax]
+    set channel_y2 [$sram_box([expr {2 * $area + 1}]) yMin]
+    set slot [incr mouth_slot($area,[expr {$driver_x < $column_middle}])]
+    set y [expr {$channel_y1 + ($slot % 20) * ($channel_y2 - $channel_y1) / 20}]
+    set step [expr {($slot / 20 + 2) * 4 * $buffer_width}]
+    if {$driver_x < $column_middle} {
+      set x [expr {$column_x1 - $step}]
+    } else {
+      set x [expr {$column_x2 + $step}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master mouth_buffer_$mouth_count]
+    set buffered [odb::dbNet_create $block mouth_net_$mouth_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $buffered
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $buffered
+    }
+    incr mouth_count
+  }
+}
+utl::info FLW 31 "$mouth_count channel mouth buffers"
+
 model_forwarded_clock
 repair_timing -setup -repair_tns 100 -setup_margin $settings(setup_margin_place)
 global_connect

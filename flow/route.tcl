@@ -44,11 +44,26 @@ detailed_placement
 check_placement -verbose
 
 # global route
+
+# The tree's non-default rules are dropped, because the global router spends
+# its congestion iterations with them and then drops them itself (GRT-0273).
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 foreach {layer adjustment} $settings(routing_adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $settings(signal_layers)
-global_route -congestion_iterations 50 -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+# The router reads each SRAM layer's obstruction as one box over the macro,
+# while the detailed router finds the real gaps between the SRAM's Metal4
+# straps. A few gcells left over the column are therefore allowed, and their
+# count goes to the summary.
+global_route -congestion_iterations $settings(congestion_iterations) -allow_congestion \
+  -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
 # repair on the global routes
 estimate_parasitics -global_routing
@@ -57,14 +72,35 @@ repair_timing -setup -setup_margin $settings(setup_margin_cts)
 repair_timing -hold -hold_margin $settings(hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
 detailed_placement
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
+file delete $report_dir/route_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
+set overflow 0
+if {[file exists $report_dir/route_congestion_repair.rpt]} {
+  set file [open $report_dir/route_congestion_repair.rpt]
+  foreach {match amount} [regexp -all -inline {overflow:(\d+)} [read $file]] {
+    incr overflow $amount
+  }
+  close $file
+}
 
 repair_antennas -iterations $settings(antenna_iterations) -ratio_margin $settings(antenna_margin)
 check_placement -verbose
+write_db $build_dir/6_0_global.odb
 
 # detailed route
 detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $settings(route_iterations) -verbose 1
-check_antennas -report_file $report_dir/route_antenna.txt
+
+# A long net rerouted by the detailed router can break the antenna rule
+# again, so diodes are added and the router runs once more.
+set antenna_nets [check_antennas -report_file $report_dir/route_antenna.txt]
+if {$antenna_nets > 0} {
+  repair_antennas -iterations $settings(antenna_iterations) -ratio_margin $settings(antenna_margin)
+  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $settings(route_iterations) -verbose 1
+  set antenna_nets [check_antennas -report_file $report_dir/route_antenna.txt]
+}
+
+write_db $build_dir/6_route.odb.tmp
+file rename -force $build_dir/6_route.odb.tmp $build_dir/6_route.odb
 
 # reports
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
@@ -72,5 +108,17 @@ report_checks -path_delay max -scenes func_slow -fields {slew cap fanout} > $rep
 report_checks -path_delay min -scenes {func_fast shift_fast} -fields {slew cap fanout} > $report_dir/route_hold.txt
 report_design_area > $report_dir/route_area.txt
 
-write_db $build_dir/6_route.odb.tmp
-file rename -force $build_dir/6_route.odb.tmp $build_dir/6_route.odb
+set violations 0
+if {[file exists $report_dir/route_drc.rpt]} {
+  set file [open $report_dir/route_drc.rpt]
+  set violations [regexp -all -line {^violation type} [read $file]]
+  close $file
+}
+set file [open $report_dir/route_summary.txt w]
+puts $file [format "%-32s %10d" "DRC violations" $violations]
+puts $file [format "%-32s %10d" "global route overflow" $overflow]
+puts $file [format "%-32s %10d" "antenna nets" $antenna_nets]
+puts $file [format "%-32s %10.3f ns" "setup WNS, func, slow" [expr {[sta::worst_slack_scene func_slow max] * 1e9}]]
+puts $file [format "%-32s %10.3f ns" "hold WNS, func, fast" [expr {[sta::worst_slack_scene func_fast min] * 1e9}]]
+puts $file [format "%-32s %10.3f ns" "hold WNS, shift, fast" [expr {[sta::worst_slack_scene shift_fast min] * 1e9}]]
+close $file

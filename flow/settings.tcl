@@ -108,6 +108,9 @@ set settings(sram_halo) 8.0
 # at most this share of each pair channel takes cells during global placement
 set settings(channel_density) 0.55
 
+# the band above and below the column that takes no cells
+set settings(column_band) 60.0
+
 set settings(keepout_side) 300.0
 
 # tracks on the cells' grid
@@ -148,6 +151,7 @@ set settings(setup_margin_place) 0.1
 set settings(derate_early) 0.95
 set settings(derate_late) 1.05
 set settings(scan_chains) 4
+set settings(mouth_buffer) sg13g2_buf_4
 set settings(scan_flop_masters) {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp_1 sg13g2_sdfrbp_2 sg13g2_sdfbbp_1}
 
 # clock tree
@@ -165,9 +169,11 @@ set settings(hold_buffer_percent) 20
 
 # routing
 
-# Metal2 carries the pin access and is kept the least crowded, which roughly
-# halves the detailed routing time at this size against a flat adjustment.
-set settings(routing_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 carries the pin access and keeps a large derating. Every north-south
+# wire within the column's width runs in the strips beside it, so Metal4 is
+# derated by only 5%.
+set settings(routing_adjustment) {Metal2 0.5 Metal3 0.5 Metal4 0.05 Metal5 0.15}
+set settings(congestion_iterations) 30
 set settings(antenna_cell) sg13g2_antennanp
 set settings(antenna_iterations) 5
 set settings(antenna_margin) 10

@@ -120,15 +120,6 @@ foreach net [$block getNets] {
     }
   }
 }
-set wired_inside 0
-foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-    set wire_box [[$net getWire] getBBox]
-    if {$wire_box ne "NULL" && [overlaps [box_list $wire_box] $keepout]} {
-      incr wired_inside
-    }
-  }
-}
 set guarded {}
 foreach obstruction [$block getObstructions] {
   if {[box_list [$obstruction getBBox]] eq $keepout} {
@@ -136,8 +127,8 @@ foreach obstruction [$block getObstructions] {
   }
 }
 set unguarded [lmap layer $low_layers {expr {$layer in $guarded ? [continue] : $layer}}]
-result [expr {$shapes_inside == 0 && $wired_inside == 0 && [llength $unguarded] == 0}] keepout-wiring \
-  "$shapes_inside grid shapes and $wired_inside routed nets below TopMetal2; unguarded layers: [expr {[llength $unguarded] ? $unguarded : {none}}]"
+result [expr {$shapes_inside == 0 && [llength $unguarded] == 0}] keepout-grid \
+  "$shapes_inside grid shapes below TopMetal2; unguarded layers: [expr {[llength $unguarded] ? $unguarded : {none}}]"
 
 # pads by edge and order
 set die_side [$die dx]
@@ -364,26 +355,61 @@ if {$stitched == 0} {
     "lengths $lengths[expr {[llength $problems] ? "; [join $problems {; }]" : {}}]"
 }
 
-# signal routing on Metal1 to Metal5 only
-set min_layer [$block getMinRoutingLayer]
-set max_layer [$block getMaxRoutingLayer]
-set max_name [expr {$max_layer > 0 ? [[$tech findRoutingLayer $max_layer] getName] : "unset"}]
+# signal routing on Metal1 to Metal5 only, and none of it in the keep-out
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+      }
+      foreach layer $layers {
+        lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
+  }
+  return $shapes
+}
+
+set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set routed 0
 set high_wires 0
+set wired_inside 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach layer {TopMetal1 TopMetal2} {
-    if {[[$net getWire] getLength] > 0 && [$net getWire] ne "NULL"} {
-      set wire_layers [lsort -unique [lmap shape [[$net getWire] getShapes] {[$shape getTechLayer] getName}]]
-      if {$layer in $wire_layers} {
-        incr high_wires
-      }
+  incr routed
+  set high 0
+  set inside 0
+  foreach shape [wire_shapes [$net getWire]] {
+    if {[lindex $shape 0] ni $signal_layers} {
+      set high 1
+    }
+    if {[overlaps [lrange $shape 1 4] $keepout]} {
+      set inside 1
     }
   }
+  incr high_wires $high
+  incr wired_inside $inside
 }
+set min_layer [$block getMinRoutingLayer]
+set max_layer [$block getMaxRoutingLayer]
+set max_name [expr {$max_layer > 0 ? [[$tech findRoutingLayer $max_layer] getName] : "unset"}]
 result [expr {$max_layer > 0 && $max_layer <= 5 && $high_wires == 0}] routing-layers \
-  "signal layers [expr {$min_layer > 0 ? [[$tech findRoutingLayer $min_layer] getName] : {unset}}] to $max_name, $high_wires nets above Metal5"
+  "signal layers [expr {$min_layer > 0 ? [[$tech findRoutingLayer $min_layer] getName] : {unset}}] to $max_name, $routed routed nets, $high_wires above Metal5"
+result [expr {$wired_inside == 0}] keepout-wiring "$wired_inside routed nets in the keep-out"
 
 if {$failures} {
   puts "$failures checks failed"

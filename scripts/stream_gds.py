@@ -29,8 +29,10 @@ options.lefdef_config.read_lef_with_def = True
 layout = db.Layout()
 layout.read(str(build / "final.def"), options)
 top_index = layout.cell(design).cell_index()
+masters = set()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
+        masters.add(cell.name)
         cell.clear()
 for path in cell_gds:
     layout.read(str(path))
@@ -39,9 +41,17 @@ merged = db.Layout()
 merged.dbu = layout.dbu
 top = merged.create_cell(design)
 top.copy_tree(layout.cell(design))
-missing = [cell.name for cell in merged.each_cell() if cell.is_empty() and not cell.name.startswith("VIA_")]
+missing = sorted(name for name in masters if merged.cell(name) is None or merged.cell(name).is_empty())
 if missing:
     sys.exit(f"cells without layout: {missing[:5]}")
+
+# The kit's fill skips areas marked nofill, so the keep-out gets that mark on
+# every layer below TopMetal2 until the fill is done.
+x1, y1, x2, y2 = (float(value) for value in (build / "keepout.txt").read_text().split())
+keepout = db.DBox(x1, y1, x2, y2).to_itype(merged.dbu)
+nofill_layers = [(8, 23), (10, 23), (30, 23), (50, 23), (67, 23), (126, 23), (160, 0)]
+for layer, datatype in nofill_layers:
+    top.shapes(merged.layer(layer, datatype)).insert(keepout)
 plain = build / "final_plain.gds"
 merged.write(str(plain))
 
@@ -52,12 +62,35 @@ sealed = build / "final_sealed.gds"
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", str(kit_scripts / "sealring.py"),
                 "-rd", f"width={die.width()}", "-rd", f"height={die.height()}",
                 "-rd", f"input={plain}", "-rd", f"output={sealed}"], check=True, env=environment)
+filled = build / "final_filled.gds"
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", str(kit_scripts / "filler.py"),
-                "-rd", "no_activ", "-rd", f"output_file={build / 'final.gds'}", str(sealed)],
+                "-rd", "no_activ", "-rd", f"output_file={filled}", str(sealed)],
                check=True, env=environment)
 
+# markers off, then the checks on the streamed chip
 final = db.Layout()
-final.read(str(build / "final.gds"))
+final.read(str(filled))
 if final.top_cell().name != design:
-    sys.exit(f"top cell of final.gds is {final.top_cell().name}")
-print(f"final.gds: top cell {design}, {die.width():.1f} x {die.height():.1f} um")
+    sys.exit(f"top cell of the GDS is {final.top_cell().name}")
+final_top = final.top_cell()
+for layer, datatype in nofill_layers:
+    final_top.shapes(final.layer(layer, datatype)).clear()
+
+absent = sorted(masters - {cell.name for cell in final.each_cell()})
+if absent:
+    sys.exit(f"cells missing from the GDS: {absent[:5]}")
+
+# TopMetal2 (134) may cross the keep-out, and the die and seal ring
+# boundaries (189, datatype 4) cover it without being drawn
+region = db.Region(keepout)
+for index in final.layer_indexes():
+    info = final.get_info(index)
+    if info.layer in (134, 189) or info.datatype == 4:
+        continue
+    shapes = db.Region(final_top.begin_shapes_rec_touching(index, keepout))
+    if not (shapes & region).is_empty():
+        sys.exit(f"shapes on {info.layer}/{info.datatype} inside the keep-out")
+
+final.write(str(build / "final.gds"))
+print(f"final.gds: top cell {design}, {die.width():.1f} x {die.height():.1f} um, "
+      f"{len(masters)} cells, keep-out clear below TopMetal2")

@@ -1,0 +1,53 @@
+source flow/setup.tcl
+source flow/settings.tcl
+
+set kind $::env(VIEW)
+set view_dir $build_dir/handoff
+file mkdir $view_dir
+
+# Every session reads the routed chip for one corner, because with both
+# corners loaded the fast model takes the slow clock-to-output.
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+} else {
+  set corner slow
+}
+set corners [list $corner]
+set ::clock_tree_built 1
+read_stage $build_dir/final.odb
+set_parasitics
+
+switch $kind {
+  abstract {
+    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    write_verilog -remove_cells $settings(fill_cells) $view_dir/$design.v
+  }
+  timing {
+    # The board's driving cell would be counted into every arc of the model,
+    # so the model is written from a copy of func.sdc without it.
+    set handle [open constraints/func.sdc]
+    set lines [lmap line [split [read $handle] "\n"] {
+      expr {[string match "set_driving_cell*" $line] ? [continue] : $line}
+    }]
+    close $handle
+    set copy $view_dir/func_undriven.sdc
+    set handle [open $copy w]
+    puts $handle [join $lines "\n"]
+    close $handle
+    read_sdc $copy
+    file delete $copy
+
+    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+    write_spef $view_dir/${design}_$corner_names($corner).spef
+    write_timing_model -library_name ${design}_$corner_names($corner) -cell_name $design \
+      $view_dir/${design}_$corner_names($corner).lib
+  }
+  sdc {
+    set mode $::env(MODE)
+    read_sdc constraints/$mode.sdc
+    write_sdc -no_timestamp $view_dir/${design}_$mode.sdc
+  }
+  default {
+    utl::error FLW 60 "unknown view $kind"
+  }
+}
