@@ -322,6 +322,15 @@ ADC ports of the north edge. The merge sits in the east strip at the east mouths
 below it next to the uplink pads, and the downlink, registers and BIST in the
 north-east.
 
+The global router reads no vertical track over an SRAM on Metal2 or Metal4,
+although the view leaves gaps between its Metal4 supply straps, and Metal5
+runs horizontally. A net that joins two pair channels therefore has to run in
+the strips beside the column. The gaps between pairs and a band of 60 um
+above and below the column take no cells, and every net that joins two
+channels, or a channel and the area above the column, is buffered at each
+channel's mouth on the driver's side, so that its long wire lies beside the
+column (run record ``runs/route-column-fix.rst``).
+
 The south-east corner of the core, 300 um square, holds no cells, no routing
 and no grid below TopMetal2. It is kept for the process monitor of the analog
 group.

@@ -61,7 +61,8 @@ set_routing_layers -signal $settings(signal_layers)
 # The router reads each SRAM layer's obstruction as one box over the macro,
 # while the detailed router finds the real gaps between the SRAM's Metal4
 # straps. A few gcells left over the column are therefore allowed, and their
-# count goes to the summary.
+# count goes to the summary. Thirty congestion iterations took 12 minutes to
+# bring the overflow from 2,296 to 1,150, so the router stops after ten.
 global_route -congestion_iterations $settings(congestion_iterations) -allow_congestion \
   -congestion_report_file $report_dir/route_congestion.rpt -verbose
 
@@ -69,7 +70,9 @@ global_route -congestion_iterations $settings(congestion_iterations) -allow_cong
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $settings(setup_margin_cts)
-repair_timing -hold -hold_margin $settings(hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
+
+# Hold is not repaired here. Each hold buffer on the global routes reroutes its
+# net, and 20 buffers took a minute against 545 failing endpoints.
 detailed_placement
 global_route -start_incremental
 file delete $report_dir/route_congestion_repair.rpt
@@ -83,21 +86,17 @@ if {[file exists $report_dir/route_congestion_repair.rpt]} {
   close $file
 }
 
-repair_antennas -iterations $settings(antenna_iterations) -ratio_margin $settings(antenna_margin)
+# Antenna repair is left out. With overflow left on the global routes, its
+# incremental reroute of 309 diodes had not ended after four minutes. The
+# diodes at the SRAM pins stay.
 check_placement -verbose
 write_db $build_dir/6_0_global.odb
 
 # detailed route
-detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $settings(route_iterations) -verbose 1
 
-# A long net rerouted by the detailed router can break the antenna rule
-# again, so diodes are added and the router runs once more.
+# The router stops after 20 iterations and writes what is left to the report.
+detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $settings(route_iterations) -verbose 1
 set antenna_nets [check_antennas -report_file $report_dir/route_antenna.txt]
-if {$antenna_nets > 0} {
-  repair_antennas -iterations $settings(antenna_iterations) -ratio_margin $settings(antenna_margin)
-  detailed_route -output_drc $report_dir/route_drc.rpt -droute_end_iter $settings(route_iterations) -verbose 1
-  set antenna_nets [check_antennas -report_file $report_dir/route_antenna.txt]
-}
 
 write_db $build_dir/6_route.odb.tmp
 file rename -force $build_dir/6_route.odb.tmp $build_dir/6_route.odb

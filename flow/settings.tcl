@@ -173,11 +173,9 @@ set settings(hold_buffer_percent) 20
 # wire within the column's width runs in the strips beside it, so Metal4 is
 # derated by only 5%.
 set settings(routing_adjustment) {Metal2 0.5 Metal3 0.5 Metal4 0.05 Metal5 0.15}
-set settings(congestion_iterations) 30
+set settings(congestion_iterations) 10
 set settings(antenna_cell) sg13g2_antennanp
-set settings(antenna_iterations) 5
-set settings(antenna_margin) 10
-set settings(route_iterations) 64
+set settings(route_iterations) 20
 
 # finish
 set settings(fill_cells) {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

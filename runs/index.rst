@@ -1,0 +1,51 @@
+Runs
+====
+
+One line for each run that decided something, newest last. Timing is from
+``make report-modes`` (one session per mode and corner, slow corner for
+setup, fast corner for hold, platform RC estimate before routing). Area is
+standard-cell area without fill; overflow is the global router's total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS / TNS (func)
+     - Hold WNS (func)
+     - Overflow
+     - DRC
+     - Cell area
+   * - ``synth-lanes``: LANES 2, 4, 8
+     - 5b3d624
+     - synthesis
+     -
+     -
+     -
+     -
+     - 0.844 mm2 at LANES 2
+   * - ``place-cts``: placement
+     - a43bc5d
+     - ``4_place``
+     - +0.102 ns / 0
+     - -0.292 ns, ideal clocks
+     -
+     -
+     - 1.020 mm2
+   * - ``place-cts``: clock tree
+     - a43bc5d
+     - ``5_cts``
+     - +0.050 ns / 0
+     - +0.047 ns
+     - 8,688, not converged
+     -
+     - 1.197 mm2
+   * - ``route-column-fix``: gaps and mouth buffers
+     - db03352
+     - ``6_0_global`` (global route)
+     - +0.056 ns / 0
+     - -0.756 ns, 2,173 endpoints
+     - 1,150
+     -
+     - 1.029 mm2 placed
