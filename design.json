@@ -73,7 +73,9 @@
       "+test=latency",
       "+test=chip_reset",
       "+test=adc_reset",
-      "+test=core_reset"
+      "+test=core_reset",
+      "+test=overrun",
+      "+test=scan"
     ],
     "timescale": "1ns/1ps"
   },

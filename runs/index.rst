@@ -49,3 +49,11 @@ standard-cell area without fill; overflow is the global router's total.
      - 1,150
      -
      - 1.029 mm2 placed
+   * - ``route-hold``: ten congestion iterations, no repair on the routes
+     - d5664e0
+     - ``6_0_global``, detailed route started
+     - +0.058 ns / 0
+     - -0.456 ns, 545 endpoints
+     - 547
+     - 9,701 in the first iteration
+     - 1.029 mm2 placed

@@ -41,6 +41,7 @@ module troon_tb;
   localparam real FRAME_NS = 200.0;
 
   real   core_period = 7.407;
+  real   nominal_period;
   string test_name = "";
   int    errors = 0;
   bit    dl_run = 1;
@@ -52,6 +53,7 @@ module troon_tb;
       $display("BENCH FAIL no +period_ns");
       $finish;
     end
+    nominal_period = core_period;
     #0.37;
     forever begin
       #(core_period / 2.0);
@@ -89,6 +91,7 @@ module troon_tb;
   bit model_adc_hold;
   bit model_core_hold;
   bit hits_optional;
+  bit hits_unknown;
   int last_entry[PORTS];
   real frame_end[int];
   int model_hits;
@@ -110,7 +113,7 @@ module troon_tb;
 
   function automatic void model_entry(int port, int period, bit present, int samples[8]);
     hit_t hits[$];
-    if (!rst_n || model_adc_hold || model_core_hold) return;
+    if (!rst_n || model_adc_hold || model_core_hold || hits_unknown) return;
     lanes.entry(port, period & TIME_MASK, present, samples, registers, hits);
     last_entry[port] = period;
     foreach (hits[i]) begin
@@ -337,6 +340,13 @@ module troon_tb;
     dl_lock = 1;
   endtask
 
+  // called at a rising edge of dl_clk, the next one follows gap_ns later (a multiple of 12.5 ns)
+  task automatic dl_pause(real gap_ns);
+    dl_run = 0;
+    #(gap_ns - DL_PERIOD / 4.0);
+    dl_run = 1;
+  endtask
+
   // returns when the symbol ahead of the last `left` symbols is sampled
   task automatic dl_push(logic [55:0] bits, int symbols, int gap, output real last_time,
                          input int left = 0);
@@ -506,7 +516,11 @@ module troon_tb;
   int          latency_after_crc;
   int          latency_limit = 64;
 
+  // a netlist starts from any state, so the uplink is judged from the first reset on
+  bit reset_applied;
+
   always @(negedge rst_n) begin
+    reset_applied = 1;
     rx_state = RX_BOUNDARY;
     group_words = 0;
     group_crc = 16'hFFFF;
@@ -518,6 +532,9 @@ module troon_tb;
     last_word_end = up_fall_time + core_period;
     if (word[63:58] == 6'(TAG_REPLY)) begin
       check_reply(word, word_start);
+    end else if (word[63] == 1'b0 && hits_unknown) begin
+      hits_received++;
+      unknown_hit(hit_from_word(word));
     end else if (word[63] == 1'b0) begin
       hit_t  hit = hit_from_word(word);
       string text = scoreboard.receive(hit);
@@ -528,6 +545,27 @@ module troon_tb;
     end else begin
       fail($sformatf("word 0x%016x with an unknown tag", word));
     end
+  endfunction
+
+  // with entries lost, a hit closes at the first entry taken after its window, so the hits of a
+  // bank may leave out of time order by the spacing of the entries taken (5 periods at most with
+  // core_clk at 50 ns)
+  localparam int ORDER_SLACK = 16;
+
+  function automatic void unknown_hit(hit_t hit);
+    hit_t newest = scoreboard.last;
+    if (scoreboard.have_last && time_older(hit.coarse, time_add(newest.coarse, -ORDER_SLACK))) begin
+      fail($sformatf("order: %s long after %s", hit_text(hit), hit_text(newest)));
+    end
+    if (!scoreboard.have_last || time_older(scoreboard.last.coarse, hit.coarse)) begin
+      scoreboard.last = hit;
+      scoreboard.have_last = 1;
+    end
+  endfunction
+
+  function automatic bit reply_on_uplink();
+    return (rx_state != RX_BOUNDARY && rx_bytes[0][7:2] == 6'(TAG_REPLY))
+        || (up_frame && up_data[7:2] == 6'(TAG_REPLY));
   endfunction
 
   function automatic void measure_latency(hit_t hit);
@@ -550,7 +588,7 @@ module troon_tb;
   endfunction
 
   always @(posedge up_clk) begin
-    if (rst_n) begin
+    if (rst_n && !test_mode && reset_applied) begin
       case (rx_state)
         RX_BOUNDARY: begin
           if (up_frame) begin
@@ -644,7 +682,9 @@ module troon_tb;
 
   always @(posedge core_clk) begin
     if ($realtime > 20.0) begin
-      if (scan_out !== 4'b0000) fail($sformatf("scan_out 0x%0x outside test mode", scan_out));
+      if (!test_mode && scan_out !== 4'b0000) begin
+        fail($sformatf("scan_out 0x%0x outside test mode", scan_out));
+      end
       if (!rst_n && $realtime - reset_fall_time > 1.0
           && {up_clk, up_frame, up_data} !== '0) begin
         fail("uplink outputs not low in reset");
@@ -657,7 +697,8 @@ module troon_tb;
   end
 
   // chip reset, released at least 1 ns away from ADC and downlink edges
-  int early_sequence;
+  int  early_sequence;
+  real early_last_time;
 
   task automatic early_packet();
     early_sequence = new_sequence();
@@ -672,7 +713,17 @@ module troon_tb;
     for (int i = 0; i < 28; i++) dl_queue.push_back(packet_bits(CMD_READ, REG_ID, 0)[55-2*i-:2]);
     wait (dl_queue.size() == 0);
     @(posedge dl_clk);
+    early_last_time = $realtime;
     dl_lock = 0;
+  endtask
+
+  // the uplink pin checks pause while the core clock changes period
+  task automatic set_core_period(real period);
+    pin_check = 0;
+    @(posedge core_clk);
+    core_period = period;
+    repeat (4) @(posedge up_clk);
+    pin_check = 1;
   endtask
 
   task automatic chip_reset(real low_ns, bit early);
@@ -1057,6 +1108,7 @@ module troon_tb;
     int          unmapped[9] = '{'h0A, 'h0F, 'h18, 'h1F, 'h30, 'h3F, 'h60, 'h80, 'hFF};
     int          read_only[11] = '{'h00, 'h06, 'h07, 'h08, 'h09, 'h13, 'h20, 'h2F, 'h0B, 'h50, 'hFF};
     int          unknown[4] = '{'h00, 'h03, 'h80, 'hFF};
+    int          places[6] = '{4, 5, 6, 7, 16, 27};
     logic [15:0] value;
     int          packet_id;
     logic [55:0] bits;
@@ -1176,6 +1228,41 @@ module troon_tb;
       expect_reg(REG_CHANNEL + 11 + i, 'h8100 + i);
     end
     expect_reg(REG_CRC_ERRORS, 2);
+
+    // pauses of 475 ns at several places of a packet, which with core_clk at 7.48 ns are 63.5
+    // core cycles from one symbol to the next, short of the time-out
+    set_core_period(7.48);
+    foreach (places[i]) begin
+      packet_id = new_sequence();
+      dl_acquire();
+      pending_requests.push_back('{command: CMD_WRITE, address: REG_CHANNEL + 20 + i,
+                                   data: 'h8200 + places[i], id: packet_id});
+      begin
+        real last_time;
+        bits = packet_bits(CMD_WRITE, REG_CHANNEL + 20 + i, 'h8200 + places[i]);
+        dl_push(bits, 28, 4, last_time, 28 - places[i]);
+        dl_pause(475.0);
+        wait (dl_queue.size() == 0);
+      end
+      dl_lock = 0;
+      wait_reply(packet_id, value);
+      expect_reg(REG_CHANNEL + 20 + i, 'h8200 + places[i]);
+    end
+    expect_reg(REG_TIMEOUTS, 1);
+
+    // a pause of 525 ns, past the time-out
+    dl_acquire();
+    begin
+      real last_time;
+      dl_push(packet_bits(CMD_WRITE, REG_CHANNEL + 27, 'h8311), 28, 4, last_time, 22);
+      dl_pause(525.0);
+      wait (dl_queue.size() == 0);
+    end
+    dl_lock = 0;
+    expect_reg(REG_TIMEOUTS, 2);
+    expect_reg(REG_CHANNEL + 27, 'h8028);
+    expect_reg(REG_CRC_ERRORS, 2);
+    set_core_period(nominal_period);
   endtask
 
   task automatic poll_bist(real limit_ns, output logic [15:0] status, output int packet_id);
@@ -1382,6 +1469,8 @@ module troon_tb;
   task automatic run_chip_reset();
     int          shape[$];
     logic [15:0] value;
+    real         latency;
+    int          queued;
     default_pedestals(80, 300);
     begin_run(0);
     write_reg(REG_CFD, 'h0B);
@@ -1415,6 +1504,57 @@ module troon_tb;
     wait_reply(early_sequence, value);
     expect_reg(REG_CFD, 'h18);
     wait_period(100);
+
+    // reset in the middle of a BIST run, then the same pulses again
+    start_bist();
+    #20000.0;
+    chip_reset(200.0, 1);
+    wait_reply(early_sequence, value);
+    latency = reply_time_of[early_sequence] - early_last_time;
+    expect_reg(REG_BIST_STATUS, 0);
+    expect_reg(REG_BIST_FAIL, 0);
+    wait_period(100);
+
+    // reset with a reply queued behind a hit word, where a reply that has not started two cycles
+    // later than the early packet's reply did on an idle uplink is known to be queued
+    clear_stimulus();
+    full_scale_trains(1, 100000);
+    for (int attempt = 0; attempt < 12 && queued < 2; attempt++) begin
+      int  packet_id = new_sequence();
+      real last_time;
+      wait_periods(24);
+      dl_acquire();
+      pending_requests.push_back('{command: CMD_READ, address: REG_ID, data: 0, id: packet_id});
+      dl_push(packet_bits(CMD_READ, REG_ID, 0), 28, 4, last_time);
+      dl_lock = 0;
+      #(latency + 2 * core_period);
+      if (reply_word_of.exists(packet_id) || reply_on_uplink()) begin
+        wait_reply(packet_id, value);
+      end else begin
+        queued++;
+        chip_reset(100.0, 1);
+        wait_reply(early_sequence, value);
+        expect_reg(REG_ID, 'h7C01);
+      end
+    end
+    $display("%0d resets met a queued reply", queued);
+    if (queued == 0) fail("no reset met a queued reply");
+    for (int c = 0; c < CHANNELS; c++) train_stop[c] = current_period();
+    wait_periods(30);
+
+    // short resets with a slow core clock, each cutting a write after a different symbol
+    clear_stimulus();
+    set_core_period(20.0);
+    for (int cut = 4; cut < 20; cut++) begin
+      real last_time;
+      dl_acquire();
+      dl_push(packet_bits(CMD_WRITE, REG_CHANNEL + cut, 'h0123), 28, 4, last_time, 28 - cut);
+      chip_reset(20.0, 1);
+      wait_reply(early_sequence, value);
+      expect_reg(REG_CHANNEL + cut, 'h8028);
+    end
+    set_core_period(nominal_period);
+    expect_reg(REG_ID, 'h7C01);
   endtask
 
   task automatic run_adc_reset();
@@ -1449,6 +1589,193 @@ module troon_tb;
       add_pulse(c, restart_period + 30 + c, shape);
     end
     wait_period(restart_period + 100);
+  endtask
+
+  localparam int STRESS_PERIODS = 2400;
+  localparam int SPIKE_PERIODS = 300;
+
+  task automatic run_overrun();
+    int          shape[$];
+    int          start;
+    int          first_edge;
+    int          accepted_before[PORTS];
+    int          accepted_after[PORTS];
+    int          dropped_before[PORTS];
+    int          dropped_after[PORTS];
+    int          period_before[PORTS];
+    int          period_after[PORTS];
+    real         slow_from;
+    real         slow_to;
+    int          frames;
+    int          taken;
+    logic [15:0] lost;
+    default_pedestals(40, 150);
+    begin_run(0);
+    write_reg(REG_CFD, 'h08);
+
+    // square waves with core_clk at 50 ns keep every bank full while the merge takes its heads,
+    // and the lanes see few of the frames, so these hits are checked for order only until the
+    // banks are empty
+    hits_unknown = 1;
+    start = current_period() + 2;
+    for (int c = 0; c < CHANNELS; c++) begin
+      shape = '{4{1023 - pedestal_level[c][0]}};
+      set_train(c, start + random.range(0, 7), start + STRESS_PERIODS, 8, shape);
+    end
+    set_core_period(50.0);
+    wait_period(start + STRESS_PERIODS);
+    set_core_period(nominal_period);
+    stop_frames();
+    drain(5000.0, 400000.0);
+    for (int b = 0; b < BANKS; b++) begin
+      read_reg(REG_LOST + b, lost);
+      $display("bank %0d dropped %0d hits", b, lost);
+      if (lost == 0) fail($sformatf("bank %0d never filled", b));
+    end
+    control_set(2, 1);
+    hits_unknown = 0;
+    clear_stimulus();
+    control_clear(0, 1);
+
+    // frames back on the period grid, which the counter snapshots assume
+    stop_frames();
+    first_edge = adc_edge + 2;
+    while ((first_edge - 3) % 20 != 0) first_edge++;
+    for (int p = 0; p < PORTS; p++) start_frames(p, first_edge);
+
+    // isolated spikes through a FIFO overrun with core_clk at 60 ns, where the entries taken are
+    // at most 6 periods apart, so the sample after a spike is flat and the hits of a bank keep
+    // their order
+    for (int p = 0; p < PORTS; p++) begin
+      snapshot(p, 8, accepted_before[p], dropped_before[p], period_before[p]);
+    end
+    start = current_period() + 4;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int period = start + 8 * (c % 4); period < start + SPIKE_PERIODS - 40; period += 32) begin
+        add_pulse(c, period, '{random.range(150, 1000 - pedestal_level[c][0])});
+      end
+    end
+
+    // a spike leaves its channel as it found it, so the model takes every frame and a spike hit
+    // may or may not arrive
+    hits_optional = 1;
+    wait_period(start - 2);
+    set_core_period(60.0);
+    slow_from = $realtime;
+    wait_period(start + SPIKE_PERIODS);
+    set_core_period(nominal_period);
+    slow_to = $realtime;
+    wait_periods(24);
+    hits_optional = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      snapshot(p, 8, accepted_after[p], dropped_after[p], period_after[p]);
+    end
+
+    // every frame accepted or dropped
+    for (int p = 0; p < PORTS; p++) begin
+      int accepted = accepted_after[p] - accepted_before[p];
+      int dropped = dropped_after[p] - dropped_before[p];
+      frames = period_after[p] - period_before[p];
+      $display("port %0d: %0d samples accepted and %0d dropped in %0d frames", p, accepted,
+               dropped, frames);
+      if (accepted + dropped != 8 * frames) begin
+        fail($sformatf("port %0d accepted %0d and dropped %0d samples in %0d frames", p, accepted,
+                       dropped, frames));
+      end
+    end
+
+    // at one sample per cycle a lane takes at most one entry in 8 cycles, and two FIFOs hold 8
+    frames = $rtoi((slow_to - slow_from) / FRAME_NS) - 1;
+    taken = $rtoi((slow_to - slow_from) / 60.0) / 8 + 1 + 8;
+    for (int lane = 0; lane < 2; lane++) begin
+      int dropped = dropped_after[2*lane] - dropped_before[2*lane] + dropped_after[2*lane+1]
+                  - dropped_before[2*lane+1];
+      if (dropped < 8 * (2 * frames - taken)) begin
+        fail($sformatf("ports of lane %0d dropped %0d samples, at least %0d expected", lane,
+                       dropped, 8 * (2 * frames - taken)));
+      end
+    end
+
+    // pulses after the overrun
+    clear_stimulus();
+    for (int c = 0; c < CHANNELS; c++) begin
+      random_shape(random.range(0, 3), random.range(80, 500), shape);
+      add_pulse(c, current_period() + 10 + random.range(0, 30), shape);
+    end
+    wait_periods(70);
+    drain(2000.0, 100000.0);
+    lost_accounting(0);
+  endtask
+
+  // the chains of the netlist hold up to about 3,000 flops and the RTL has none, so the first
+  // SCAN_MATCH bits sent may reappear at scan_out, inverted or not, after any delay up to
+  // SCAN_DELAY
+  localparam int SCAN_DELAY = 4000;
+  localparam int SCAN_MATCH = 128;
+
+  task automatic run_scan();
+    bit          sent[4][$];
+    bit          seen[4][$];
+    int          found[4] = '{default: -1};
+    int          chains_found = 0;
+    logic [15:0] value;
+    default_pedestals(40, 150);
+    begin_run(0);
+    expect_reg(REG_ID, 'h7C01);
+    stop_frames();
+
+    // outputs low outside test mode, whatever the chain inputs do
+    repeat (64) begin
+      @(negedge core_clk);
+      scan_in = 4'(random.next());
+      #(core_period / 2.0 - 1.0);
+      if (scan_out !== 4'b0000) fail($sformatf("scan_out 0x%0x with test_mode low", scan_out));
+    end
+
+    // shift a random sequence at 25 MHz until every chain has passed it on
+    pin_check = 0;
+    @(negedge core_clk);
+    test_mode = 1;
+    scan_en = 1;
+    core_period = 40.0;
+    for (int cycle = 0; cycle < SCAN_DELAY + SCAN_MATCH && chains_found < 4; cycle++) begin
+      @(negedge core_clk);
+      scan_in = 4'(random.next());
+      for (int chain = 0; chain < 4; chain++) sent[chain].push_back(scan_in[chain]);
+      #(core_period / 2.0 - 1.0);
+      for (int chain = 0; chain < 4; chain++) seen[chain].push_back(scan_out[chain]);
+      if (cycle >= SCAN_MATCH - 1) begin
+        int delay = cycle - SCAN_MATCH + 1;
+        for (int chain = 0; chain < 4; chain++) begin
+          bit same = found[chain] < 0;
+          bit inverse = found[chain] < 0;
+          for (int i = 0; i < SCAN_MATCH && (same || inverse); i++) begin
+            if (seen[chain][delay+i] != sent[chain][i]) same = 0;
+            if (seen[chain][delay+i] == sent[chain][i]) inverse = 0;
+          end
+          if (same || inverse) begin
+            found[chain] = delay;
+            chains_found++;
+          end
+        end
+      end
+    end
+
+    // leave test mode in reset, since the shift left every flop with chain data
+    scan_en = 0;
+    scan_in = '0;
+    rst_n = 0;
+    #(core_period);
+    test_mode = 0;
+    core_period = nominal_period;
+    chip_reset(100.0, 1);
+    wait_reply(early_sequence, value);
+    expect_reg(REG_CFD, 'h18);
+
+    for (int chain = 0; chain < 4; chain++) begin
+      if (found[chain] < 0) fail($sformatf("scan_out[%0d] does not follow scan_in[%0d]", chain, chain));
+      else $display("scan chain %0d: output follows input after %0d cycles", chain, found[chain]);
+    end
   endtask
 
   task automatic run_core_reset();
@@ -1500,7 +1827,7 @@ module troon_tb;
     int limit_us;
     last_entry = '{default: -1};
     #1.0;
-    limit_us = test_name == "workload" ? 1600 : 800;
+    limit_us = test_name inside {"workload", "overrun"} ? 1600 : 800;
     fork
       begin
         #(limit_us * 1000.0);
@@ -1520,6 +1847,8 @@ module troon_tb;
       "chip_reset": run_chip_reset();
       "adc_reset":  run_adc_reset();
       "core_reset": run_core_reset();
+      "scan":       run_scan();
+      "overrun":    run_overrun();
       default: begin
         fail($sformatf("unknown test '%s'", test_name));
       end
