@@ -32,7 +32,7 @@ on extracted parasitics.
 | Routing | Metal1 to Metal5, no overflow | global route after the tree leaves 1,150 overflow; detailed routing not finished | `runs/route-column-fix.rst`, db03352 |
 | IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | not measured | open |
 | GDS | seal ring and fill, DRC and LVS clean | not produced | open |
-| Mutants | 85% of 30, 70% of 20 in control | 66.7% (20 of 30), 80% (16 of 20) | function sign-off at 61542a3, listed in `signoff/pending` |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 caught; the bench's twelve runs take 49 s against the 40 s aimed at | `signoff run --only bench,mutants` at 5e1b507 |
 | Coverage | 90% of lines and branches | passes | function sign-off at 61542a3 |
 
 ## Open items
@@ -44,8 +44,12 @@ on extracted parasitics.
 - The full `signoff run` has not been made, so timing with extracted
   parasitics, clock skew at the port registers, power, IR drop, DRC and LVS
   are unmeasured.
-- Mutants: 20 of 30 caught, listed in `signoff/pending` with the runs that
-  the survivors need.
+- Mutant survivors: a register of the fine-time divider and the downlink
+  capture register without reset, bit 63 of the merge's word from bank 7
+  (always 0 in a hit), `scan_en` stuck at its pad, and the copy of a
+  remembered fine time when a crossing is found after the trigger. The
+  bench's runs take 49 s together, over the 40 s that keeps gate simulation
+  and mutants short.
 - The hold multicycle of the uplink outputs (`constraints/func.sdc`) rests on
   the phase assertion in `troon_uplink` and the testbench's check of
   `up_data` and `up_frame` against the falling edge of `up_clk`, in every run.
