@@ -219,7 +219,8 @@ Closing and measurement
 A hit with coarse time ``tc`` closes when its channel's slot of the first
 entry with a time of ``tc + 16`` or later is processed. Entries follow each
 other period by period, so that is the entry with time ``tc + 16`` unless
-entries were lost to a full FIFO. Its hit word is then passed to the
+entries were lost to a full FIFO. After such a loss the hits of one bank can
+leave out of time order by up to the spacing of the entries that were taken. Its hit word is then passed to the
 channel's bank. Because every hit closes exactly 16 periods after its coarse
 time, each lane passes its hits in time order, and hits of one period in
 channel order.
