@@ -41,6 +41,10 @@ on extracted parasitics.
   fill, and the hand-off views have not been completed. Hold at global route
   misses by up to 0.76 ns on 2,173 endpoints, from clock wires that detour
   round the SRAM column.
+- In `shift`, the 20 ADC inputs miss hold by up to 0.466 ns after the tree
+  (minimum input delay 0 ns against about 2 ns of clock insertion).
+- The testbench's uplink receiver always starts at reset, so a receiver that
+  joins the uplink mid-stream, or misses one frame pulse, is not simulated.
 - The full `signoff run` has not been made, so timing with extracted
   parasitics, clock skew at the port registers, power, IR drop, DRC and LVS
   are unmeasured.
