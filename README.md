@@ -43,6 +43,10 @@ on extracted parasitics.
   round the SRAM column.
 - In `shift`, the 20 ADC inputs miss hold by up to 0.466 ns after the tree
   (minimum input delay 0 ns against about 2 ns of clock insertion).
+- `troon_adc_rx` counts at most 15 lost frames between two stored entries,
+  so with `core_clk` slower than about 200 ns or stopped the DROPPED
+  counters undercount, while the specification counts every lost frame. No
+  run goes that slow.
 - The testbench's uplink receiver always starts at reset, so a receiver that
   joins the uplink mid-stream, or misses one frame pulse, is not simulated.
 - The full `signoff run` has not been made, so timing with extracted
