@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 DESIGN := troon_roc
 THREADS ?= 8
+ROUTE_THREADS ?= 12
 
 BUILD ?= build/$(DESIGN)
 REPORTS := $(BUILD)/reports
@@ -22,14 +23,23 @@ SDC := constraints/func.sdc
 MODES := func bist shift
 COMMON := flow/setup.tcl flow/settings.tcl
 
+# a stage hashes its own settings and those of the stages before it
+SETTINGS_synth := flow/settings/synth.tcl
+SETTINGS_floorplan := $(SETTINGS_synth) flow/settings/floorplan.tcl
+SETTINGS_pdn := $(SETTINGS_floorplan) flow/settings/pdn.tcl
+SETTINGS_place := $(SETTINGS_pdn) flow/settings/place.tcl
+SETTINGS_cts := $(SETTINGS_place) flow/settings/cts.tcl
+SETTINGS_route := $(SETTINGS_cts) flow/settings/route.tcl
+SETTINGS_finish := $(SETTINGS_route) flow/settings/finish.tcl
+
 # A stage runs again when the hash of its inputs changes, whatever their dates.
 define stamp
 	@mkdir -p $(STAMPS) $(REPORTS)
-	@{ echo "THREADS=$(THREADS)"; sha1sum $(1); } | sha1sum > $@.new
+	@{ echo "THREADS=$(or $(2),$(THREADS))"; sha1sum $(1); } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route finish views signoff ci-flow check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place cts global_route route finish views signoff ci-flow check-floorplan check-floorplan-fault \
   report-modes early clean FORCE ci function
 
 all: finish
@@ -39,32 +49,33 @@ floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
+global_route: $(BUILD)/6_0_global.odb
 route: $(BUILD)/6_route.odb
 finish: $(BUILD)/final.gds
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(COMMON) flow/synth.tcl)
+	$(call stamp,$(RTL_FILES) $(COMMON) $(SETTINGS_synth) flow/synth.tcl)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha
 	$(TIME) -o $(REPORTS)/synth.time $(YOSYS) -c flow/synth.tcl > $(REPORTS)/synth.log 2>&1 \
 	  || { tail -20 $(REPORTS)/synth.log; exit 1; }
 
 $(STAMPS)/floorplan.sha: $(BUILD)/1_synth.v FORCE
-	$(call stamp,$(BUILD)/1_synth.v $(COMMON) flow/floorplan.tcl)
+	$(call stamp,$(BUILD)/1_synth.v $(COMMON) $(SETTINGS_floorplan) flow/floorplan.tcl)
 
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(TIME) -o $(REPORTS)/floorplan.time $(OPENROAD) flow/floorplan.tcl > $(REPORTS)/floorplan.log 2>&1 \
 	  || { tail -20 $(REPORTS)/floorplan.log; exit 1; }
 
 $(STAMPS)/pdn.sha: $(BUILD)/2_floorplan.odb FORCE
-	$(call stamp,$(BUILD)/2_floorplan.odb $(COMMON) flow/pdn.tcl)
+	$(call stamp,$(BUILD)/2_floorplan.odb $(COMMON) $(SETTINGS_pdn) flow/pdn.tcl)
 
 $(BUILD)/3_pdn.odb: $(STAMPS)/pdn.sha
 	$(TIME) -o $(REPORTS)/pdn.time $(OPENROAD) flow/pdn.tcl > $(REPORTS)/pdn.log 2>&1 \
 	  || { tail -20 $(REPORTS)/pdn.log; exit 1; }
 
 $(STAMPS)/place.sha: $(BUILD)/3_pdn.odb FORCE
-	$(call stamp,$(BUILD)/3_pdn.odb $(SDC) $(COMMON) flow/place.tcl)
+	$(call stamp,$(BUILD)/3_pdn.odb $(SDC) $(COMMON) $(SETTINGS_place) flow/place.tcl)
 
 # an SDC line that matches nothing only warns in OpenSTA, so the log is searched for it
 $(BUILD)/4_place.odb: $(STAMPS)/place.sha
@@ -73,7 +84,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.sha
 	@if grep -E 'WARNING STA-[0-9]+\].*not found' $(REPORTS)/place.log; then rm -f $@; exit 1; fi
 
 $(STAMPS)/cts.sha: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$(BUILD)/4_place.odb $(SDC) constraints/shift.sdc $(COMMON) flow/cts.tcl flow/cts_repair.tcl)
+	$(call stamp,$(BUILD)/4_place.odb $(SDC) constraints/shift.sdc $(COMMON) $(SETTINGS_cts) flow/cts.tcl flow/cts_repair.tcl)
 
 # the tree in func, then repair in func and shift together
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha
@@ -83,15 +94,23 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha
 	  || { tail -20 $(REPORTS)/cts_repair.log; exit 1; }
 	@if grep -E 'WARNING STA-[0-9]+\].*not found' $(REPORTS)/cts.log $(REPORTS)/cts_repair.log; then rm -f $@; exit 1; fi
 
-$(STAMPS)/route.sha: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$(BUILD)/5_cts.odb $(COMMON) flow/route.tcl)
+$(STAMPS)/global_route.sha: $(BUILD)/5_cts.odb FORCE
+	$(call stamp,$(BUILD)/5_cts.odb constraints/shift.sdc $(SDC) $(COMMON) $(SETTINGS_route) flow/global_route.tcl)
+
+$(BUILD)/6_0_global.odb: $(STAMPS)/global_route.sha
+	$(TIME) -o $(REPORTS)/global_route.time $(OPENROAD) flow/global_route.tcl > $(REPORTS)/global_route.log 2>&1 \
+	  || { tail -20 $(REPORTS)/global_route.log; exit 1; }
+
+# detailed routing takes most of the flow's time, so it gets threads of its own
+$(STAMPS)/route.sha: $(BUILD)/6_0_global.odb FORCE
+	$(call stamp,$(BUILD)/6_0_global.odb $(COMMON) $(SETTINGS_route) flow/route.tcl,$(ROUTE_THREADS))
 
 $(BUILD)/6_route.odb: $(STAMPS)/route.sha
-	$(TIME) -o $(REPORTS)/route.time $(OPENROAD) flow/route.tcl > $(REPORTS)/route.log 2>&1 \
-	  || { tail -20 $(REPORTS)/route.log; exit 1; }
+	THREADS=$(ROUTE_THREADS) $(TIME) -o $(REPORTS)/route.time openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl \
+	  > $(REPORTS)/route.log 2>&1 || { tail -20 $(REPORTS)/route.log; exit 1; }
 
 $(STAMPS)/finish.sha: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$(BUILD)/6_route.odb $(COMMON) flow/finish.tcl scripts/stream_gds.py)
+	$(call stamp,$(BUILD)/6_route.odb $(COMMON) $(SETTINGS_finish) flow/finish.tcl scripts/stream_gds.py)
 
 $(BUILD)/final.gds: $(STAMPS)/finish.sha
 	$(TIME) -o $(REPORTS)/finish.time $(OPENROAD) flow/finish.tcl > $(REPORTS)/finish.log 2>&1 \

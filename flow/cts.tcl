@@ -42,6 +42,124 @@ foreach iterm $test_inputs {
   $iterm connect $root_net
 }
 
+# clock nets across the SRAM column
+
+# The global router has no vertical track over an SRAM, so a clock net with
+# sinks in two pair channels, or a buffer legalized into one channel for sinks
+# in the next, detours round the end of the column and arrives late at its
+# registers. Such buffers are moved to their sinks, and a net whose sinks
+# lie in several channels is split with a copy of its buffer in each.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $settings(sram_master)} {
+    regexp {gen_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
+    set sram_box($bank) [$inst getBBox]
+  }
+}
+set column_x1 [$sram_box(0) xMin]
+set column_x2 [$sram_box(0) xMax]
+
+proc column_region {x y} {
+  global column_x1 column_x2 sram_box dbu
+  if {$x < $column_x1 || $x > $column_x2} {
+    return side
+  }
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set channel_y1 [expr {[$sram_box([expr {2 * $pair}]) yMax] - 10 * $dbu}]
+    set channel_y2 [expr {[$sram_box([expr {2 * $pair + 1}]) yMin] + 10 * $dbu}]
+    if {$y >= $channel_y1 && $y <= $channel_y2} {
+      return channel$pair
+    }
+  }
+  return [expr {$y < [$sram_box(0) yMin] ? "south" : "north"}]
+}
+
+proc centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# Sinks beside the column are reached through a channel's mouth and stay
+# with the buffer. Buffers driven by a pad or a clock gate stay where they
+# are, because a longer input net there slows the whole tree. The nets are
+# visited three times, because a moved buffer changes the net that drives it.
+set moved 0
+set copies 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set groups [dict create]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        dict lappend groups [column_region $x $y] $iterm
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf* [[$driver getInst] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set keys [lsearch -all -inline -not [dict keys $groups] side]
+    if {[llength $keys] == 0} {
+      continue
+    }
+    set home [lindex $keys 0]
+    foreach key $keys {
+      if {[llength [dict get $groups $key]] > [llength [dict get $groups $home]]} {
+        set home $key
+      }
+    }
+    set input_net [[$buffer findITerm A] getNet]
+    if {$input_net eq "NULL"} {
+      continue
+    }
+    set parent [$input_net getFirstOutput]
+    if {$parent eq "NULL" || ![string match clkbuf* [[$parent getInst] getName]]} {
+      continue
+    }
+    lassign [centroid [list $driver]] x y
+    if {[column_region $x $y] ni [list $home side]} {
+      $buffer setLocation {*}[centroid [dict get $groups $home]]
+      incr moved
+    }
+    foreach key $keys {
+      if {$key eq $home} {
+        continue
+      }
+      if {[llength [$input_net getITerms]] >= 9} {
+        utl::warn FLW 32 "[$net getName] keeps sinks in $key, its driver's net is full"
+        continue
+      }
+      set name [$buffer getName]_${key}_$copies
+      set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+      set copy_net [odb::dbNet_create $block ${name}_net]
+      $copy_net setSigType CLOCK
+      [$copy findITerm A] connect $input_net
+      [$copy findITerm X] connect $copy_net
+      set sinks [dict get $groups $key]
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation {*}[centroid $sinks]
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+  }
+}
+utl::info FLW 31 "clock buffers moved to their sinks: $moved, copied for sinks in another channel: $copies"
+
 estimate_parasitics -placement
 detailed_placement
 

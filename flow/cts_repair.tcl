@@ -16,27 +16,37 @@ set_false_path -to [get_ports {up_data[*] up_frame}]
 repair_timing -setup -repair_tns 100 -setup_margin $settings(setup_margin_cts)
 repair_timing -hold -hold_margin $settings(hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
 
-# scan input delay
+# remaining hold misses
 
-# In shift the scan inputs arrive at 0 ns against about 2 ns of insertion, and
-# repair_timing gives up on the chain heads (RSZ-0064) after three delay cells.
-# A delay cell goes in front of each failing head until its hold is met.
+# repair_timing gives up (RSZ-0064) on SRAM inputs, whose clock comes from the
+# tree's macro branch, on scan data inputs and synchronizers between branches
+# of the tree, and on registers behind input pads. A delay cell goes in front
+# of each failing pin with at least 1 ns of setup slack until its hold is met.
 set delay_cell sg13g2_dlygate4sd3_1
 set delay_count 0
-for {set round 0} {$round < 4} {incr round} {
-  set paths [find_timing_paths -path_delay min -scenes shift_fast -from [get_ports {scan_in[*]}] \
-    -slack_max $settings(hold_margin) -group_path_count 8 -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
+for {set round 0} {$round < 6} {incr round} {
+  set endpoints [lmap path [find_timing_paths -path_delay min -scenes {func_fast shift_fast} \
+    -slack_max $settings(hold_margin) -group_path_count 1000 -endpoint_path_count 1] {
+    get_property $path endpoint
+  }]
+  set pins {}
+  foreach endpoint $endpoints {
+    set setup_paths [find_timing_paths -path_delay max -scenes {func_slow shift_fast} -to $endpoint]
+    if {[llength $setup_paths] == 0 || [get_property [lindex $setup_paths 0] slack] > 1.0} {
+      lappend pins $endpoint
+    }
+  }
+  if {[llength $pins] == 0} {
     break
   }
-  foreach path $paths {
-    insert_buffer -buffer_cell $delay_cell -load_pins [get_property $path endpoint] \
-      -buffer_name scan_delay_$delay_count -net_name scan_delay_net_$delay_count
+  foreach pin [lsort -unique $pins] {
+    insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+      -buffer_name hold_delay_$delay_count -net_name hold_delay_net_$delay_count
     incr delay_count
   }
   estimate_parasitics -placement
 }
-utl::info FLW 70 "$delay_count delay cells ahead of the scan chain heads"
+utl::info FLW 70 "$delay_count delay cells ahead of pins that repair_timing left short of hold"
 
 global_connect
 detailed_placement

@@ -1,0 +1,98 @@
+source flow/setup.tcl
+source flow/settings.tcl
+
+# OpenSTA measures no clock arrival for the first mode that a session reads,
+# so here the port delays of shift count from the ideal clock edge instead of
+# the registers' mean arrival, which asks more hold of the input paths than
+# sign-off does.
+read_stage_modes $build_dir/5_cts.odb
+set_parasitics
+set_dont_use $settings(dont_use)
+set block [ord::get_db_block]
+
+# the forwarded clock is judged one corner at a time, as after the tree
+set_false_path -to [get_ports {up_data[*] up_frame}]
+
+# The SRAM abstract has no antenna figures, so a net across its edge can break
+# the rule in the GDS while check_antennas passes. A diode goes beside every
+# SRAM input and beside every gate that an SRAM output drives.
+set diode_master [[ord::get_db] findMaster $settings(antenna_cell)]
+set diode_count 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      set targets [list $iterm]
+    } else {
+      set targets [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+    }
+    foreach target $targets {
+      lassign [$target getAvgXY] found x y
+      set diode [odb::dbInst_create $block $diode_master antenna_$diode_count]
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      incr diode_count
+    }
+  }
+}
+utl::info FLW 50 "$diode_count antenna diodes at the SRAM pins"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# The tree's non-default rules are dropped, because the global router spends
+# its congestion iterations with them and then drops them itself (GRT-0273).
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# global route
+foreach {layer adjustment} $settings(routing_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $settings(signal_layers)
+
+# The router reads each SRAM layer's obstruction as one box over the macro,
+# while the detailed router finds the real gaps between the SRAM's Metal4
+# straps. A few gcells left over the column are therefore allowed.
+global_route -congestion_iterations $settings(congestion_iterations) -allow_congestion \
+  -congestion_report_file $report_dir/route_congestion.rpt -verbose
+
+# repair on the global routes
+estimate_parasitics -global_routing
+set file [open $report_dir/global_route_before.txt w]
+foreach {scene side} {func_slow max func_fast min shift_fast min} {
+  puts $file [format "%-12s %s %8.3f ns" $scene $side [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
+}
+close $file
+repair_design
+repair_timing -setup -setup_margin $settings(setup_margin_cts)
+repair_timing -hold -hold_margin $settings(hold_margin_route) -max_buffer_percent $settings(hold_buffer_percent)
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+# antennas
+repair_antennas -ratio_margin $settings(antenna_margin)
+check_placement -verbose
+write_db $build_dir/6_0_global.odb.tmp
+file rename -force $build_dir/6_0_global.odb.tmp $build_dir/6_0_global.odb
+
+# reports
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes func_slow -fields {slew cap fanout} > $report_dir/global_route_setup.txt
+report_checks -path_delay min -scenes {func_fast shift_fast} -fields {slew cap fanout} > $report_dir/global_route_hold.txt
+set file [open $report_dir/global_route_summary.txt w]
+puts $file [format "%-32s %10.3f ns" "setup WNS, func, slow" [expr {[sta::worst_slack_scene func_slow max] * 1e9}]]
+puts $file [format "%-32s %10.3f ns" "hold WNS, func, fast" [expr {[sta::worst_slack_scene func_fast min] * 1e9}]]
+puts $file [format "%-32s %10.3f ns" "hold WNS, shift, fast" [expr {[sta::worst_slack_scene shift_fast min] * 1e9}]]
+close $file
