@@ -364,6 +364,20 @@ left hold misses of up to 1.6 ns in ``shift``. The forwarded clock is judged
 with one corner loaded at a time, because with two corners OpenSTA mixes the
 latencies of the generated clock.
 
+No clock net below the first level of a tree may join two pair channels,
+for the same reason as the signal nets: its wire would detour round the
+column and arrive late at its registers. After the tree is built, a buffer
+that stands in one channel for sinks in another is moved to its sinks, and a
+net with sinks in several channels gets a copy of its buffer in each of them
+(run record ``runs/clock-channels.rst``). The pins that timing repair leaves
+short of hold (scan data between branches of the tree, SRAM inputs, the
+first stages of the pointer synchronizers in ``shift``) get delay cells
+where their setup slack allows it. Hold on the routed design is repaired the
+same way, followed by an incremental route.
+
+Port delays count from the mean clock arrival at the registers of their
+clock, as the sign-off reads port budgets.
+
 Test
 ----
 

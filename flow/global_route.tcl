@@ -76,13 +76,18 @@ foreach {scene side} {func_slow max func_fast min shift_fast min} {
 close $file
 repair_design
 repair_timing -setup -setup_margin $settings(setup_margin_cts)
-repair_timing -hold -hold_margin $settings(hold_margin_route) -max_buffer_percent $settings(hold_buffer_percent)
+
+# Hold is left to the stage after detailed routing. Each hold buffer here
+# reroutes its net, and the repair had not finished 1,536 endpoints in ten
+# minutes on one thread.
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
 
-# antennas
-repair_antennas -ratio_margin $settings(antenna_margin)
+# Antenna repair is left out. With overflow left on the global routes, the
+# incremental reroute after 337 diodes had not ended after eight minutes, as
+# in the pass before. The diodes at the SRAM pins stay, and the routed
+# design's antenna check gives what is left.
 check_placement -verbose
 write_db $build_dir/6_0_global.odb.tmp
 file rename -force $build_dir/6_0_global.odb.tmp $build_dir/6_0_global.odb

@@ -55,17 +55,25 @@ for layer, datatype in nofill_layers:
 plain = build / "final_plain.gds"
 merged.write(str(plain))
 
-# seal ring and metal fill in the top cell
+# seal ring and fill in the top cell
 die = layout.cell(design).dbbox()
 environment = dict(os.environ, PDK="ihp-sg13g2", KLAYOUT_PATH=str(kit_scripts.parent.parent))
 sealed = build / "final_sealed.gds"
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", str(kit_scripts / "sealring.py"),
                 "-rd", f"width={die.width()}", "-rd", f"height={die.height()}",
                 "-rd", f"input={plain}", "-rd", f"output={sealed}"], check=True, env=environment)
+
+# The kit's Activ and GatPoly fill does not finish on a die of this size.
+# fill_front.py fills those layers and Metal1 outside the cells first, and
+# the kit's metal fill then keeps its distance to that Metal1 fill.
+fill_front = Path(__file__).with_name("fill_front.py")
+front = build / "final_front.gds"
+subprocess.run([sys.executable, str(fill_front), str(sealed), str(front)], check=True)
 filled = build / "final_filled.gds"
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", str(kit_scripts / "filler.py"),
-                "-rd", "no_activ", "-rd", f"output_file={filled}", str(sealed)],
+                "-rd", "no_activ", "-rd", f"output_file={filled}", str(front)],
                check=True, env=environment)
+subprocess.run([sys.executable, str(fill_front), "--check", str(filled)], check=True)
 
 # markers off, then the checks on the streamed chip
 final = db.Layout()

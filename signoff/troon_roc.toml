@@ -63,13 +63,8 @@ from = ["u_core.gen_port[*].u_adc_port.u_fifo.gen_read_sync[*].u_sync.d_reg", "u
 reason = "Gray-coded FIFO pointers, one bit into each two-stage synchronizer"
 
 # In test mode rst_n drives every domain's reset directly, past the
-# synchronizers, and the tester holds it static through shift and capture.
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "test-mode reset bypass: rst_n is held high by the tester while patterns shift and capture"
-
+# synchronizers. shift holds it high by case analysis, because the tester
+# keeps it static through shift and capture, so it makes no crossing there.
 [[crossing]]
 scheme = "reset"
 modes = ["func", "bist"]

@@ -3,7 +3,10 @@
 # derated by only 5%.
 set settings(routing_adjustment) {Metal2 0.5 Metal3 0.5 Metal4 0.05 Metal5 0.15}
 set settings(congestion_iterations) 10
-set settings(hold_margin_route) 0.05
 set settings(antenna_cell) sg13g2_antennanp
-set settings(antenna_margin) 30
 set settings(route_iterations) 30
+
+# hold fixes on the routed design
+set settings(hold_margin_eco) 0.03
+set settings(setup_room_eco) 0.5
+set settings(eco_rounds) 4
