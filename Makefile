@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts global_route route eco finish views signoff ci-flow check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place cts global_route route finish views signoff ci-flow check-floorplan check-floorplan-fault \
   report-modes early clean FORCE ci function
 
 all: finish
@@ -51,7 +51,6 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 global_route: $(BUILD)/6_0_global.odb
 route: $(BUILD)/6_route.odb
-eco: $(BUILD)/6_1_eco.odb
 finish: $(BUILD)/final.gds
 
 $(STAMPS)/synth.sha: FORCE
@@ -110,16 +109,8 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sha
 	THREADS=$(ROUTE_THREADS) $(TIME) -o $(REPORTS)/route.time openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl \
 	  > $(REPORTS)/route.log 2>&1 || { tail -20 $(REPORTS)/route.log; exit 1; }
 
-$(STAMPS)/eco.sha: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$(BUILD)/6_route.odb constraints/shift.sdc $(SDC) $(COMMON) $(SETTINGS_route) flow/eco.tcl,$(ROUTE_THREADS))
-
-# hold fixes by delay cells on the routed design, then an incremental route
-$(BUILD)/6_1_eco.odb: $(STAMPS)/eco.sha
-	THREADS=$(ROUTE_THREADS) $(TIME) -o $(REPORTS)/eco.time openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl \
-	  > $(REPORTS)/eco.log 2>&1 || { tail -20 $(REPORTS)/eco.log; exit 1; }
-
-$(STAMPS)/finish.sha: $(BUILD)/6_1_eco.odb FORCE
-	$(call stamp,$(BUILD)/6_1_eco.odb $(COMMON) $(SETTINGS_finish) flow/finish.tcl scripts/stream_gds.py scripts/fill_front.py)
+$(STAMPS)/finish.sha: $(BUILD)/6_route.odb FORCE
+	$(call stamp,$(BUILD)/6_route.odb $(COMMON) $(SETTINGS_finish) flow/finish.tcl scripts/stream_gds.py scripts/fill_front.py)
 
 $(BUILD)/final.gds: $(STAMPS)/finish.sha
 	$(TIME) -o $(REPORTS)/finish.time $(OPENROAD) flow/finish.tcl > $(REPORTS)/finish.log 2>&1 \

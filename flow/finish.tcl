@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/settings.tcl
 
-read_stage $build_dir/6_1_eco.odb
+read_stage $build_dir/6_route.odb
 set block [ord::get_db_block]
 
 # Plain fill only, because the kit's decap cells break M1.b next to some
@@ -19,7 +19,8 @@ set strip_x1 [expr {$keepout_x1 - $dbu}]
 set removed 0
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[$box xMax] <= $strip_x1 || [$box xMin] >= $keepout_x1 || [$box yMin] >= $keepout_y2} {
+  if {[$box xMax] <= $strip_x1 || [$box xMin] >= $keepout_x1 || [$box yMin] >= $keepout_y2
+      || [$box yMax] <= [$core yMin]} {
     continue
   }
   if {[[$inst getMaster] getName] in $settings(fill_cells)} {

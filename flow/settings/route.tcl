@@ -6,7 +6,3 @@ set settings(congestion_iterations) 10
 set settings(antenna_cell) sg13g2_antennanp
 set settings(route_iterations) 30
 
-# hold fixes on the routed design
-set settings(hold_margin_eco) 0.03
-set settings(setup_room_eco) 0.5
-set settings(eco_rounds) 4
