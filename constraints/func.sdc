@@ -39,15 +39,13 @@ set_load 5.0 [all_outputs]
 
 # ADC ports
 set adc_inputs [get_ports {adc_data[*] adc_frame[*]}]
-set adc_clock [at_mean_arrival adc_clk]
-set_input_delay {*}$adc_clock -max 4.5 $adc_inputs
-set_input_delay {*}$adc_clock -min 1.0 $adc_inputs
+set_input_delay -clock adc_clk -max 4.5 $adc_inputs
+set_input_delay -clock adc_clk -min 1.0 $adc_inputs
 
 # downlink
 set downlink_inputs [get_ports {dl_data[*]}]
-set downlink_clock [at_mean_arrival dl_clk]
-set_input_delay {*}$downlink_clock -max 11.0 $downlink_inputs
-set_input_delay {*}$downlink_clock -min 0.0 $downlink_inputs
+set_input_delay -clock dl_clk -max 11.0 $downlink_inputs
+set_input_delay -clock dl_clk -min 0.0 $downlink_inputs
 
 # uplink
 set uplink_outputs [get_ports {up_data[*] up_frame}]

@@ -29,12 +29,11 @@ set_case_analysis 1 [get_ports rst_n]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 
-# every port against the scan clock's mean arrival at the registers
+# every port against the scan clock at its pin
 set inputs [get_ports {adc_clk dl_clk scan_en adc_data[*] adc_frame[*] dl_data[*] scan_in[*]}]
-set scan_clock [at_mean_arrival core_clk]
-set_input_delay {*}$scan_clock -max 20.0 $inputs
-set_input_delay {*}$scan_clock -min 0.0 $inputs
+set_input_delay -clock core_clk -max 20.0 $inputs
+set_input_delay -clock core_clk -min 0.0 $inputs
 
 set outputs [all_outputs]
-set_output_delay {*}$scan_clock -max 20.0 $outputs
-set_output_delay {*}$scan_clock -min 0.0 $outputs
+set_output_delay -clock core_clk -max 20.0 $outputs
+set_output_delay -clock core_clk -min 0.0 $outputs

@@ -42,8 +42,7 @@ The timing is signed off with every input driven by the equivalent of an
 are those of the plan: ADC data 1.0 ns to 4.5 ns after ``adc_clk``, downlink
 data up to 11 ns after ``dl_clk``, uplink data valid from 6.0 ns before the
 rising edge of ``up_clk`` to that edge, and scan ports 20 ns at 25 MHz.
-The input budgets count from the mean arrival of the port's clock at its
-registers inside the chip, which the hand-off SDC names as a reference pin.
+The budgets count from the clock's edge at its pad.
 ``test_mode`` and ``scan_en`` must be tied low in operation. In test mode the
 tester must hold ``rst_n`` high while patterns shift and capture, and pulse
 it only between patterns, since its timing against ``core_clk`` is not

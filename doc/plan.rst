@@ -375,8 +375,8 @@ first stages of the pointer synchronizers in ``shift``) get delay cells
 where their setup slack allows it. Hold on the routed design is repaired the
 same way, followed by an incremental route.
 
-Port delays count from the mean clock arrival at the registers of their
-clock, as the sign-off reads port budgets.
+Port budgets are pin timing: each port delay counts from its clock's edge
+at the clock pad, so the tree's insertion is inside the budget.
 
 Test
 ----

@@ -1,10 +1,6 @@
 source flow/setup.tcl
 source flow/settings.tcl
 
-# OpenSTA measures no clock arrival for the first mode that a session reads,
-# so here the port delays of shift count from the ideal clock edge instead of
-# the registers' mean arrival, which asks more hold of the input paths than
-# sign-off does.
 read_stage_modes $build_dir/5_cts.odb
 set_parasitics
 set_dont_use $settings(dont_use)

@@ -16,9 +16,11 @@ module troon_sram (
   logic memory_enable;
   logic bist_memory_enable;
 
-  // both ports stay idle in test mode
+  // Both ports stay idle in test mode. The BIST port of a bank outside the
+  // pair under test stays idle too, because the SRAM's views charge a BIST
+  // access whenever A_BIST_MEN is high, whatever A_BIST_EN is.
   assign memory_enable = enable & ~test_mode;
-  assign bist_memory_enable = bist_enable & ~test_mode;
+  assign bist_memory_enable = bist_enable & bist_select & ~test_mode;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK      (clk),

@@ -46,15 +46,21 @@ whose setup slack is over 1 ns, for up to six rounds::
 Port budgets
 ------------
 
-The port delays now count from the registers' mean clock arrival
-(``at_mean_arrival``), as the sign-off reads port budgets. In the flow's
-session with both modes, OpenSTA measures no arrival for the first mode
-read, so shift's inputs there still count from the ideal edge. Re-reading
-the SDC of a mode, or setting the command mode, either wrote into the other
-mode or crashed OpenSTA (``ArrivalVisitor::enqueueRefPinInputDelays``) once
-both modes had reference pins, so the flow keeps the pessimistic view and
-the input paths carry more delay than sign-off needs. The hold repair had put
-five delay cells on the ``rst_n`` path in shift, which left the 7.407 ns
-bound of ``rst_n`` in func at -0.03 ns. The tester holds ``rst_n`` high
-while patterns shift and capture, so ``constraints/shift.sdc`` now holds it
-at 1 by case analysis, and the cells are no longer inserted.
+For one run the port delays counted from the registers' mean clock arrival
+(``at_mean_arrival``). In the flow's session with both modes OpenSTA
+measured no arrival for the first mode read, so shift's inputs there still
+counted from the ideal edge, and re-reading the SDC of a mode either wrote
+into the other mode or crashed OpenSTA
+(``ArrivalVisitor::enqueueRefPinInputDelays``) once both modes had reference
+pins. The sign-off run on that layout then failed the budgets, because at
+the pads it reads them against the pin edge::
+
+  fail input_delay/func: adc_data[0], adc_data[10], adc_data[11] and 17 more: [2.9, 6.4] ns against the pin edge
+    at slow_1p08V_125C (min at most 1, max at least 4.5)
+
+The port delays are therefore back on the clock pins, which is also what
+the flow's shift view had used. The hold repair had put five delay cells on
+the ``rst_n`` path in shift, which left the 7.407 ns bound of ``rst_n`` in
+func at -0.03 ns. The tester holds ``rst_n`` high while patterns shift and
+capture, so ``constraints/shift.sdc`` now holds it at 1 by case analysis,
+and the cells are no longer inserted.

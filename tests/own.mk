@@ -1,26 +1,50 @@
 OWN := build/own
 OWN_THREADS := $(shell echo $$(( $(THREADS) < 4 ? $(THREADS) : 4 )))
 NETLIST_ODB ?= $(BUILD)/4_place.odb
+NETLIST := $(OWN)/netlist/$(DESIGN).v
 
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 CELL_LIBERTY := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-CELL_MODELS := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CELL_PRIMITIVES := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v
+CELL_MODEL := $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 IO_MODEL := $(KIT_REF)/sg13g2_io/verilog/sg13g2_io.v
 SRAM_MODEL := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+DELAYED_CELL_MODEL := $(OWN)/icarus/sg13g2_stdcell.v
+
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+CORE_PERIOD := $(shell python3 -c 'import json; print(next(c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "core_clk"))')
 
 # The kit's pads drive their top-level ports as inouts, which Verilator
 # reports as ASSIGNIN errors.
 VERILATE := verilator --binary --timing --timescale 1ns/1ps -j $(OWN_THREADS) --build-jobs $(OWN_THREADS) \
   -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN -CFLAGS -O1
+VERILATE_NETLIST := $(VERILATE) --x-initial unique --output-split 20000 --output-split-cfuncs 1000
+NETLIST_START := +verilator+rand+reset+2 +verilator+seed+7
 ICARUS := iverilog -g2012 -DFUNCTIONAL
 
-.PHONY: scan-shift scan-shift-fault x-check x-check-fault bist-fault bist-fault-fault
+.PHONY: scan-shift scan-shift-fault x-check x-check-fault bist-fault bist-fault-fault bist-power bist-power-fault
 
 # cell models from Liberty, without the clock gates
 $(OWN)/cells.v: $(CELL_LIBERTY)
 	mkdir -p $(OWN)
 	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# Icarus runs the kit's zero-delay primitives in event order, so a flop at the
+# end of a long clock branch can take the new value of a flop on a short one.
+# A copy of the models gives every Q and Q_N 10 ps.
+$(DELAYED_CELL_MODEL): $(CELL_MODEL)
+	mkdir -p $(@D)
+	sed -E 's/^(\s*)(buf|not) \((Q|Q_N), /\1\2 #0.01 (\3, /' $< > $@.new
+	grep -q 'buf #0.01 (Q, ' $@.new || { echo "no flop output found in $<"; exit 1; }
+	mv $@.new $@
+
+# netlist of NETLIST_ODB, replaced only when its text changes
+$(NETLIST): FORCE
+	mkdir -p $(@D)
+	ODB=$(NETLIST_ODB) NETLIST=$@.new openroad -no_init -threads 1 -exit scripts/scan_shift.tcl \
+	  > $(@D)/netlist.log 2>&1 || { tail -5 $(@D)/netlist.log; exit 1; }
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # scan shift
 scan-shift: $(OWN)/cells.v
@@ -42,44 +66,88 @@ scan-shift-fault: $(OWN)/cells.v
 	cat $(OWN)/scan_shift_fault/result.txt
 	grep -q "^chain [0-3] .* FAIL" $(OWN)/scan_shift_fault/result.txt
 
-# four-state simulation after reset
-x-check:
+# four-state simulation of the netlist after reset
+x-check: $(NETLIST) $(DELAYED_CELL_MODEL)
 	mkdir -p $(OWN)/x_check
-	$(ICARUS) -s x_check_tb -o $(OWN)/x_check/sim $(CELL_MODELS) $(IO_MODEL) $(SRAM_MODEL) $(RTL_FILES) \
-	  tests/x_check_tb.sv > $(OWN)/x_check/build.log 2>&1 || { grep -E ": error|error\(s\)" $(OWN)/x_check/build.log | awk '!seen[$$0]++'; exit 1; }
+	$(ICARUS) -s x_check_tb -o $(OWN)/x_check/sim $(CELL_PRIMITIVES) $(DELAYED_CELL_MODEL) $(IO_MODEL) $(SRAM_MODEL) \
+	  $(NETLIST) tests/x_check_tb.sv > $(OWN)/x_check/build.log 2>&1 \
+	  || { grep -E ": error|error\(s\)" $(OWN)/x_check/build.log | awk '!seen[$$0]++'; exit 1; }
 	vvp -n $(OWN)/x_check/sim | tee $(OWN)/x_check/run.log
 	grep -q "^x-check PASS" $(OWN)/x_check/run.log
 
-# up_clk loses its reset value in a copy of the uplink
-x-check-fault:
+# the up_clk divider loses its reset in a copy of the netlist
+x-check-fault: $(DELAYED_CELL_MODEL)
 	mkdir -p $(OWN)/x_check_fault
-	sed -f tests/cases/x_check_fault.sed rtl/troon_uplink.sv > $(OWN)/x_check_fault/troon_uplink.sv
-	if cmp -s rtl/troon_uplink.sv $(OWN)/x_check_fault/troon_uplink.sv; then \
-	  echo "tests/cases/x_check_fault.sed changed nothing in rtl/troon_uplink.sv"; exit 1; fi
-	$(ICARUS) -s x_check_tb -o $(OWN)/x_check_fault/sim $(CELL_MODELS) $(IO_MODEL) $(SRAM_MODEL) \
-	  $(filter-out rtl/troon_uplink.sv,$(RTL_FILES)) $(OWN)/x_check_fault/troon_uplink.sv tests/x_check_tb.sv \
-	  > $(OWN)/x_check_fault/build.log 2>&1 || { grep -E ": error|error\(s\)" $(OWN)/x_check_fault/build.log | awk '!seen[$$0]++'; exit 1; }
+	ODB=$(NETLIST_ODB) NETLIST=$(OWN)/x_check_fault/netlist.v openroad -no_init -threads 1 -exit \
+	  tests/cases/x_check_fault.tcl > $(OWN)/x_check_fault/netlist.log 2>&1 \
+	  || { tail -5 $(OWN)/x_check_fault/netlist.log; exit 1; }
+	$(ICARUS) -s x_check_tb -o $(OWN)/x_check_fault/sim $(CELL_PRIMITIVES) $(DELAYED_CELL_MODEL) $(IO_MODEL) \
+	  $(SRAM_MODEL) $(OWN)/x_check_fault/netlist.v tests/x_check_tb.sv > $(OWN)/x_check_fault/build.log 2>&1 \
+	  || { grep -E ": error|error\(s\)" $(OWN)/x_check_fault/build.log | awk '!seen[$$0]++'; exit 1; }
 	if vvp -n $(OWN)/x_check_fault/sim > $(OWN)/x_check_fault/run.log; then \
-	  cat $(OWN)/x_check_fault/run.log; echo "x-check passed with up_clk left without reset"; exit 1; fi
+	  cat $(OWN)/x_check_fault/run.log; echo "x-check passed with the up_clk divider left without reset"; exit 1; fi
 	cat $(OWN)/x_check_fault/run.log
 	grep -q "up_clk x" $(OWN)/x_check_fault/run.log
 
-# memory BIST with a stuck bit in bank 3, using the clock gate model of the scan testbench
-bist-fault: $(OWN)/cells.v
+# memory BIST on the netlist with a stuck bit in bank 3, using the clock gate
+# model of the scan testbench
+bist-fault: $(NETLIST) $(OWN)/cells.v
 	mkdir -p $(OWN)/bist_fault
-	$(VERILATE) --top-module bist_fault_tb --Mdir $(OWN)/bist_fault/obj -o sim $(OWN)/cells.v -v tests/scan_shift_tb.sv \
-	  $(IO_MODEL) tests/cases/sram_stuck_bit.sv $(RTL_FILES) tests/bist_fault_tb.sv \
+	$(VERILATE_NETLIST) --top-module bist_fault_tb --Mdir $(OWN)/bist_fault/obj -o sim $(OWN)/cells.v \
+	  -v tests/scan_shift_tb.sv $(IO_MODEL) tests/cases/sram_stuck_bit.sv $(NETLIST) tests/bist_fault_tb.sv \
 	  > $(OWN)/bist_fault/build.log 2>&1 || { grep -A3 "%Error" $(OWN)/bist_fault/build.log; exit 1; }
-	$(OWN)/bist_fault/obj/sim | tee $(OWN)/bist_fault/run.log
+	$(OWN)/bist_fault/obj/sim $(NETLIST_START) | tee $(OWN)/bist_fault/run.log
 	grep -q "^bist-fault PASS" $(OWN)/bist_fault/run.log
 
 # with the kit's good SRAM the bench must miss the failure it expects in bank 3
-bist-fault-fault: $(OWN)/cells.v
+bist-fault-fault: $(NETLIST) $(OWN)/cells.v
 	mkdir -p $(OWN)/bist_fault_fault
-	$(VERILATE) -DFUNCTIONAL --top-module bist_fault_tb --Mdir $(OWN)/bist_fault_fault/obj -o sim $(OWN)/cells.v \
-	  -v tests/scan_shift_tb.sv $(IO_MODEL) $(SRAM_MODEL) $(RTL_FILES) tests/bist_fault_tb.sv \
+	$(VERILATE_NETLIST) -DFUNCTIONAL --top-module bist_fault_tb --Mdir $(OWN)/bist_fault_fault/obj -o sim \
+	  $(OWN)/cells.v -v tests/scan_shift_tb.sv $(IO_MODEL) $(SRAM_MODEL) $(NETLIST) tests/bist_fault_tb.sv \
 	  > $(OWN)/bist_fault_fault/build.log 2>&1 || { grep -A3 "%Error" $(OWN)/bist_fault_fault/build.log; exit 1; }
-	if $(OWN)/bist_fault_fault/obj/sim > $(OWN)/bist_fault_fault/run.log; then \
+	if $(OWN)/bist_fault_fault/obj/sim $(NETLIST_START) > $(OWN)/bist_fault_fault/run.log; then \
 	  cat $(OWN)/bist_fault_fault/run.log; echo "bist-fault passed with a good SRAM in bank 3"; exit 1; fi
 	cat $(OWN)/bist_fault_fault/run.log
 	grep -q "bank 3 passed, expected to fail" $(OWN)/bist_fault_fault/run.log
+
+# power of BIST against the workload, each from a window of a bench run on the
+# netlist, with parasitics from placement unless a SPEF is given
+POWER := $(OWN)/bist_power
+POWER_WINDOW_NS ?= 10000
+POWER_SPEF ?=
+POWER_TEST_bist := bist
+POWER_TEST_workload := workload
+POWER_TEST_idle := workload
+
+# Synthesis names most cells with a leading underscore, which Verilator leaves
+# out of a trace unless told. Only the fast path is optimized, because at -O1
+# the trace declarations of every cell pin take far longer to compile than the
+# design itself.
+$(POWER)/obj/sim: $(NETLIST) $(OWN)/cells.v $(BENCH_FILES) tests/power_window.sv tests/power_window.vlt
+	rm -f $@
+	mkdir -p $(POWER)
+	$(filter-out -CFLAGS -O1,$(VERILATE_NETLIST)) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1" -DFUNCTIONAL \
+	  --trace --trace-underscore tests/power_window.vlt --top-module power_window --Mdir $(POWER)/obj -o sim $(OWN)/cells.v \
+	  -v tests/scan_shift_tb.sv $(IO_MODEL) $(SRAM_MODEL) $(NETLIST) $(BENCH_FILES) tests/power_window.sv \
+	  > $(POWER)/build.log 2>&1 || { grep -A3 "%Error" $(POWER)/build.log; exit 1; }
+
+$(POWER)/%.vcd: $(POWER)/obj/sim
+	rm -f $@ $@.part
+	$(POWER)/obj/sim +test=$(POWER_TEST_$*) +period_ns=$(CORE_PERIOD) +window=$* +length_ns=$(POWER_WINDOW_NS) \
+	  +dump=$@.part $(NETLIST_START) > $(POWER)/$*.log 2>&1 || { tail -5 $(POWER)/$*.log; exit 1; }
+	grep "^power window $*" $(POWER)/$*.log
+	mv $@.part $@
+
+bist-power: $(POWER)/bist.vcd $(POWER)/workload.vcd
+	ODB=$(NETLIST_ODB) SPEF=$(POWER_SPEF) BIST=$(POWER)/bist REFERENCE=$(POWER)/workload \
+	  openroad -no_init -threads $(OWN_THREADS) -exit scripts/bist_power.tcl 2>&1 | tee $(POWER)/result.txt
+	grep -q "^bist-power PASS" $(POWER)/result.txt
+
+# against a window of the workload run with the datapath held and the banks
+# empty, the comparison itself must fail
+bist-power-fault: $(POWER)/bist.vcd $(POWER)/idle.vcd
+	if ODB=$(NETLIST_ODB) SPEF=$(POWER_SPEF) BIST=$(POWER)/bist REFERENCE=$(POWER)/idle \
+	  openroad -no_init -threads $(OWN_THREADS) -exit scripts/bist_power.tcl > $(POWER)/fault.txt 2>&1; then \
+	  cat $(POWER)/fault.txt; echo "bist-power passed against an idle window"; exit 1; fi
+	cat $(POWER)/fault.txt
+	grep -q "^bist-power FAIL  BIST .* above idle" $(POWER)/fault.txt

@@ -129,7 +129,10 @@ module x_check_tb;
     if (up_clk_edges <= 100) begin
       $display("x-check FAIL  up_clk rose %0d times in %0.0f ns", up_clk_edges, RUN_NS);
     end
-    if (unknown > 0 || up_clk_edges <= 100) begin
+    if (frame_bits == 0) begin
+      $display("x-check FAIL  no reply word on the uplink");
+    end
+    if (unknown > 0 || up_clk_edges <= 100 || frame_bits == 0) begin
       $fatal(1);
     end
     $display("x-check PASS  %0d samples, %0d rising edges of up_clk and %0d with up_frame in %0.0f ns after reset",
@@ -137,4 +140,9 @@ module x_check_tb;
     $finish;
   end
 
+endmodule
+
+module bondpad_70x70 (
+  inout wire pad
+);
 endmodule
