@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts global_route route finish views signoff ci-flow check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place cts global_route route eco finish views signoff ci-flow check-floorplan check-floorplan-fault \
   report-modes early clean FORCE ci function
 
 all: finish
@@ -51,6 +51,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 global_route: $(BUILD)/6_0_global.odb
 route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_1_eco.odb
 finish: $(BUILD)/final.gds
 
 $(STAMPS)/synth.sha: FORCE
@@ -108,6 +109,16 @@ $(STAMPS)/route.sha: $(BUILD)/6_0_global.odb FORCE
 $(BUILD)/6_route.odb: $(STAMPS)/route.sha
 	THREADS=$(ROUTE_THREADS) $(TIME) -o $(REPORTS)/route.time openroad -no_init -threads $(ROUTE_THREADS) -exit flow/route.tcl \
 	  > $(REPORTS)/route.log 2>&1 || { tail -20 $(REPORTS)/route.log; exit 1; }
+
+$(STAMPS)/eco.sha: $(BUILD)/6_route.odb FORCE
+	$(call stamp,$(BUILD)/6_route.odb $(SDC) $(COMMON) $(SETTINGS_route) flow/eco.tcl,$(ROUTE_THREADS))
+
+# Repair with the sign-off's extraction on the routed design, then an
+# incremental route. The detailed router stops on wires that it reads as
+# diagonal (DRT-1010), so finish does not use this stage yet.
+$(BUILD)/6_1_eco.odb: $(STAMPS)/eco.sha
+	THREADS=$(ROUTE_THREADS) $(TIME) -o $(REPORTS)/eco.time openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl \
+	  > $(REPORTS)/eco.log 2>&1 || { tail -20 $(REPORTS)/eco.log; exit 1; }
 
 $(STAMPS)/finish.sha: $(BUILD)/6_route.odb FORCE
 	$(call stamp,$(BUILD)/6_route.odb $(COMMON) $(SETTINGS_finish) flow/finish.tcl scripts/stream_gds.py scripts/fill_front.py)

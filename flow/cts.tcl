@@ -160,6 +160,48 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 utl::info FLW 31 "clock buffers moved to their sinks: $moved, copied for sinks in another channel: $copies"
 
+# fanout limit
+
+# The tree builder gives the root buffer of a gated tree up to 16 sinks,
+# over Liberty's limit of 8. Such a net is shared out, in order of x, among
+# copies of its buffer on the same input net.
+set shared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+  if {[llength $sinks] <= 8} {
+    continue
+  }
+  set buffer [$driver getInst]
+  set input_net [[$buffer findITerm A] getNet]
+  set order [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [$iterm getAvgXY] 1]}]]
+  set groups [expr {([llength $sinks] + 7) / 8}]
+  set size [expr {([llength $sinks] + $groups - 1) / $groups}]
+  for {set group 1} {$group < $groups} {incr group} {
+    set members [lmap entry [lrange $order [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] {lindex $entry 0}]
+    set name [$buffer getName]_share_$group
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation {*}[centroid $members]
+    $copy setPlacementStatus PLACED
+    incr shared
+  }
+}
+utl::info FLW 33 "$shared clock buffers added for the fanout limit"
+
 estimate_parasitics -placement
 detailed_placement
 

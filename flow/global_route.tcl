@@ -70,8 +70,12 @@ foreach {scene side} {func_slow max func_fast min shift_fast min} {
   puts $file [format "%-12s %s %8.3f ns" $scene $side [expr {[sta::worst_slack_scene $scene $side] * 1e9}]]
 }
 close $file
-repair_design
-repair_timing -setup -setup_margin $settings(setup_margin_cts)
+# The routed wires come out longer than the global routes, and the sign-off's
+# via resistance is higher than the estimate's: a buf_1 that passed here
+# drove 505 fF with a 3.2 ns slew after detailed routing. Repair therefore
+# keeps margins on slew, capacitance and setup.
+repair_design -slew_margin $settings(slew_margin_route) -cap_margin $settings(cap_margin_route)
+repair_timing -setup -setup_margin $settings(setup_margin_route)
 
 # Hold is left to the stage after detailed routing. Each hold buffer here
 # reroutes its net, and the repair had not finished 1,536 endpoints in ten

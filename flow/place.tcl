@@ -234,12 +234,13 @@ write_db $build_dir/4_1_global.odb
 
 # repair and legalize
 
-# scan_en reaches every flop, but it is constant in func and repair_design
-# leaves constant nets alone, so its case analysis is lifted for the repair.
+# scan_en reaches every flop and test_mode every clock gate, reset bypass
+# and SRAM wrapper, but both are constant in func and repair_design leaves
+# constant nets alone, so their case analysis is lifted for the repair.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # channel mouth buffers
 

@@ -3,6 +3,18 @@
 # derated by only 5%.
 set settings(routing_adjustment) {Metal2 0.5 Metal3 0.5 Metal4 0.05 Metal5 0.15}
 set settings(congestion_iterations) 10
+set settings(slew_margin_route) 30
+set settings(cap_margin_route) 30
+set settings(setup_margin_route) 0.2
 set settings(antenna_cell) sg13g2_antennanp
 set settings(route_iterations) 30
 
+
+# repair on the routed design, with the sign-off's extraction rules and cut
+# resistances
+set settings(rcx_rules) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set settings(cut_resistance) {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+set settings(slew_margin_eco) 10
+set settings(cap_margin_eco) 10
+set settings(setup_margin_eco) 0.05
+set settings(hold_margin_eco) 0.05
