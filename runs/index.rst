@@ -1,10 +1,12 @@
 Runs
 ====
 
-One line for each run that decided something, newest last. Timing is from
-``make report-modes`` (one session per mode and corner, slow corner for
-setup, fast corner for hold, platform RC estimate before routing). Area is
-standard-cell area without fill; overflow is the global router's total.
+One line for each run that decided something, newest last. Timing before
+routing is from ``make report-modes`` or the flow's own reports (one session
+per mode and corner, slow corner for setup, fast corner for hold, platform
+RC estimate); after routing it is the sign-off's, with extracted parasitics.
+Area is standard-cell area without fill; overflow is the global router's
+total.
 
 .. list-table::
    :header-rows: 1
@@ -57,3 +59,19 @@ standard-cell area without fill; overflow is the global router's total.
      - 547
      - 9,701 in the first iteration
      - 1.029 mm2 placed
+   * - ``clock-channels``: clock nets kept in the channels, hold delay cells
+     - 1bcafc0
+     - ``5_cts``
+     - -0.087 ns / -, both modes loaded
+     - +0.023 ns
+     -
+     -
+     -
+   * - ``first-route``: first detailed route, fill, GDS and whole sign-off
+     - cff9428
+     - GDS, sign-off stopped in DRC's extra rules and gate simulation
+     - -1.543 ns, extracted
+     - -0.472 ns, 1,027 endpoints
+     - 526
+     - 35 router markers, 183 antenna nets
+     - 1.247 mm2 routed

@@ -9,55 +9,83 @@ oldest-first on an 8-lane uplink at 67.5 MHz with CRC-16. Configuration
 arrives on a 2-lane downlink. The chip is implemented flat, with its 64-pad
 ring, on a 135 MHz core clock.
 
-![placed layout](runs/layout.png)
+![routed, filled GDS](runs/layout.png)
 
-The chip is not signed off. It is placed and clock-tree synthesized with
-timing met in every mode; routing, the GDS and the full sign-off run are
-still open. The table gives the state of each target and the run that
-measured it. Timing before routing rests on the platform's RC estimate, not
-on extracted parasitics.
+The chip is not signed off. It has been taken through routing, fill, the
+seal ring and the GDS, and the whole sign-off has run on that first routed
+layout (`runs/first-route.rst`). Its misses are listed in `signoff/pending`
+with their figures, and the flow changes that answer them are in the
+current scripts, whose layout had not finished routing when this state was
+recorded. The table gives each target and the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, function sign-off at 61542a3 |
-| Cells | about 31,000 | 34,301 without buffers and ties (`LANES` = 2) | `runs/synth-lanes.rst`, synthesis at a43bc5d |
-| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | setup +0.102 ns placed, +0.050 ns after the clock tree (func and bist) | `runs/place-cts.rst`, a43bc5d |
-| Hold | at `fast_1p32V_m40C`, 0.05 ns uncertainty | +0.047 ns after the tree (func), +0.046 ns (shift) | `runs/place-cts.rst`, a43bc5d |
-| Scan shift | 25 MHz | setup +8.08 ns, hold +0.046 ns after the tree | `runs/place-cts.rst`, a43bc5d |
-| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns | constraints accepted by `signoff --early` in every mode (sdc 34, constrained 26, exceptions 3 items) | CI trial at db03352 |
-| Utilization | 53%, square core | 53.5% after the tree in a 1,905.12 um core (die 2,611 um) | `runs/place-cts.rst`, a43bc5d |
-| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 26.5 core cycles from the ADC frame (bound 64) | bench `+test=latency` at 61542a3 |
-| Scan chains | four, balanced | 2,908, 2,908, 2,907, 2,907 flip-flops; shift simulation passes on the placed netlist | `make scan-shift`, CI trial at db03352 |
-| Memory BIST | March C- of all eight banks | passes in `+test=bist`; a stuck bit in bank 3 is found with the datapath reset held | `make bist-fault`, CI trial at db03352 |
-| Routing | Metal1 to Metal5, no overflow | global route after the tree leaves 1,150 overflow; detailed routing not finished | `runs/route-column-fix.rst`, db03352 |
-| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | not measured | open |
-| GDS | seal ring and fill, DRC and LVS clean | not produced | open |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 19 of 20 caught; the bench's twelve runs take 49 s against the 40 s aimed at | `signoff run --only bench,mutants` at 5e1b507 |
-| Coverage | 90% of lines and branches | passes | function sign-off at 61542a3 |
+| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, at 41c21c3 |
+| Cells | about 31,000 | 34,301 without buffers and ties (`LANES` = 2); 53,808 placed instances on the routed layout, with tree, repair, hold and antenna cells | `runs/synth-lanes.rst`; first routed layout |
+| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | setup -1.543 ns in func after routing (extracted) | `runs/first-route.rst` |
+| Hold | at `fast_1p32V_m40C`, 0.05 ns uncertainty | -0.472 ns in func after routing, 1,027 endpoints | `runs/first-route.rst` |
+| Scan shift | 25 MHz | shift simulation passes on the placed netlist; after routing shift shares the func hold misses | `make scan-shift`; `runs/first-route.rst` |
+| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | uplink register skew 0.935 ns against 0.5 ns; the input delays are on the clock pins again and not yet judged after routing | `runs/first-route.rst` |
+| Utilization | 53%, square core | 54.9% on the routed layout in a 1,905.12 um core (die 2,611 um) | first routed layout |
+| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 26.5 core cycles from the ADC frame | bench `+test=latency` |
+| Scan chains | four, balanced | 2,908, 2,908, 2,907, 2,907 flip-flops | `make scan-shift` |
+| Memory BIST | March C- of all eight banks, one pair at a time | passes on the placed netlist; a stuck bit in bank 3 is found (BIST_STATUS 0xF701, BIST_FAIL 0x83A6) | `make bist-fault` |
+| BIST power | below the power virus | 86.5 mW against 49.7 mW before the BIST port of idle banks was switched off (41c21c3); not measured since | `make bist-power` on the placed netlist |
+| Routing | Metal1 to Metal5 | 35 router markers and 183 antenna nets left | `runs/first-route.rst` |
+| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 6.10 mV (0.51%) on VDD, 5.59 mV (0.47%) on VSS; passes | `runs/first-route.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
+| GDS | seal ring and fill, DRC and LVS clean | produced; LVS one short from the routing, DRC 14 density windows at 24.8% and 2 Metal5 spacing markers | `runs/first-route.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | pass; survivors 9, 12, 18, 27, 103 | first routed layout |
+| Coverage | 90% of lines and branches | passes, in CI since RTL freeze | `make ci` |
+
+## RTL freeze
+
+The RTL is frozen at 41c21c3. Its last change made the BIST port of every
+bank outside the pair under test idle, because the SRAM views charge BIST
+accesses whenever `A_BIST_MEN` is high (`runs/first-route.rst`). Later RTL
+changes need a reason from a report, a review or a failing test. Coverage
+of 90% of lines and branches is part of the test command.
+
+## Outline
+
+On the first routed layout the standard cells (fill excepted) cover
+1.247 mm2 and the SRAMs 0.745 mm2. At 53% that needs a square core of
+1,938.7 um. On the 30.24 um grid of rows and sites that is 1,935.36 um
+(53.2%), and with the 362.88 um of pad ring, ring and seal ring on each side
+a die of 2,662 um. The current floorplan keeps the 1,905.12 um core and
+2,611 um die of the placement run, which give 54.9%.
 
 ## Open items
 
-- Routing: detailed routing, antenna repair, fill, the GDS with seal ring and
-  fill, and the hand-off views have not been completed. Hold at global route
-  misses by up to 0.76 ns on 2,173 endpoints, from clock wires that detour
-  round the SRAM column.
-- In `shift`, the 20 ADC inputs miss hold by up to 0.466 ns after the tree
-  (minimum input delay 0 ns against about 2 ns of clock insertion).
+- The whole list of sign-off misses is `signoff/pending`. The largest are
+  hold (-0.472 ns) and setup (-1.543 ns) after routing, which the flow did
+  not see because its post-route timing ran without wires.
+- The repair stage on the routed design (`flow/eco.tcl`, `make eco`) stops in
+  the detailed router with DRT-1010 on wires that it reads as diagonal, so
+  `make finish` still takes the routed database without it.
+- Antenna repair: on the global routes it stalled while overflow was left;
+  183 nets remain on the first routed layout.
+- Cells whose wells reach into the keep-out: the rows end at its edge, and
+  the cells' wells and implants reach 0.24 um past their outlines. The
+  finish stage leaves the last micron without fill cells; a logic cell
+  there is reported but not moved, and the floorplan still ends the rows at
+  the edge.
+- The clock tree leaves the top two levels crossing the SRAM column, and
+  the gated branches arrive up to 1 ns after the register branch.
 - `troon_adc_rx` counts at most 15 lost frames between two stored entries,
   so with `core_clk` slower than about 200 ns or stopped the DROPPED
   counters undercount, while the specification counts every lost frame. No
   run goes that slow.
 - The testbench's uplink receiver always starts at reset, so a receiver that
   joins the uplink mid-stream, or misses one frame pulse, is not simulated.
-- The full `signoff run` has not been made, so timing with extracted
-  parasitics, clock skew at the port registers, power, IR drop, DRC and LVS
-  are unmeasured.
 - Mutant survivors: a register of the fine-time divider and the downlink
   capture register without reset, bit 63 of the merge's word from bank 7
   (always 0 in a hit), `scan_en` stuck at its pad, and the copy of a
   remembered fine time when a crossing is found after the trigger. The
   bench's runs take 49 s together, over the 40 s that keeps gate simulation
   and mutants short.
+- The x-check runs Icarus with a 10 ps delay on every flop output in a copy
+  of the kit's models; lost bits behind the clock tree without it were not
+  reproduced here, so the delay is a precaution.
 - The hold multicycle of the uplink outputs (`constraints/func.sdc`) rests on
   the phase assertion in `troon_uplink` and the testbench's check of
   `up_data` and `up_frame` against the falling edge of `up_clk`, in every run.
@@ -80,12 +108,16 @@ Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit under `$PDK_ROOT` and
 the OpenROAD flow platform files under `$FLOW_HOME`. The project's sign-off
 tool is the installed `signoff` command, configured in
 `signoff/troon_roc.toml` with the specification's limits in
-`signoff/troon_roc.limits.toml`.
+`signoff/troon_roc.limits.toml`; what it has not yet passed stands in
+`signoff/pending`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the function (lock, design, bench, mutants, coverage), the flow through placement with its checks, `signoff --early` in every mode, the floorplan and scan check and its fault case, and the project's own checks |
-| `make` | synthesis, floorplan, power grid and placement |
-| `make signoff` | every stage to GDS, then `signoff run` and the own checks |
+| `make ci` | the test command: sign-off of the function (lock, design, bench, mutants, coverage), the flow through placement with its checks, `signoff --early` in every mode, the floorplan and scan check and its fault case, and the project's own checks on the placed netlist |
+| `make` | every stage to the GDS with seal ring and fill (`build/troon_roc/final.gds`) |
+| `make views` | the hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
+| `make signoff` | every stage to GDS, then `signoff run` and the own checks on the final netlist |
 
-`build/` holds every result and is not committed.
+`build/` holds every result and is not committed. Detailed routing runs on
+`ROUTE_THREADS` (12), the other stages on `THREADS` (8); each stage runs
+again when the content of its inputs or its thread count changes.
