@@ -4,9 +4,11 @@ from itertools import product
 
 import klayout.db as db
 
-checking = sys.argv[1] == "--check"
-source = sys.argv[2] if checking else sys.argv[1]
-target = None if checking else sys.argv[2]
+mode = sys.argv[1] if sys.argv[1] in ("--check", "--metal") else "--front"
+arguments = sys.argv[2:] if mode != "--front" else sys.argv[1:]
+checking = mode == "--check"
+source = arguments[0]
+target = None if checking else arguments[1]
 started = time.time()
 threads = 4
 
@@ -79,6 +81,29 @@ fills = {
     },
 }
 
+# metal top-up
+# The kit's metal fill places its squares on a fixed grid, which misses most
+# of the gaps between routed wires in the core. These fills run after it and
+# take only what it left, so open areas keep the kit's sparser pattern.
+# The distance to other fill is 0.6 um rather than the 0.42 um of MFil.b to
+# leave the 2.0 um gaps of the kit's pattern on Metal3 to Metal5 empty.
+metals = {
+    "Metal2": 10,
+    "Metal3": 30,
+    "Metal4": 50,
+    "Metal5": 67,
+}
+metal_pitch = 5.0
+metal_piece = 4.58  # MFil.a2, MFil.b
+metal_width = 1.0  # MFil.a1
+metal_near = {
+    0: 0.42,  # MFil.c
+    2: 0.42,  # MFil.c
+    22: 0.6,
+    24: 0.42,
+}
+trans_distance = 1.0  # MFil.d
+
 # density limits
 window_size, window_step = 800.0, 400.0
 limits = {
@@ -88,12 +113,16 @@ limits = {
     ("Metal1", "global"): ("M1.j", 0.35, "M1.k", 0.60),
     ("Metal1", "window"): ("M1Fil.h", 0.25, "M1Fil.k", 0.75),
 }
+for name in metals:
+    limits[(name, "window")] = (f"M{name[-1]}Fil.h", 0.25, f"M{name[-1]}Fil.k", 0.75)
 
 # Metal1 fill stays out of the rows like the other fills. The rows alone
 # carry too little Metal1 for M1.j and, where filler cells prevail, for
 # M1Fil.h, but the kit's metal fill covers them after this script, so these
-# two rules are judged on the finished layout only.
-deferred = set() if checking else {"M1.j", "M1Fil.h"}
+# rules are judged on the finished layout only.
+deferred = set()
+if mode == "--front":
+    deferred = {"M1.j", "M1Fil.h"} | {limits[(name, "window")][0] for name in metals}
 
 
 class FillReceiver(db.TileOutputReceiver):
@@ -131,8 +160,8 @@ class AreaReceiver(db.TileOutputReceiver):
         self.areas[(tile.left, tile.bottom)] = areas
 
 
-added = {name: 0.0 for name in fills}
-if not checking:
+added = {name: 0.0 for name in list(fills) + list(metals)}
+if mode == "--front":
 
     # cells, seal ring and keep-out
     seal = None
@@ -198,6 +227,95 @@ if not checking:
     print(f"fill placed after {time.time() - started:.0f} s")
 
 
+class PieceReceiver(db.TileOutputReceiver):
+    def __init__(self):
+        self.placed = db.Region()
+
+    def put(self, ix, iy, tile, pieces, dbu, clip):
+        self.placed.insert(pieces)
+
+
+if mode == "--metal":
+
+    # Only cells drawn on Metal2 or above keep the metal fill out. Cells
+    # confined to Metal1 cover nearly the whole core, and the kit's fill
+    # already runs across them. The kit's fill cells (datatype 22) never count.
+    upper = [index for index in layout.layer_indexes()
+             if layout.get_info(index).layer in (10, 19, 29, 30, 49, 50, 66, 67, 125, 126, 133, 134)
+             and layout.get_info(index).datatype in (0, 2)]
+    outlines = db.Region()
+    masters = set()
+    for instance in top.each_inst():
+        cell = instance.cell
+        if cell.name.startswith("VIA_") or not cell.bbox(layer(39, 0)).empty():
+            continue
+        if any(not cell.bbox(index).empty() for index in upper):
+            outlines.insert(instance.bbox())
+            masters.add(cell.cell_index())
+
+    inner = db.Region(top.begin_shapes_rec(layer(39, 0))).merged().holes()
+    trans = db.Region(top.begin_shapes_rec(layer(26, 0)))
+    no_metal = db.Region(top.begin_shapes_rec(layer(160, 0)))
+
+    # The opening can leave pieces that touch at a corner, and those pieces
+    # are dropped because they fail MFil.a1 and MFil.b.
+    # The lattice has the tile size as a multiple of its pitch, so no piece
+    # crosses a tile edge and the clipped output is exact.
+    tile = 200.0
+    chip_box = top.dbbox()
+    lattice_region = db.Region()
+    pitch, piece = to_dbu(metal_pitch), to_dbu(metal_piece)
+    for column in range(int(chip_box.right // metal_pitch) + 1):
+        for row in range(int(chip_box.top // metal_pitch) + 1):
+            lattice_region.insert(db.Box(column * pitch, row * pitch, column * pitch + piece, row * pitch + piece))
+
+    reach = metal_pitch + 2.0
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    processor.frame = chip_box
+    processor.tile_origin(0.0, 0.0)
+    processor.tile_size(tile, tile)
+    processor.tile_border(reach, reach)
+    processor.input("inner", inner)
+    processor.input("cells", outlines)
+    processor.input("trans", trans)
+    processor.input("no_metal", no_metal)
+    processor.input("lattice", lattice_region)
+    processor.var("reach", to_dbu(reach))
+    processor.var("half", to_dbu(metal_width / 2))
+    processor.var("width", to_dbu(metal_width))
+    processor.var("space", to_dbu(metal_near[2]))
+    processor.var("outline_distance", to_dbu(trans_distance))
+    processor.var("trans_distance", to_dbu(trans_distance))
+
+    receivers = {}
+    for name, number in metals.items():
+        near = []
+        for datatype, distance in metal_near.items():
+            shapes = top.begin_shapes_rec(layer(number, datatype))
+            shapes.unselect_cells(list(masters))
+            processor.input(f"l{number}_{datatype}", shapes)
+            near.append(f"l{number}_{datatype}.sized({to_dbu(distance)})")
+        processor.input(f"l{number}_23", top.begin_shapes_rec(layer(number, 23)))
+        blocked = ["cells.sized(outline_distance)", "trans.sized(trans_distance)", "no_metal",
+                   f"l{number}_23"] + near
+        receivers[name] = PieceReceiver()
+        processor.output(name, receivers[name])
+        processor.queue(f"var room = (inner & _tile.sized(reach)) - {' - '.join(blocked)}; "
+                        f"var pieces = (room.sized(-half).sized(half) & lattice).sized(-half).sized(half); "
+                        f"var pinched = pieces.width_check(width).polygons(1) + pieces.space_check(space).polygons(1); "
+                        f"_output({name}, (pieces - pieces.interacting(pinched)) & _tile, true)")
+    processor.execute("metal top-up")
+
+    for name, number in metals.items():
+        shapes = receivers[name].placed.merged()
+        added[name] = shapes.area() * dbu * dbu
+        top.shapes(layer(number, 22)).insert(shapes)
+        print(f"{name:8s} {shapes.count():8d} fill shapes, {added[name]:10.0f} um2")
+    print(f"metal fill placed after {time.time() - started:.0f} s")
+
+
 # chip area as the deck takes it
 chip = top.dbbox()
 for key in ((189, 0), (39, 4)):
@@ -218,16 +336,20 @@ def tile_areas(origin, frame):
     processor.frame = frame
     processor.tile_origin(*origin)
     processor.tile_size(window_step, window_step)
-    for number, datatype in ((1, 0), (1, 20), (1, 22), (5, 0), (5, 22), (8, 0), (8, 22), (8, 24)):
+    numbers = [(1, 0), (1, 20), (1, 22), (5, 0), (5, 22), (8, 0), (8, 22), (8, 24)]
+    numbers += [(number, datatype) for number in metals.values() for datatype in (0, 22, 24)]
+    for number, datatype in numbers:
         processor.input(f"l{number}_{datatype}", layout, top.cell_index(), layer(number, datatype))
     processor.input("chip", chip_region)
     receiver = AreaReceiver()
     processor.output("areas", receiver)
+    metal_areas = "".join(f", (((l{number}_0 + l{number}_22) - l{number}_24) & window).area"
+                          for number in metals.values())
     processor.queue("var window = _tile & chip; "
                     "_output(areas, [window.area, "
                     "((l1_0 + l1_20 + l1_22) & window).area, "
                     "((l5_0 + l5_22) & window).area, "
-                    "(((l8_0 + l8_22) - l8_24) & window).area], false)")
+                    f"(((l8_0 + l8_22) - l8_24) & window).area{metal_areas}], false)")
     processor.execute("density tiles")
     return receiver.areas
 
@@ -252,14 +374,15 @@ step = to_dbu(window_step)
 base = [areas for (x, y), areas in tiles.items()
         if (x - to_dbu(chip.left)) % step == 0 and (y - to_dbu(chip.bottom)) % step == 0]
 measured = {}
-for position, name in enumerate(fills, 1):
+layers = list(fills) + list(metals)
+for position, name in enumerate(layers, 1):
     measured[(name, "global")] = [(chip, sum(areas[position] for areas in base) / sum(areas[0] for areas in base))]
     measured[(name, "window")] = []
 for x_start, y_start in product(starts["x"], starts["y"]):
     corners = [(to_dbu(x_start) + dx, to_dbu(y_start) + dy) for dx, dy in product((0, step), (0, step))]
     parts = [tiles[corner] for corner in corners if corner in tiles]
     box = db.DBox(x_start, y_start, x_start + window_size, y_start + window_size) & chip
-    for position, name in enumerate(fills, 1):
+    for position, name in enumerate(layers, 1):
         ratio = sum(part[position] for part in parts) / sum(part[0] for part in parts)
         measured[(name, "window")].append((box, ratio))
 
@@ -267,7 +390,7 @@ failures = []
 for (name, scope), values in measured.items():
     ratios = [ratio for _, ratio in values]
     line = f"{name:8s} {scope:6s} density {min(ratios):6.1%} to {max(ratios):6.1%}"
-    if scope == "global" and not checking:
+    if scope == "global" and added[name]:
         line += f", {ratios[0] - added[name] / chip.area():.1%} before fill"
     print(line)
     low_rule, low, high_rule, high = limits.get((name, scope), (None, 0.0, None, 1.0))

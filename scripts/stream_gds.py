@@ -65,7 +65,8 @@ subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", str(kit_scripts / "sealr
 
 # The kit's Activ and GatPoly fill does not finish on a die of this size.
 # fill_front.py fills those layers and Metal1 outside the cells first, and
-# the kit's metal fill then keeps its distance to that Metal1 fill.
+# the kit's metal fill then keeps its distance to that Metal1 fill. The
+# routed core gets more Metal2 to Metal5 fill after the kit's.
 fill_front = Path(__file__).with_name("fill_front.py")
 front = build / "final_front.gds"
 subprocess.run([sys.executable, str(fill_front), str(sealed), str(front)], check=True)
@@ -73,11 +74,13 @@ filled = build / "final_filled.gds"
 subprocess.run(["klayout", "-n", "sg13g2", "-zz", "-r", str(kit_scripts / "filler.py"),
                 "-rd", "no_activ", "-rd", f"output_file={filled}", str(front)],
                check=True, env=environment)
-subprocess.run([sys.executable, str(fill_front), "--check", str(filled)], check=True)
+topped = build / "final_topped.gds"
+subprocess.run([sys.executable, str(fill_front), "--metal", str(filled), str(topped)], check=True)
+subprocess.run([sys.executable, str(fill_front), "--check", str(topped)], check=True)
 
 # markers off, then the checks on the streamed chip
 final = db.Layout()
-final.read(str(filled))
+final.read(str(topped))
 if final.top_cell().name != design:
     sys.exit(f"top cell of the GDS is {final.top_cell().name}")
 final_top = final.top_cell()
