@@ -372,8 +372,10 @@ net with sinks in several channels gets a copy of its buffer in each of them
 (run record ``runs/clock-channels.rst``). The pins that timing repair leaves
 short of hold (scan data between branches of the tree, SRAM inputs, the
 first stages of the pointer synchronizers in ``shift``) get delay cells
-where their setup slack allows it. Hold on the routed design is repaired the
-same way, followed by an incremental route.
+where their setup slack allows it. Repair at global route keeps margins on
+slew, capacitance and setup, because the routed wires come out longer than
+the global routes. A repair stage on the routed design, with the sign-off's
+extraction, is written (``flow/eco.tcl``) but not yet part of the flow.
 
 Port budgets are pin timing: each port delay counts from its clock's edge
 at the clock pad, so the tree's insertion is inside the budget.
