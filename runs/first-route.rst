@@ -35,7 +35,6 @@ crossings      10 of 10 after the shift entry for ``rst_n`` was removed
 coverage       pass
 mutants        pass, survivors 9, 12, 18, 27 and 103 as before
 power, ir      pass; worst drop 6.10 mV on VDD and 5.59 mV on VSS
-               (``scripts/drop_map.py`` on the run's voltage files)
 lvs            24 of 25; one short, VDD and VSS with ``net17882``, the net of
                the routing shorts above
 antenna        183 nets
@@ -56,14 +55,11 @@ timer ran without wires. Written to a SPEF file and read back, the same
 extraction with the sign-off's cut resistances gave hold -0.53 ns on the path
 that the sign-off put at -0.47 ns.
 
-The drop maps ``runs/ir-vdd.png`` and ``runs/ir-vss.png`` were drawn by
-``scripts/drop_map.py`` from that run's voltage files, with the colour scale
-from 0 to the 19.2 mV limit (blue to red). The worst drops lie inside the
-SRAM column, in the pair channels (VDD at 1,379 um, 1,357 um in the channel
-of pair 2; VSS at 1,311 um, 627 um in the channel of pair 0), where the
-logic sits under the SRAMs' Metal5 straps and far from every pad. The
-lowest drop is at the south-west corner next to the west supply pads.
-Places without a cell node, such as the SRAMs and the keep-out, are grey.
+The worst drops lay inside the SRAM column, in the pair channels (VDD at
+1,379 um, 1,357 um in the channel of pair 2; VSS at 1,311 um, 627 um in the
+channel of pair 0), where the logic sits under the SRAMs' Metal5 straps and
+far from every pad. The power grid did not change for the second layout, so
+its drop maps (``runs/second-route.rst``) stand for both.
 
 Causes and fixes
 ----------------

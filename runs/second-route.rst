@@ -48,5 +48,18 @@ Metal1 25.3%, Metal2 35.6%, Metal3 39.6%, Metal4 42.4% and Metal5 33.1%,
 against the 25% minimum that the density deck found missed in 14 windows on
 the first layout (24.8%).
 
+Power grid
+----------
+
+The static drop at the power-virus power was 6.19 mV on VDD (0.52%) and
+8.01 mV on VSS (0.67%), against 19.2 mV (1.6%). The maps ``runs/ir-vdd.png``
+and ``runs/ir-vss.png`` were drawn by ``scripts/drop_map.py`` from the
+sign-off's voltage files, with the colour scale from 0 (blue) to the 19.2 mV
+limit (red). Places without a cell node, such as the SRAMs and the keep-out,
+are grey. The worst drops lie in the pair channels inside the SRAM column
+(VDD at 1,324 um, 1,312 um; VSS at 1,348 um, 627 um, at a clock buffer of
+pair 0's channel), where the logic sits under the SRAMs' Metal5 straps and
+far from every pad. The lowest drop is next to the west supply pads.
+
 What was not done: the repair stage on the routed design, antenna repair,
 and any change to the Metal5 straps over the column.

@@ -11,30 +11,30 @@ ring, on a 135 MHz core clock.
 
 ![routed, filled GDS](runs/layout.png)
 
-The chip is not signed off. It has been taken through routing, fill, the
-seal ring and the GDS, and the whole sign-off has run on that first routed
-layout (`runs/first-route.rst`). Its misses are listed in `signoff/pending`
-with their figures, and the flow changes that answer them are in the
-current scripts, whose layout had not finished routing when this state was
-recorded. The table gives each target and the run that measured it.
+The chip is not signed off. It has been taken twice through routing, fill,
+the seal ring and the GDS, and the whole sign-off has run on both layouts
+(`runs/first-route.rst`, `runs/second-route.rst`). The misses of the second,
+which the current scripts build, are listed in `signoff/pending` with their
+figures. The table gives each target and the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, at 41c21c3 |
-| Cells | about 31,000 | 34,301 without buffers and ties (`LANES` = 2); 53,808 placed instances on the routed layout, with tree, repair, hold and antenna cells | `runs/synth-lanes.rst`; first routed layout |
-| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | setup -1.543 ns in func after routing (extracted) | `runs/first-route.rst` |
-| Hold | at `fast_1p32V_m40C`, 0.05 ns uncertainty | -0.472 ns in func after routing, 1,027 endpoints | `runs/first-route.rst` |
-| Scan shift | 25 MHz | shift simulation passes on the placed netlist; after routing shift shares the func hold misses | `make scan-shift`; `runs/first-route.rst` |
-| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | uplink register skew 0.935 ns against 0.5 ns; the input delays are on the clock pins again and not yet judged after routing | `runs/first-route.rst` |
-| Utilization | 53%, square core | 54.9% on the routed layout in a 1,905.12 um core (die 2,611 um) | first routed layout |
+| Cells | about 31,000 | 34,301 without buffers and ties (`LANES` = 2); 53,253 cells on the routed layout, with tree, repair, hold and antenna cells | `runs/synth-lanes.rst`, `runs/second-route.rst` |
+| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | setup -0.763 ns in func after routing (first layout -1.543 ns) | sign-off on the second layout |
+| Hold | every corner, 0.05 ns uncertainty | -0.551 ns at the slow corner, -0.361 ns at the fast corner, on scan data between banks (first layout -0.472 ns at the fast corner) | sign-off on the second layout |
+| Scan shift | 25 MHz | setup +7.96 ns; shift simulation passes on the placed netlist; hold as above | sign-off on the second layout, `make scan-shift` |
+| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); uplink register skew 0.935 ns against 0.5 ns on the first layout | sign-off on both layouts |
+| Utilization | 53%, square core | 54.6% on the routed layout in a 1,905.12 um core (die 2,611 um) | `runs/second-route.rst` |
 | Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 26.5 core cycles from the ADC frame | bench `+test=latency` |
 | Scan chains | four, balanced | 2,908, 2,908, 2,907, 2,907 flip-flops | `make scan-shift` |
 | Memory BIST | March C- of all eight banks, one pair at a time | passes on the placed netlist; a stuck bit in bank 3 is found (BIST_STATUS 0xF701, BIST_FAIL 0x83A6) | `make bist-fault` |
 | BIST power | below the power virus | 86.5 mW against 49.7 mW before the BIST port of idle banks was switched off (41c21c3); not measured since | `make bist-power` on the placed netlist |
-| Routing | Metal1 to Metal5 | 35 router markers and 183 antenna nets left | `runs/first-route.rst` |
-| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 6.10 mV (0.51%) on VDD, 5.59 mV (0.47%) on VSS; passes | `runs/first-route.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
-| GDS | seal ring and fill, DRC and LVS clean | produced; LVS one short from the routing, DRC 14 density windows at 24.8% and 2 Metal5 spacing markers | `runs/first-route.rst` |
-| Mutants | 85% of 30, 70% of 20 in control | pass; survivors 9, 12, 18, 27, 103 | first routed layout |
+| Routing | Metal1 to Metal5 | 129 Metal5 shorts to the straps over the SRAM column and 154 antenna nets left (first layout 35 and 183) | `runs/second-route.rst` |
+| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 6.19 mV (0.52%) on VDD, 8.01 mV (0.67%) on VSS; passes | `runs/second-route.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
+| GDS | seal ring and fill, DRC and LVS clean | produced; LVS one short through the routing shorts; DRC of the first layout 14 density windows at 24.8% and 2 Metal5 spacing markers, the fill now tops them up | `runs/first-route.rst`, `runs/second-route.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | pass; survivors 9, 12, 18, 27, 103 | sign-off on both layouts |
+| Gate simulation | the bench on the synthesized and the final netlist | passes from three random starts and from all ones | sign-off on the second layout |
 | Coverage | 90% of lines and branches | passes, in CI since RTL freeze | `make ci` |
 
 ## RTL freeze
@@ -47,23 +47,25 @@ of 90% of lines and branches is part of the test command.
 
 ## Outline
 
-On the first routed layout the standard cells (fill excepted) cover
-1.247 mm2 and the SRAMs 0.745 mm2. At 53% that needs a square core of
-1,938.7 um. On the 30.24 um grid of rows and sites that is 1,935.36 um
-(53.2%), and with the 362.88 um of pad ring, ring and seal ring on each side
+On the second routed layout the standard cells (fill excepted) cover
+1.235 mm2 and the SRAMs 0.745 mm2. At 53% that needs a square core of
+1,933.3 um. On the 30.24 um grid of rows and sites that is 1,935.36 um
+(52.9%), and with the 362.88 um of pad ring, ring and seal ring on each side
 a die of 2,662 um. The current floorplan keeps the 1,905.12 um core and
-2,611 um die of the placement run, which give 54.9%.
+2,611 um die of the placement run, which give 54.6%.
 
 ## Open items
 
 - The whole list of sign-off misses is `signoff/pending`. The largest are
-  hold (-0.472 ns) and setup (-1.543 ns) after routing, which the flow did
-  not see because its post-route timing ran without wires.
+  the Metal5 shorts over the SRAM column, hold (-0.551 ns) and setup
+  (-0.763 ns) after routing. The flow's own post-route reports ran without
+  wires (`extract_parasitics` alone annotates nothing), so only the
+  sign-off's figures count.
 - The repair stage on the routed design (`flow/eco.tcl`, `make eco`) stops in
   the detailed router with DRT-1010 on wires that it reads as diagonal, so
   `make finish` still takes the routed database without it.
 - Antenna repair: on the global routes it stalled while overflow was left;
-  183 nets remain on the first routed layout.
+  154 nets remain on the second routed layout.
 - Cells whose wells reach into the keep-out: the rows end at its edge, and
   the cells' wells and implants reach 0.24 um past their outlines. The
   finish stage leaves the last micron without fill cells; a logic cell
