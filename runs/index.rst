@@ -75,3 +75,11 @@ total.
      - 526
      - 35 router markers, 183 antenna nets
      - 1.247 mm2 routed
+   * - ``second-route``: build from synthesis at the frozen RTL, repair margins, whole sign-off
+     - 5b64420
+     - GDS, whole sign-off
+     - -0.763 ns, extracted
+     - -0.361 ns fast, -0.551 ns slow (scan data)
+     - 19
+     - 129 Metal5 shorts, 154 antenna nets
+     - 1.235 mm2 routed
