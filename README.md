@@ -31,6 +31,7 @@ figures. The table gives each target and the run that measured it.
 | Memory BIST | March C- of all eight banks, one pair at a time | passes on the placed netlist; a stuck bit in bank 3 is found (BIST_STATUS 0xF701, BIST_FAIL 0x83A6) | `make bist-fault` |
 | BIST power | below the power virus | 86.5 mW against 49.7 mW before the BIST port of idle banks was switched off (41c21c3); not measured since | `make bist-power` on the placed netlist |
 | Routing | Metal1 to Metal5 | 129 Metal5 shorts to the straps over the SRAM column and 154 antenna nets left (first layout 35 and 183) | `runs/second-route.rst` |
+| Power | the power virus (`+test=workload`) sets the IR load | 69.6 mW at the typical corner, summed over the instance table of the sign-off's power check | sign-off on the second layout |
 | IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 6.19 mV (0.52%) on VDD, 8.01 mV (0.67%) on VSS; passes | `runs/second-route.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
 | GDS | seal ring and fill, DRC and LVS clean | produced; LVS one short through the routing shorts; density rules pass after the Metal2 to Metal5 top-up (first layout 14 windows at 24.8%); the Metal5 shorts of the routing stand | `runs/first-route.rst`, `runs/second-route.rst` |
 | Mutants | 85% of 30, 70% of 20 in control | pass; survivors 9, 12, 18, 27, 103 | sign-off on both layouts |
