@@ -13,9 +13,10 @@ ring, on a 135 MHz core clock.
 
 The chip is not signed off. It has been taken twice through routing, fill,
 the seal ring and the GDS, and the whole sign-off has run on both layouts
-(`runs/first-route.rst`, `runs/second-route.rst`). The misses of the second,
-which the current scripts build, are listed in `signoff/pending` with their
-figures. The table gives each target and the run that measured it.
+(`runs/first-route.rst`, `runs/second-route.rst`); on the second, one deck of
+DRC extra rules was still running when this was written. The misses of the
+second layout, which the current scripts build, are listed in
+`signoff/pending` with their figures, read from the run's reports. The table gives each target and the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
