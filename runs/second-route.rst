@@ -61,5 +61,19 @@ are grey. The worst drops lie in the pair channels inside the SRAM column
 pair 0's channel), where the logic sits under the SRAMs' Metal5 straps and
 far from every pad. The lowest drop is next to the west supply pads.
 
+Sign-off
+--------
+
+The whole ``signoff run`` with ``--record`` (14 jobs, 70 minutes, the last
+DRC deck of extra rules alone over an hour) ended with SIGNOFF FAIL only
+because four rows of the pending list had nothing left under them (gatesim,
+sdc, drc, record); they were removed. The checks that still fail are
+routing, antenna, lvs, slack, clocks and electrical, each in
+``signoff/pending`` with its figure. ``runs/signoff.csv`` holds the run's
+main figures, as written by ``signoff run --record``::
+
+  power_mw=69.644 setup_slack_ns=-0.76341 hold_slack_ns=-0.55061 cell_area_um2=1.2355e+06
+  wire_length_um=3.785e+06 synth_cells=41309 bench_input_msps=160 bench_dropped_samples=0
+
 What was not done: the repair stage on the routed design, antenna repair,
 and any change to the Metal5 straps over the column.
