@@ -13,10 +13,9 @@ ring, on a 135 MHz core clock.
 
 The chip is not signed off. It has been taken twice through routing, fill,
 the seal ring and the GDS, and the whole sign-off has run on both layouts
-(`runs/first-route.rst`, `runs/second-route.rst`); on the second, one deck of
-DRC extra rules was still running when this was written. The misses of the
-second layout, which the current scripts build, are listed in
-`signoff/pending` with their figures, read from the run's reports. The table gives each target and the run that measured it.
+(`runs/first-route.rst`, `runs/second-route.rst`). The misses of the second
+layout, which the current scripts build, are listed in `signoff/pending`
+with their figures: routing, antenna, LVS, slack, clocks and electrical. The table gives each target and the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -25,16 +24,16 @@ second layout, which the current scripts build, are listed in
 | Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | setup -0.763 ns in func after routing (first layout -1.543 ns) | sign-off on the second layout |
 | Hold | every corner, 0.05 ns uncertainty | -0.551 ns at the slow corner, -0.361 ns at the fast corner, on scan data between banks (first layout -0.472 ns at the fast corner) | sign-off on the second layout |
 | Scan shift | 25 MHz | setup +7.96 ns; shift simulation passes on the placed netlist; hold as above | sign-off on the second layout, `make scan-shift` |
-| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); uplink register skew 0.935 ns against 0.5 ns on the first layout | sign-off on both layouts |
+| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); uplink register skew 0.973 ns against 0.5 ns | sign-off on the second layout |
 | Utilization | 53%, square core | 54.6% on the routed layout in a 1,905.12 um core (die 2,611 um) | `runs/second-route.rst` |
 | Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 26.5 core cycles from the ADC frame | bench `+test=latency` |
 | Scan chains | four, balanced | 2,908, 2,908, 2,907, 2,907 flip-flops | `make scan-shift` |
 | Memory BIST | March C- of all eight banks, one pair at a time | passes on the placed netlist; a stuck bit in bank 3 is found (BIST_STATUS 0xF701, BIST_FAIL 0x83A6) | `make bist-fault` |
 | BIST power | below the power virus | 86.5 mW against 49.7 mW before the BIST port of idle banks was switched off (41c21c3); not measured since | `make bist-power` on the placed netlist |
 | Routing | Metal1 to Metal5 | 129 Metal5 shorts to the straps over the SRAM column and 154 antenna nets left (first layout 35 and 183) | `runs/second-route.rst` |
-| Power | the power virus (`+test=workload`) sets the IR load | 69.6 mW at the typical corner, summed over the instance table of the sign-off's power check | sign-off on the second layout |
+| Power | the power virus (`+test=workload`) sets the IR load | 69.6 mW at the typical corner | sign-off on the second layout, `runs/signoff.csv` |
 | IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 6.19 mV (0.52%) on VDD, 8.01 mV (0.67%) on VSS; passes | `runs/second-route.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
-| GDS | seal ring and fill, DRC and LVS clean | produced; LVS one short through the routing shorts; density rules pass after the Metal2 to Metal5 top-up (first layout 14 windows at 24.8%); the Metal5 shorts of the routing stand | `runs/first-route.rst`, `runs/second-route.rst` |
+| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density (the kit's bond-pad Pad.fR markers are noted, not counted); LVS one short through the routing shorts | sign-off on the second layout |
 | Mutants | 85% of 30, 70% of 20 in control | pass; survivors 9, 12, 18, 27, 103 | sign-off on both layouts |
 | Gate simulation | the bench on the synthesized and the final netlist | passes from three random starts and from all ones | sign-off on the second layout |
 | Coverage | 90% of lines and branches | passes, in CI since RTL freeze | `make ci` |
