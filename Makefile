@@ -40,7 +40,7 @@ define stamp
 endef
 
 .PHONY: all synth floorplan pdn place cts global_route route eco finish views signoff ci-flow check-floorplan check-floorplan-fault \
-  report-modes early clean FORCE ci function
+  report-modes early clean FORCE ci function check-guides-fault
 
 all: finish
 
@@ -85,7 +85,7 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.sha
 	@if grep -E 'WARNING STA-[0-9]+\].*not found' $(REPORTS)/place.log; then rm -f $@; exit 1; fi
 
 $(STAMPS)/cts.sha: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$(BUILD)/4_place.odb $(SDC) constraints/shift.sdc $(COMMON) $(SETTINGS_cts) flow/cts.tcl flow/cts_repair.tcl)
+	$(call stamp,$(BUILD)/4_place.odb $(SDC) constraints/shift.sdc $(COMMON) $(SETTINGS_cts) flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl)
 
 # the tree in func, then repair in func and shift together
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha
@@ -96,7 +96,7 @@ $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha
 	@if grep -E 'WARNING STA-[0-9]+\].*not found' $(REPORTS)/cts.log $(REPORTS)/cts_repair.log; then rm -f $@; exit 1; fi
 
 $(STAMPS)/global_route.sha: $(BUILD)/5_cts.odb FORCE
-	$(call stamp,$(BUILD)/5_cts.odb constraints/shift.sdc $(SDC) $(COMMON) $(SETTINGS_route) flow/global_route.tcl)
+	$(call stamp,$(BUILD)/5_cts.odb constraints/shift.sdc $(SDC) $(COMMON) $(SETTINGS_route) flow/global_route.tcl flow/guides.tcl)
 
 $(BUILD)/6_0_global.odb: $(STAMPS)/global_route.sha
 	$(TIME) -o $(REPORTS)/global_route.time $(OPENROAD) flow/global_route.tcl > $(REPORTS)/global_route.log 2>&1 \
@@ -111,7 +111,7 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sha
 	  > $(REPORTS)/route.log 2>&1 || { tail -20 $(REPORTS)/route.log; exit 1; }
 
 $(STAMPS)/eco.sha: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$(BUILD)/6_route.odb $(SDC) $(COMMON) $(SETTINGS_route) flow/eco.tcl,$(ROUTE_THREADS))
+	$(call stamp,$(BUILD)/6_route.odb $(SDC) $(COMMON) $(SETTINGS_route) flow/eco.tcl flow/guides.tcl,$(ROUTE_THREADS))
 
 # Repair with the sign-off's extraction on the routed design, then an
 # incremental route. The detailed router stops on wires that it reads as
@@ -204,6 +204,12 @@ check-floorplan-fault: $(BUILD)/4_place.odb
 	ODB=$< OUTPUT=$(BUILD)/fault.odb $(OPENROAD) tests/cases/floorplan_fault.tcl
 	if ODB=$(BUILD)/fault.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a faulty floorplan"; exit 1; fi
+
+# the guide check of the global route must pass the stored routes and fail
+# once cells have moved
+check-guides-fault: $(BUILD)/6_0_global.odb
+	ODB=$< $(OPENROAD) tests/cases/guide_fault.tcl | tee $(REPORTS)/guide_fault.txt
+	grep -q "^guide-fault PASS" $(REPORTS)/guide_fault.txt
 
 clean:
 	rm -rf $(BUILD)

@@ -34,6 +34,8 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $settings(cts_cluster_size) \
   -sink_clustering_max_diameter $settings(cts_cluster_diameter) \
+  -macro_clustering_size $settings(cts_macro_cluster_size) \
+  -macro_clustering_max_diameter $settings(cts_macro_cluster_diameter) \
   -distance_between_buffers $settings(cts_buffer_distance) \
   -balance_levels \
   -repair_clock_nets
@@ -201,6 +203,26 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 33 "$shared clock buffers added for the fanout limit"
+
+# The core_clk pad drove the long wires to both tree roots and the clock
+# muxes (583 fF, a slew of 1.56 ns at the slow corner). A buffer at the core's
+# edge beside the pad now drives them.
+set pad_pin [[$block findInst u_pad_core_clk] findITerm p2c]
+lassign [$pad_pin getAvgXY] found x y
+set core [$block getCoreArea]
+set x [expr {min(max($x, [$core xMin]), [$core xMax] - 10 * $dbu)}]
+set y [expr {min(max($y, [$core yMin]), [$core yMax] - 10 * $dbu)}]
+insert_buffer -net [get_nets [[$pad_pin getNet] getName]] -buffer_cell $settings(pad_clock_buffer) \
+  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  -buffer_name clkbuf_pad_core_clk -net_name core_clk_root
+set pad_loads [lmap iterm [[$pad_pin getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+if {[llength $pad_loads] != 1} {
+  utl::error FLW 96 "the core_clk pad drives [llength $pad_loads] pins after its buffer, expected 1"
+}
+set pad_buffer [[lindex $pad_loads 0] getInst]
+[[$pad_buffer findITerm X] getNet] setSigType CLOCK
+
+source flow/cts_balance.tcl
 
 estimate_parasitics -placement
 detailed_placement

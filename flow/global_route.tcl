@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/settings.tcl
+source flow/guides.tcl
 
 read_stage_modes $build_dir/5_cts.odb
 set_parasitics
@@ -81,8 +82,29 @@ repair_timing -setup -setup_margin $settings(setup_margin_route)
 # reroutes its net, and the repair had not finished 1,536 endpoints in ten
 # minutes on one thread.
 detailed_placement
-global_route -start_incremental
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/route_congestion_repair.rpt
+
+# On the second layout the incremental global route began only after the
+# legalization that follows repair, so the cells that legalization moved (up
+# to 151 um) kept their old guides: 39 nets had a pin more than a gcell away
+# from them. The detailed router routed those nets outside their guides,
+# across the SRAMs on Metal5 against its direction, and 11 of the 13 nets in
+# its 129 shorts to the straps there were among them. The whole design is
+# therefore routed again.
+global_route -congestion_iterations $settings(congestion_iterations) -allow_congestion \
+  -congestion_report_file $report_dir/route_congestion_repair.rpt -verbose
+
+# Every net's pins must lie in its guides (flow/guides.tcl).
+lassign [guide_check $block] stale unguided
+utl::info FLW 97 "[llength $stale] nets with a pin more than a gcell outside their guides, [llength $unguided] nets without guides"
+set file [open $report_dir/global_route_guides.txt w]
+puts $file "nets with a pin more than a gcell outside their guides: [llength $stale]"
+puts $file [join $stale \n]
+puts $file "nets without guides: [llength $unguided]"
+puts $file [join $unguided \n]
+close $file
+if {[llength $stale] > 0} {
+  utl::error FLW 98 "[llength $stale] nets have a pin more than a gcell outside their guides"
+}
 
 # Antenna repair is left out. With overflow left on the global routes, the
 # incremental reroute after 337 diodes had not ended after eight minutes, as

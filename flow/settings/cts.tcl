@@ -8,3 +8,17 @@ set settings(cts_buffer_distance) 250
 set settings(setup_margin_cts) 0.05
 set settings(hold_margin) 0.05
 set settings(hold_buffer_percent) 20
+
+# The tree builder clustered the clock gates of core_clk, its macro sinks, in
+# fours up to 1,569 um across, and the routed tree then took 0.73 and 0.97 ns
+# in its first two stages. Gates are clustered like registers.
+set settings(cts_macro_cluster_size) 8
+set settings(cts_macro_cluster_diameter) 60
+
+# latency balance of the free branches (flow/cts_balance.tcl)
+set settings(balance_buffer) sg13g2_buf_4
+set settings(balance_max_buffers) 40
+set settings(balance_tolerance) 0.03
+
+# buffer beside the core_clk pad, which drove 583 fF with a 1.56 ns slew
+set settings(pad_clock_buffer) sg13g2_buf_16
