@@ -39,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts global_route route eco finish views signoff ci-flow check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place cts global_route route eco eco2 finish views signoff ci-flow check-floorplan check-floorplan-fault \
   report-modes early clean FORCE ci function check-guides-fault
 
 all: finish
@@ -52,6 +52,7 @@ cts: $(BUILD)/5_cts.odb
 global_route: $(BUILD)/6_0_global.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_1_eco.odb
+eco2: $(BUILD)/6_2_eco.odb
 finish: $(BUILD)/final.gds
 
 $(STAMPS)/synth.sha: FORCE
@@ -113,15 +114,22 @@ $(BUILD)/6_route.odb: $(STAMPS)/route.sha
 $(STAMPS)/eco.sha: $(BUILD)/6_route.odb FORCE
 	$(call stamp,$(BUILD)/6_route.odb $(SDC) $(COMMON) $(SETTINGS_route) flow/eco.tcl flow/guides.tcl,$(ROUTE_THREADS))
 
-# Repair with the sign-off's extraction on the routed design, then an
-# incremental route. The detailed router stops on wires that it reads as
-# diagonal (DRT-1010), so finish does not use this stage yet.
+# repair with the sign-off's extraction on the routed design, antenna diodes,
+# and the design routed again from its guides
 $(BUILD)/6_1_eco.odb: $(STAMPS)/eco.sha
 	THREADS=$(ROUTE_THREADS) $(TIME) -o $(REPORTS)/eco.time openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl \
 	  > $(REPORTS)/eco.log 2>&1 || { tail -20 $(REPORTS)/eco.log; exit 1; }
 
-$(STAMPS)/finish.sha: $(BUILD)/6_route.odb FORCE
-	$(call stamp,$(BUILD)/6_route.odb $(COMMON) $(SETTINGS_finish) flow/finish.tcl scripts/stream_gds.py scripts/fill_front.py)
+# a second round on the first's result, whose new cells now have wires
+$(STAMPS)/eco2.sha: $(BUILD)/6_1_eco.odb FORCE
+	$(call stamp,$(BUILD)/6_1_eco.odb $(SDC) $(COMMON) $(SETTINGS_route) flow/eco.tcl flow/guides.tcl,$(ROUTE_THREADS))
+
+$(BUILD)/6_2_eco.odb: $(STAMPS)/eco2.sha
+	ECO_ROUND=2 THREADS=$(ROUTE_THREADS) $(TIME) -o $(REPORTS)/eco2.time openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl \
+	  > $(REPORTS)/eco2.log 2>&1 || { tail -20 $(REPORTS)/eco2.log; exit 1; }
+
+$(STAMPS)/finish.sha: $(BUILD)/6_1_eco.odb FORCE
+	$(call stamp,$(BUILD)/6_1_eco.odb $(COMMON) $(SETTINGS_finish) flow/finish.tcl scripts/stream_gds.py scripts/fill_front.py)
 
 $(BUILD)/final.gds: $(STAMPS)/finish.sha
 	$(TIME) -o $(REPORTS)/finish.time $(OPENROAD) flow/finish.tcl > $(REPORTS)/finish.log 2>&1 \

@@ -1,9 +1,23 @@
 source flow/setup.tcl
 source flow/settings.tcl
+source flow/guides.tcl
+
+# A round of repair reads the routed design, or the result of the round
+# before, and writes 6_<round>_eco.odb; its reports start with the round's
+# prefix (eco, eco2, ...).
+set round 1
+if {[info exists ::env(ECO_ROUND)]} {
+  set round $::env(ECO_ROUND)
+}
+set eco_input [expr {$round == 1 ? "6_route" : "6_[expr {$round - 1}]_eco"}]
+set eco_output 6_${round}_eco
+set eco [expr {$round == 1 ? "eco" : "eco$round"}]
 
 set ::clock_tree_built 1
-read_stage $build_dir/6_route.odb
+read_stage $build_dir/$eco_input.odb
 read_sdc $sdc_file
+# on-chip-variation analysis, as at sign-off
+sta::set_analysis_type_cmd on_chip_variation
 set_parasitics
 set_dont_use $settings(dont_use)
 set block [ord::get_db_block]
@@ -15,10 +29,14 @@ set_false_path -to [get_ports {up_data[*] up_frame}]
 # The sign-off gives each cut its own resistance (20 ohm on Via1 to Via4),
 # far above the technology LEF's, and the routed clock and data nets then
 # come out slower than any estimate. The values are set for the extraction
-# only. extract_parasitics alone annotates nothing, so the result goes
-# through a SPEF file.
+# only. It then reads the slow corner with its maximum RC and the fast one
+# with its minimum, the extracted capacitance scaled by 1.12 and 0.88 (the
+# C_UNIT of its SPEF files): without that the routed design read setup
+# 0.53 ns better here than at sign-off. extract_parasitics alone annotates
+# nothing, so the result goes through SPEF files.
+set rc_scale {slow 1.12 fast 0.88}
 proc extract_to_sta {name} {
-  global tech settings platform_dir report_dir
+  global tech settings platform_dir report_dir rc_scale corners
   set saved {}
   foreach {layer ohms} $settings(cut_resistance) {
     set cut [$tech findLayer $layer]
@@ -30,90 +48,174 @@ proc extract_to_sta {name} {
     $cut setResistance $ohms
   }
   write_spef $report_dir/$name.spef
-  read_spef $report_dir/$name.spef
+  foreach corner $corners {
+    set file $report_dir/${name}_$corner.spef
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT [dict get $rc_scale $corner] PF/" $report_dir/$name.spef > $file
+    if {[catch {exec grep -c -m1 "^\\*C_UNIT [dict get $rc_scale $corner] PF\$" $file}]} {
+      utl::error FLW 84 "no capacitance unit to scale in $report_dir/$name.spef"
+    }
+    read_spef -corner $corner $file
+  }
 }
 
 define_process_corner -ext_model_index 0 X
-extract_to_sta eco_before
-set file [open $report_dir/eco_before.txt w]
+extract_to_sta ${eco}_before
+set file [open $report_dir/${eco}_before.txt w]
 puts $file [format "setup WNS %.3f ns, hold WNS %.3f ns" \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
 close $file
+report_checks -path_delay max -fields {slew cap fanout} > $report_dir/${eco}_before_setup.txt
+report_checks -path_delay min -fields {slew cap fanout} > $report_dir/${eco}_before_hold.txt
 
 # repair on the routed design
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+
+# The detailed router reads the wires of a routed design back wrongly: an
+# incremental route after this repair began with 545,269 violations and
+# still had 539,277 after its second pass, where the whole design routes
+# clean from its guides in 16 minutes. Every wire is therefore removed after
+# the changes and the design routed again from the guides, which the
+# incremental global route refreshes for the changed nets. For the same
+# reason antennas are mended with diodes ahead of that route, not by
+# repair_antennas after it.
+proc snapshot {} {
+  set placed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $placed
 }
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+
+# new and resized cells are legalized, the others stay where they are
+proc legalize_changes {placed} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name]
+        && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 }
-set connected [dict create]
-foreach net [$block getNets] {
-  dict set connected [$net getName] [net_pins $net]
+
+# a diode beside every gate pin that check_antennas reports over its ratio
+proc add_diodes {report diode_round} {
+  global settings eco
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $settings(antenna_cell)]
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set pins {}
+  set pin ""
+  set violated 0
+  foreach line [concat $lines [list "Net: end"]] {
+    if {[regexp {^\s*(Net|Pin):\s+(\S+)} $line -> kind name]} {
+      if {$pin ne "" && $violated} {
+        lappend pins $pin
+      }
+      set pin [expr {$kind eq "Pin" ? $name : ""}]
+      set violated 0
+    } elseif {[string match *(VIOLATED)* $line]} {
+      set violated 1
+    }
+  }
+  set count 0
+  foreach pin [lsort -unique $pins] {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 85 "antenna report names an unknown pin $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $master antenna_${eco}_${diode_round}_$count]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect [$iterm getNet]
+    incr count
+  }
+  global_connect
+  return $count
 }
+
+# every wire goes, and the design is routed again from its guides
+proc route_again {name} {
+  global settings report_dir
+  set block [ord::get_db_block]
+  lassign [guide_check $block] stale unguided
+  utl::info FLW 81 "[llength $stale] nets with a pin more than a gcell outside their guides, [llength $unguided] without guides"
+  if {[llength $stale] > 0} {
+    utl::warn FLW 82 "stale guides after the incremental global route, so the whole design is routed globally again"
+    global_route -congestion_iterations $settings(congestion_iterations) -allow_congestion \
+      -congestion_report_file $report_dir/${name}_congestion.rpt
+    lassign [guide_check $block] stale unguided
+    if {[llength $stale] > 0} {
+      utl::error FLW 86 "[llength $stale] nets keep stale guides: [lrange $stale 0 9]"
+    }
+  }
+  set removed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  utl::info FLW 80 "$removed nets routed again"
+  detailed_route -output_drc $report_dir/${name}_drc.rpt -droute_end_iter $settings(route_iterations) -verbose 1
+}
+
+foreach {layer adjustment} $settings(routing_adjustment) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set_routing_layers -signal $settings(signal_layers)
+
+# first round: diodes for the routed design's antennas, then timing repair
+set placed [snapshot]
 global_route -start_incremental
+check_antennas -report_file $report_dir/${eco}_antenna_0.txt
+set diodes [add_diodes $report_dir/${eco}_antenna_0.txt 0]
+utl::info FLW 87 "round 0: $diodes antenna diodes"
 repair_design -slew_margin $settings(slew_margin_eco) -cap_margin $settings(cap_margin_eco)
 repair_timing -setup -setup_margin $settings(setup_margin_eco)
 repair_timing -hold -hold_margin $settings(hold_margin_eco) -max_buffer_percent $settings(hold_buffer_percent)
-detailed_placement
-
-# Only the nets of new, moved or resized cells, and the nets whose pins
-# changed (a removed buffer joins two nets), lose their wires, and the router
-# then connects them again.
-set touched 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  if {![dict exists $connected $name] || [dict get $connected $name] ne [net_pins $net]} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] \
-      && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
-    }
-  }
-}
-utl::info FLW 80 "$touched nets rerouted"
+legalize_changes $placed
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $settings(route_iterations) -verbose 1
+route_again ${eco}_0
 
-# antennas, with diodes on the routed nets and a detailed route after each round
-set antenna_rounds 0
-while {$antenna_rounds < 2 && [check_antennas]} {
-  repair_antennas -ratio_margin 20
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $settings(route_iterations) -verbose 1
+# further rounds for antennas that the new routes bring
+set antenna_rounds 1
+while {$antenna_rounds < 3 && [check_antennas -report_file $report_dir/${eco}_antenna_$antenna_rounds.txt] > 0} {
+  set placed [snapshot]
+  global_route -start_incremental
+  set diodes [add_diodes $report_dir/${eco}_antenna_$antenna_rounds.txt $antenna_rounds]
+  utl::info FLW 87 "round $antenna_rounds: $diodes antenna diodes"
+  legalize_changes $placed
+  global_route -end_incremental -allow_congestion
+  route_again ${eco}_$antenna_rounds
   incr antenna_rounds
 }
-set antenna_nets [check_antennas -report_file $report_dir/eco_antenna.txt]
+set antenna_nets [check_antennas -report_file $report_dir/${eco}_antenna.txt]
 
-write_db $build_dir/6_1_eco.odb.tmp
-file rename -force $build_dir/6_1_eco.odb.tmp $build_dir/6_1_eco.odb
+write_db $build_dir/$eco_output.odb.tmp
+file rename -force $build_dir/$eco_output.odb.tmp $build_dir/$eco_output.odb
 
 # reports
-extract_to_sta eco_after
-report_checks -path_delay max -fields {slew cap fanout} > $report_dir/eco_setup.txt
-report_checks -path_delay min -fields {slew cap fanout} > $report_dir/eco_hold.txt
+extract_to_sta ${eco}_after
+report_checks -path_delay max -fields {slew cap fanout} > $report_dir/${eco}_setup.txt
+report_checks -path_delay min -fields {slew cap fanout} > $report_dir/${eco}_hold.txt
 set violations 0
-if {[file exists $report_dir/eco_drc.rpt]} {
-  set file [open $report_dir/eco_drc.rpt]
+set last_drc $report_dir/${eco}_[expr {$antenna_rounds - 1}]_drc.rpt
+if {[file exists $last_drc]} {
+  set file [open $last_drc]
   set violations [regexp -all -line {^violation type} [read $file]]
   close $file
 }
-set file [open $report_dir/eco_summary.txt w]
-puts $file [format "%-32s %10d" "nets rerouted" $touched]
+set file [open $report_dir/${eco}_summary.txt w]
 puts $file [format "%-32s %10d" "DRC violations" $violations]
 puts $file [format "%-32s %10d" "antenna rounds" $antenna_rounds]
 puts $file [format "%-32s %10d" "antenna nets" $antenna_nets]
