@@ -120,16 +120,18 @@ $(BUILD)/6_1_eco.odb: $(STAMPS)/eco.sha
 	THREADS=$(ROUTE_THREADS) $(TIME) -o $(REPORTS)/eco.time openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl \
 	  > $(REPORTS)/eco.log 2>&1 || { tail -20 $(REPORTS)/eco.log; exit 1; }
 
-# a second round on the first's result, whose new cells now have wires
+# a second round on the first's result, whose new cells now have wires; it
+# also repairs hold in shift and splits clock nets that cross the SRAM column
 $(STAMPS)/eco2.sha: $(BUILD)/6_1_eco.odb FORCE
-	$(call stamp,$(BUILD)/6_1_eco.odb $(SDC) $(COMMON) $(SETTINGS_route) flow/eco.tcl flow/guides.tcl,$(ROUTE_THREADS))
+	$(call stamp,$(BUILD)/6_1_eco.odb $(SDC) constraints/shift.sdc $(COMMON) $(SETTINGS_route) flow/eco.tcl flow/guides.tcl,$(ROUTE_THREADS))
 
 $(BUILD)/6_2_eco.odb: $(STAMPS)/eco2.sha
-	ECO_ROUND=2 THREADS=$(ROUTE_THREADS) $(TIME) -o $(REPORTS)/eco2.time openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl \
-	  > $(REPORTS)/eco2.log 2>&1 || { tail -20 $(REPORTS)/eco2.log; exit 1; }
+	ECO_ROUND=2 ECO_MODES="func shift" ECO_CLOCK_SPLIT=1 THREADS=$(ROUTE_THREADS) $(TIME) -o $(REPORTS)/eco2.time \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(REPORTS)/eco2.log 2>&1 \
+	  || { tail -20 $(REPORTS)/eco2.log; exit 1; }
 
-$(STAMPS)/finish.sha: $(BUILD)/6_1_eco.odb FORCE
-	$(call stamp,$(BUILD)/6_1_eco.odb $(COMMON) $(SETTINGS_finish) flow/finish.tcl scripts/stream_gds.py scripts/fill_front.py)
+$(STAMPS)/finish.sha: $(BUILD)/6_2_eco.odb FORCE
+	$(call stamp,$(BUILD)/6_2_eco.odb $(COMMON) $(SETTINGS_finish) flow/finish.tcl scripts/stream_gds.py scripts/fill_front.py)
 
 $(BUILD)/final.gds: $(STAMPS)/finish.sha
 	$(TIME) -o $(REPORTS)/finish.time $(OPENROAD) flow/finish.tcl > $(REPORTS)/finish.log 2>&1 \

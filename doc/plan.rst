@@ -364,6 +364,17 @@ left hold misses of up to 1.6 ns in ``shift``. The forwarded clock is judged
 with one corner loaded at a time, because with two corners OpenSTA mixes the
 latencies of the generated clock.
 
+The tree builder puts every clock gate on the macro branch of its clock and
+counts the gate's clock pin as the sink, so the registers behind a gate
+arrive later than the free registers by the gate and its own subtree (on
+the second layout 4.3 ns against 2.5 ns at the slow corner). After the tree
+is built, buffers ahead of each free branch's root bring its registers'
+mean arrival to that of the gated registers, and buffers ahead of each
+clock multiplexer's test input bring the ADC and downlink trees to
+core_clk's mean in test mode. Clock gates are clustered like registers (at
+most 8 within 60 um), and a buffer beside the core_clk pad drives the
+roots (run record ``runs/third-route.rst``).
+
 No clock net below the first level of a tree may join two pair channels,
 for the same reason as the signal nets: its wire would detour round the
 column and arrive late at its registers. After the tree is built, a buffer
@@ -374,8 +385,17 @@ short of hold (scan data between branches of the tree, SRAM inputs, the
 first stages of the pointer synchronizers in ``shift``) get delay cells
 where their setup slack allows it. Repair at global route keeps margins on
 slew, capacitance and setup, because the routed wires come out longer than
-the global routes. A repair stage on the routed design, with the sign-off's
-extraction, is written (``flow/eco.tcl``) but not yet part of the flow.
+the global routes. After repair the whole design is routed globally again,
+and the stage fails if a net keeps guides away from its pins.
+
+Two rounds of repair follow detailed routing (``flow/eco.tcl``), each on
+the sign-off's extraction: the sign-off's cut resistances and its maximum
+and minimum RC (capacitance times 1.12 and 0.88). The first round repairs
+``func``, the second ``func`` and ``shift`` together and gives a clock net
+whose sinks lie on both sides of the SRAM column a second buffer on the side
+with fewer of them. Antennas get a diode beside each failing gate pin. The
+detailed router cannot resume on a routed design that it reads back, so
+each round removes every wire and routes the design again from its guides.
 
 Port budgets are pin timing: each port delay counts from its clock's edge
 at the clock pad, so the tree's insertion is inside the budget.

@@ -13,9 +13,26 @@ set eco_input [expr {$round == 1 ? "6_route" : "6_[expr {$round - 1}]_eco"}]
 set eco_output 6_${round}_eco
 set eco [expr {$round == 1 ? "eco" : "eco$round"}]
 
-set ::clock_tree_built 1
-read_stage $build_dir/$eco_input.odb
-read_sdc $sdc_file
+# The modes that the repair sees: func alone (both corners), or with
+# ECO_MODES="func shift" also shift at the fast corner, as after the tree.
+# The first round of the third layout saw func alone and left hold misses
+# in shift (-0.105 ns on 24 crossings that are one clock there).
+set eco_modes func
+if {[info exists ::env(ECO_MODES)]} {
+  set eco_modes $::env(ECO_MODES)
+}
+if {$eco_modes eq "func"} {
+  set ::clock_tree_built 1
+  read_stage $build_dir/$eco_input.odb
+  read_sdc $sdc_file
+  # each corner reads the extraction of its own RC corner
+  set spef_targets {slow slow fast fast}
+} elseif {$eco_modes eq "func shift"} {
+  read_stage_modes $build_dir/$eco_input.odb
+  set spef_targets {func_slow slow func_fast fast shift_fast fast}
+} else {
+  utl::error FLW 88 "unknown ECO_MODES $eco_modes"
+}
 # on-chip-variation analysis, as at sign-off
 sta::set_analysis_type_cmd on_chip_variation
 set_parasitics
@@ -36,7 +53,7 @@ set_false_path -to [get_ports {up_data[*] up_frame}]
 # nothing, so the result goes through SPEF files.
 set rc_scale {slow 1.12 fast 0.88}
 proc extract_to_sta {name} {
-  global tech settings platform_dir report_dir rc_scale corners
+  global tech settings platform_dir report_dir rc_scale spef_targets
   set saved {}
   foreach {layer ohms} $settings(cut_resistance) {
     set cut [$tech findLayer $layer]
@@ -48,13 +65,17 @@ proc extract_to_sta {name} {
     $cut setResistance $ohms
   }
   write_spef $report_dir/$name.spef
-  foreach corner $corners {
+  set scaled {}
+  foreach {target corner} $spef_targets {
     set file $report_dir/${name}_$corner.spef
-    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT [dict get $rc_scale $corner] PF/" $report_dir/$name.spef > $file
-    if {[catch {exec grep -c -m1 "^\\*C_UNIT [dict get $rc_scale $corner] PF\$" $file}]} {
-      utl::error FLW 84 "no capacitance unit to scale in $report_dir/$name.spef"
+    if {$corner ni $scaled} {
+      lappend scaled $corner
+      exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT [dict get $rc_scale $corner] PF/" $report_dir/$name.spef > $file
+      if {[catch {exec grep -c -m1 "^\\*C_UNIT [dict get $rc_scale $corner] PF\$" $file}]} {
+        utl::error FLW 84 "no capacitance unit to scale in $report_dir/$name.spef"
+      }
     }
-    read_spef -corner $corner $file
+    read_spef -corner $target $file
   }
 }
 
@@ -169,6 +190,86 @@ proc route_again {name} {
   detailed_route -output_drc $report_dir/${name}_drc.rpt -droute_end_iter $settings(route_iterations) -verbose 1
 }
 
+# A clock net whose sinks lie on both sides of the SRAM column crosses it
+# through a pair channel, about 900 um of wire from one buffer: on the third
+# layout three such leaf nets gave clock slews up to 335 ps at the typical
+# corner (limit 150 ps). With ECO_CLOCK_SPLIT=1 the sinks on the side with
+# fewer of them get a copy of the buffer, driven from the same net and
+# placed among them. The tree's root, driven by the pad's buffer, is left.
+proc split_clock_sides {} {
+  set block [ord::get_db_block]
+  set x1 ""
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {$x1 eq ""} {
+        set x1 [$box xMin]
+        set x2 [$box xMax]
+      }
+      set x1 [expr {min($x1, [$box xMin])}]
+      set x2 [expr {max($x2, [$box xMax])}]
+    }
+  }
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    set parent [$input_net getFirstOutput]
+    if {$parent eq "NULL" || [string match sg13g2_IOPad* [[[$parent getInst] getMaster] getName]]} {
+      continue
+    }
+    set sides [dict create west {} east {}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {$x < $x1} {
+        dict lappend sides west $iterm
+      } elseif {$x > $x2} {
+        dict lappend sides east $iterm
+      }
+    }
+    if {[llength [dict get $sides west]] == 0 || [llength [dict get $sides east]] == 0} {
+      continue
+    }
+    if {[llength [$input_net getITerms]] > 8} {
+      utl::warn FLW 89 "[$net getName] crosses the column, but its driver's net is full"
+      continue
+    }
+    set side [expr {[llength [dict get $sides west]] < [llength [dict get $sides east]] ? "west" : "east"}]
+    set sinks [dict get $sides $side]
+    set name [$buffer getName]_$side
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 90 "[$net getName]: [llength $sinks] sinks on the $side side moved to $name"
+    incr split
+  }
+  global_connect
+  return $split
+}
+
 foreach {layer adjustment} $settings(routing_adjustment) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -177,6 +278,10 @@ set_routing_layers -signal $settings(signal_layers)
 # first round: diodes for the routed design's antennas, then timing repair
 set placed [snapshot]
 global_route -start_incremental
+if {[info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT)} {
+  set split [split_clock_sides]
+  utl::info FLW 91 "$split clock nets split at the SRAM column"
+}
 check_antennas -report_file $report_dir/${eco}_antenna_0.txt
 set diodes [add_diodes $report_dir/${eco}_antenna_0.txt 0]
 utl::info FLW 87 "round 0: $diodes antenna diodes"
