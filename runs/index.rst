@@ -83,3 +83,11 @@ total.
      - 19
      - 129 Metal5 shorts, 154 antenna nets
      - 1.235 mm2 routed
+   * - ``third-route``: balanced trees, fresh guides, two repair rounds on the routed design, whole sign-off
+     - 9314d45
+     - GDS, whole sign-off
+     - -0.835 ns, extracted (55 endpoints)
+     - met in every mode and corner
+     - 38
+     - 0 router violations, 10 antenna nets
+     - 1.234 mm2 routed

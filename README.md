@@ -11,31 +11,32 @@ ring, on a 135 MHz core clock.
 
 ![routed, filled GDS](runs/layout.png)
 
-The chip is not signed off. It has been taken twice through routing, fill,
-the seal ring and the GDS, and the whole sign-off has run on both layouts
-(`runs/first-route.rst`, `runs/second-route.rst`). The misses of the second
-layout, which the current scripts build, are listed in `signoff/pending`
-with their figures: routing, antenna, LVS, slack, clocks and electrical. The table gives each target and the run that measured it.
+The chip is not signed off. It has been taken three times through routing,
+fill, the seal ring and the GDS, and the sign-off has run on each layout
+(`runs/first-route.rst`, `runs/second-route.rst`, `runs/third-route.rst`).
+The misses of the third layout, which the current scripts build, are listed
+in `signoff/pending` with their figures. The table gives each target and the
+run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, at 41c21c3 |
-| Cells | about 31,000 | 34,301 without buffers and ties (`LANES` = 2); 53,253 cells on the routed layout, with tree, repair, hold and antenna cells | `runs/synth-lanes.rst`, `runs/second-route.rst` |
-| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | setup -0.763 ns in func after routing (first layout -1.543 ns) | sign-off on the second layout |
-| Hold | every corner, 0.05 ns uncertainty | -0.551 ns at the slow corner, -0.361 ns at the fast corner, on scan data between banks (first layout -0.472 ns at the fast corner) | sign-off on the second layout |
-| Scan shift | 25 MHz | setup +7.96 ns; shift simulation passes on the placed netlist; hold as above | sign-off on the second layout, `make scan-shift` |
-| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); uplink register skew 0.973 ns against 0.5 ns | sign-off on the second layout |
-| Utilization | 53%, square core | 54.6% on the routed layout in a 1,905.12 um core (die 2,611 um) | `runs/second-route.rst` |
+| Cells | about 31,000 | 34,301 without buffers and ties (`LANES` = 2); 53,311 cells on the routed layout, with tree, repair, hold and antenna cells | `runs/synth-lanes.rst`, `runs/third-route.rst` |
+| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | setup -0.835 ns in func and bist after two repair rounds on the routed design, 55 endpoints (second layout -0.763 ns, first -1.543 ns) | sign-off on the third layout |
+| Hold | every corner, 0.05 ns uncertainty | met in every mode and corner (second layout -0.551 ns at the slow corner) | sign-off on the third layout |
+| Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist | sign-off on the third layout, `make scan-shift` |
+| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port registers within the skew limit in every mode (second layout: uplink 0.973 ns against 0.5 ns) | sign-off on the third layout |
+| Utilization | 53%, square core | 54.5% on the routed layout in a 1,905.12 um core (die 2,611 um); 53% needs a 1,935.36 um core and a 2,642 um die | `runs/third-route.rst` |
 | Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 26.5 core cycles from the ADC frame | bench `+test=latency` |
-| Scan chains | four, balanced | 2,908, 2,908, 2,907, 2,907 flip-flops | `make scan-shift` |
-| Memory BIST | March C- of all eight banks, one pair at a time | passes on the placed netlist; a stuck bit in bank 3 is found (BIST_STATUS 0xF701, BIST_FAIL 0x83A6) | `make bist-fault` |
-| BIST power | below the power virus | 86.5 mW against 49.7 mW before the BIST port of idle banks was switched off (41c21c3); not measured since | `make bist-power` on the placed netlist |
-| Routing | Metal1 to Metal5 | 129 Metal5 shorts to the straps over the SRAM column and 154 antenna nets left (first layout 35 and 183) | `runs/second-route.rst` |
-| Power | the power virus (`+test=workload`) sets the IR load | 69.6 mW at the typical corner | sign-off on the second layout, `runs/signoff.csv` |
-| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 6.19 mV (0.52%) on VDD, 8.01 mV (0.67%) on VSS; passes | `runs/second-route.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
-| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density (the kit's bond-pad Pad.fR markers are noted, not counted); LVS one short through the routing shorts | sign-off on the second layout |
-| Mutants | 85% of 30, 70% of 20 in control | pass; survivors 9, 12, 18, 27, 103 | sign-off on both layouts |
-| Gate simulation | the bench on the synthesized and the final netlist | passes from three random starts and from all ones | sign-off on the second layout |
+| Scan chains | four, balanced | 2,908, 2,908, 2,907, 2,907 flip-flops, shifted through on the third layout's final netlist | `make scan-shift` |
+| Memory BIST | March C- of all eight banks, one pair at a time | passes on the third layout's final netlist; a stuck bit in bank 3 is found (BIST_STATUS 0xF701, BIST_FAIL 0x83A6) | `make bist-fault` |
+| BIST power | below the power virus | 71.80 mW against the workload's 74.50 mW (typical corner, placement estimate) | `make bist-power` on the third layout's final netlist |
+| Routing | Metal1 to Metal5 | no short, open or rule violation; 10 antenna nets left (second layout 129 shorts and 154 antenna nets) | sign-off on the third layout, `runs/third-route.rst` |
+| Power | the power virus (`+test=workload`) sets the IR load | 69.5 mW at the typical corner | sign-off on the third layout, `runs/signoff.csv` |
+| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 6.19 mV (0.52%) on VDD, 10.74 mV (0.90%) on VSS; passes | sign-off on the third layout, `runs/ir-vdd.png`, `runs/ir-vss.png` |
+| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density (767 markers of the kit's bond pads, Pad.fR, inside black boxes are noted, not counted); LVS passes (172,467 instances, 50,726 nets, 50 ports) | sign-off on the third layout |
+| Mutants | 85% of 30, 70% of 20 in control | pass; survivors 9, 12, 18, 27, 103 | sign-off on every layout |
+| Gate simulation | the bench on the synthesized and the final netlist | passes from three random starts and from all ones | sign-off on the third layout |
 | Coverage | 90% of lines and branches | passes, in CI since RTL freeze | `make ci` |
 
 ## RTL freeze
@@ -48,32 +49,43 @@ of 90% of lines and branches is part of the test command.
 
 ## Outline
 
-On the second routed layout the standard cells (fill excepted) cover
-1.235 mm2 and the SRAMs 0.745 mm2. At 53% that needs a square core of
-1,933.3 um. On the 30.24 um grid of rows and sites that is 1,935.36 um
-(52.9%), and with the 362.88 um of pad ring, ring and seal ring on each side
-a die of 2,662 um. The current floorplan keeps the 1,905.12 um core and
-2,611 um die of the placement run, which give 54.6%.
+On the third routed layout the standard cells (fill excepted) cover
+1.234 mm2 in 53,311 instances and the SRAMs 0.745 mm2, 54.5% of the
+1,905.12 um core. At 53% that needs a square core of 1,932.5 um. On the
+30.24 um grid of rows and sites that is 1,935.36 um (52.8%). The core's
+origin lies at 362.88 um (the first multiple of 30.24 um past the 343 um of
+seal ring, bond pad, pad, ring and clearance), and 343 um follow its far
+edge, so the die is 2,642 um on a side (rounded up to whole microns). The
+current floorplan keeps the 1,905.12 um core and 2,611 um die of the
+placement run.
 
 ## Open items
 
-- The whole list of sign-off misses is `signoff/pending`. The largest are
-  the Metal5 shorts over the SRAM column, hold (-0.551 ns) and setup
-  (-0.763 ns) after routing. The flow's own post-route reports ran without
-  wires (`extract_parasitics` alone annotates nothing), so only the
-  sign-off's figures count.
-- The repair stage on the routed design (`flow/eco.tcl`, `make eco`) stops in
-  the detailed router with DRT-1010 on wires that it reads as diagonal, so
-  `make finish` still takes the routed database without it.
-- Antenna repair: on the global routes it stalled while overflow was left;
-  154 nets remain on the second routed layout.
+- The whole list of sign-off misses is `signoff/pending`, with the figures
+  of the third layout's sign-off.
+- The detailed router cannot resume on a routed design that it reads back
+  (DRT-1010 on wires with an extended point after a turn; with those taken
+  out, 545,269 violations at the start of an incremental route). Each round
+  of repair on the routed design (`flow/eco.tcl`) therefore routes the whole
+  design again from its guides, and its new wires differ from those that the
+  repair saw: on the third layout the first round ended at -1.033 ns of
+  setup where its repair had reached +0.055 ns on the old wires; the worst
+  path ran through a buf_1 of that repair, which drove 220 fF of routed wire
+  and had been judged by a wire-load estimate.
+- Antennas are mended with diodes ahead of each route, up to three rounds
+  a repair; the last round's route can bring a few new ones.
+- A clock net whose sinks lie on both sides of the SRAM column gets a copy
+  of its buffer for the side with fewer sinks; the buffer itself stays in
+  the channel, so its other sinks keep a wire of several hundred microns.
 - Cells whose wells reach into the keep-out: the rows end at its edge, and
   the cells' wells and implants reach 0.24 um past their outlines. The
   finish stage leaves the last micron without fill cells; a logic cell
   there is reported but not moved, and the floorplan still ends the rows at
   the edge.
-- The clock tree leaves the top two levels crossing the SRAM column, and
-  the gated branches arrive up to 1 ns after the register branch.
+- The flow's stages before routing time with the platform's RC estimate and
+  no capacitance scaling, so they see the routed design's setup too
+  optimistically; only the repair on the routed design reads the sign-off's
+  extraction.
 - `troon_adc_rx` counts at most 15 lost frames between two stored entries,
   so with `core_clk` slower than about 200 ns or stopped the DROPPED
   counters undercount, while the specification counts every lost frame. No
@@ -120,6 +132,7 @@ tool is the installed `signoff` command, configured in
 | `make` | every stage to the GDS with seal ring and fill (`build/troon_roc/final.gds`) |
 | `make views` | the hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make signoff` | every stage to GDS, then `signoff run` and the own checks on the final netlist |
+| `make check-guides-fault` | the global route's guide check must pass the stored routes and fail once cells have moved |
 
 `build/` holds every result and is not committed. Detailed routing runs on
 `ROUTE_THREADS` (12), the other stages on `THREADS` (8); each stage runs
