@@ -63,6 +63,15 @@ placement run.
 
 - The whole list of sign-off misses is `signoff/pending`, with the figures
   of the third layout's sign-off.
+- Setup at the slow corner has been missed on all three layouts: -1.543,
+  -0.763 and -0.835 ns. The third layout meets hold everywhere and routes
+  clean, but its setup is 0.07 ns worse than the second's. What limits it:
+  each repair round routes the whole design again, and the new wires take
+  back part of what the repair reached on the old ones (+0.06 ns); the
+  worst path runs through a buf_1 and a buf_2 of earlier repairs that drive
+  160 and 290 fF of routed wire, from a register clocked at 3.60 ns to one
+  at 2.56 ns, so the spread of clock arrivals costs about a nanosecond on
+  that path.
 - The detailed router cannot resume on a routed design that it reads back
   (DRT-1010 on wires with an extended point after a turn; with those taken
   out, 545,269 violations at the start of an incremental route). Each round
