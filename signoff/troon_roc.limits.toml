@@ -96,8 +96,10 @@ modes = ["func", "bist"]
 driver = "sg13g2_buf_8"
 load_ff = 5000
 
+# Signals stay on Metal1 to Metal5. The chip's ports are its bond pads on
+# TopMetal2, which a signal layer limit here would count as routing, so that
+# limit is held by the flow and the project's own check instead.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -111,3 +113,9 @@ min = 160.0
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+# square core at 53% utilization of the routed cells and SRAMs: a 1,935.36 um
+# core inside the pad ring gives a die of 2,642 um
+[[goal]]
+figure = "die_area_um2"
+max = 6990000
