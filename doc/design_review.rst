@@ -7,6 +7,19 @@ plan added five cases. Each finding below was shown with a failing case, and
 the plan and the specification carry the fix. The last column names the
 testbench run (``+test=NAME``) or the flow run that covers it.
 
+The last three rows come from the third layout and from the sample counters.
+Their fixes (a register stage in the register file, BIST access registers per
+pair of banks, lost frames counted in the ADC domain) were worked through the
+same way. The register stage adds one core cycle to every reply. The reply
+queue still holds at most one reply, because packets come at most once per 28
+downlink symbols (about 94 core cycles) and a reply waits at most one hit
+word. A write and a read of the same register in back-to-back packets are
+just as far apart, against a pipeline of three cycles. A BIST start shows as
+running from cycle 4 of its packet, and a hold bit acts at the end of cycle 2,
+at least 2 core cycles before its reply starts. A read of ACCEPTED_LO takes
+the low half and captures the snapshot at the same clock edge. None of these
+cases failed.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 8 32 30
@@ -127,3 +140,30 @@ testbench run (``+test=NAME``) or the flow run that covers it.
        ``rst_n`` only, and results are cleared at the start of a run.
      - ``bist`` (held reset, passing SRAMs); the injected fault needs an SRAM
        model with a stuck bit and is listed as open
+   * - The third layout missed setup by 0.835 ns at the slow corner on 55
+       endpoints, from the downlink's payload register through the address
+       decode and the read multiplexer to the reply registers in one cycle
+       (18 logic levels in synthesis).
+     - high
+     - The register file registers each accepted packet with its status and
+       one select per register, and writes, reads and answers in the next
+       cycle (at most 10 levels in each stage). The specification gives the
+       cycles of a packet.
+     - ``config``, ``chip_reset``, sign-off timing of the next layout
+   * - One register drove the BIST address and the other BIST inputs of all
+       eight SRAMs, and ``A_BIST_ADDR[4]`` of banks 4 and 5 reached a slew of
+       1.708 ns against 0.595 ns.
+     - medium
+     - Each pair of banks has its own copy of the BIST access registers,
+       placed next to its SRAMs. A copy is clocked only while its pair is
+       under test, so synthesis cannot merge the copies.
+     - ``bist``, ``make bist-fault``, sign-off slew of the next
+       layout
+   * - With the core clock stopped for 40 frame periods, 37 frames of a port
+       were lost but its dropped-sample count grew by 15, because the lost
+       frames travelled with the next entry in a field that saturated at 15.
+     - medium
+     - Lost frames are counted in the ADC domain in a 29-bit Gray counter,
+       reset by ``rst_n`` only, which is synchronized into the core domain.
+     - ``overrun`` for short losses; a stall of more than 15 frame periods
+       has no testbench run yet and is open

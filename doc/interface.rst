@@ -124,10 +124,13 @@ Port FIFO and sample counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Entries cross into the core clock domain through a four-entry FIFO per port.
-When the FIFO is full, the entry of that period is lost. A lost entry that
-held a frame adds 8 to the port's dropped-sample counter. The counters are
-updated in the core domain when the lane takes the next entry, so a loss is
-seen there with that delay.
+When the FIFO is full, the entry of that period is lost. Every lost entry that
+held a frame adds 8 to the port's dropped-sample counter, however many entries
+are lost in a row and however long the core clock stops. The loss is counted
+in the ADC domain at the ``adc_clk`` edge after the one that samples bit time
+19 of the lost frame. The count reaches the core domain through a
+synchronizer and changes there at the second or third rising edge of
+``core_clk`` after that edge.
 
 Every entry with a frame that the lane takes adds 8 to the port's
 accepted-sample counter. A lane takes an entry within 16 core cycles, and a
@@ -389,6 +392,38 @@ a read-only or unmapped address changes nothing and is answered with the
 error status, as is an unknown command. A read of an unmapped address returns
 0 with the error status.
 
+Execution timing
+~~~~~~~~~~~~~~~~
+
+The cycles of a packet are counted on ``core_clk`` from cycle 0, in which the
+downlink logic takes the packet's last CRC symbol. Symbols cross into the core
+domain through a synchronizer, so cycle 0 starts 2 to 4 core cycles (a bound)
+after the second rising edge of ``dl_clk`` that follows the edge sampling that
+symbol.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - 0
+     - the last CRC symbol is taken and the CRC is checked
+   * - 1
+     - the accepted packet is decoded
+   * - 2
+     - a read takes the register's value in this cycle, and a write changes
+       its register at the rising edge of ``core_clk`` that ends it
+   * - 3
+     - the reply word enters the reply queue at the rising edge that ends it
+   * - 4
+     - with the uplink free and the reply first in line, its first bit time
+       starts with the falling edge of ``up_clk`` at the end of cycle 4, or at
+       the end of cycle 5 when ``up_clk`` rises there
+
+A write therefore acts at least 2 core cycles before its reply starts on the
+uplink. A write to BIST_CONTROL that starts a run sets BIST_STATUS bit 1 at the
+rising edge that ends cycle 3.
+
 Reply word
 ~~~~~~~~~~
 
@@ -520,8 +555,8 @@ LOST counters are cleared by every reset of the core datapath.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-- A counter that is read in the cycle in which it is incremented returns the
-  value before the increment.
+- A read returns a counter's value in cycle 2 of its packet, before an
+  increment at the rising edge that ends that cycle.
 - A write to BIST_CONTROL while a run is in progress is ignored, and answered
   as a write.
 - CONTROL can be written during a BIST run. The run completes with valid
@@ -574,9 +609,11 @@ reply to the clearing write has started on the uplink.
 Timing of CONTROL writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A write that sets a hold bit acts at the latest when its reply starts on the
-uplink, and in the ADC domain 4 ``adc_clk`` cycles later. Hits that close
-between the packet's last symbol and that point may or may not be sent.
+A write that sets a hold bit acts in the core domain at the rising edge of
+``core_clk`` that ends cycle 2 of its packet, at least 2 core cycles before
+its reply starts on the uplink, and in the ADC domain at the latest 4
+``adc_clk`` cycles after the reply has started. Hits that close between the
+packet's last symbol and that point may or may not be sent.
 
 Test mode
 ~~~~~~~~~

@@ -8,7 +8,8 @@ module troon_adc_rx (
   input  logic        fifo_ready,
   input  logic        fifo_full,
   output logic        push,
-  output logic [107:0] push_entry
+  output logic [103:0] push_entry,
+  output logic        frame_lost
 );
 
   logic [3:0][19:0] shift;
@@ -18,7 +19,6 @@ module troon_adc_rx (
   logic [4:0]       bit_time;
   logic             armed;
   logic             frame_in_period;
-  logic [3:0]       lost;
 
   logic             rising;
   logic             expected;
@@ -81,23 +81,13 @@ module troon_adc_rx (
   end
 
   // frames lost to a full FIFO
-  always_ff @(posedge adc_clk or negedge adc_rst_n) begin
-    if (!adc_rst_n) begin
-      lost <= '0;
-    end else if (fifo_ready) begin
-      if (push_frame && fifo_full) begin
-        lost <= (lost == 4'd15) ? lost : lost + 4'd1;
-      end else if (push && !fifo_full) begin
-        lost <= '0;
-      end
-    end
-  end
+  assign frame_lost = fifo_ready & push_frame & fifo_full;
 
   for (genvar j = 0; j < 4; j++) begin : gen_lane
     assign samples[20*j +: 10] = shift[j][19:10];
     assign samples[20*j+10 +: 10] = shift[j][9:0];
   end
 
-  assign push_entry = {lost, push_frame, period, samples};
+  assign push_entry = {push_frame, period, samples};
 
 endmodule

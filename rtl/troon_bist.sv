@@ -1,22 +1,22 @@
 module troon_bist (
-  input  logic        core_clk,
-  input  logic        core_rst_n,
-  input  logic        scan_en,
-  input  logic        start,
-  output logic        running,
-  output logic        done,
-  output logic [7:0]  pass,
-  output logic        fail_valid,
-  output logic [2:0]  fail_bank,
-  output logic [7:0]  fail_address,
-  output logic [7:0]  bist_select,
-  output logic        bist_enable,
-  output logic        bist_write,
-  output logic [7:0]  bist_address,
-  output logic [63:0] bist_write_data,
-  output logic        bist_check,
-  output logic [63:0] bist_expected,
-  input  logic [7:0]  bist_mismatch
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             scan_en,
+  input  logic             start,
+  output logic             running,
+  output logic             done,
+  output logic [7:0]       pass,
+  output logic             fail_valid,
+  output logic [2:0]       fail_bank,
+  output logic [7:0]       fail_address,
+  output logic [7:0]       bist_select,
+  output logic [3:0]       bist_enable,
+  output logic [3:0]       bist_write,
+  output logic [3:0][7:0]  bist_address,
+  output logic [3:0][63:0] bist_write_data,
+  output logic             bist_check,
+  output logic [63:0]      bist_expected,
+  input  logic [7:0]       bist_mismatch
 );
 
   // March C- elements
@@ -33,6 +33,9 @@ module troon_bist (
   localparam logic [2:0] WAIT_FINISH = 3'd4;
   localparam logic [2:0] WAIT_ACCESS = 3'd5;
 
+  logic       access_enable;
+  logic       access_write;
+  logic [7:0] access_address;
   logic       marching;
   logic [2:0] wait_count;
   logic       checkerboard;
@@ -52,6 +55,10 @@ module troon_bist (
   logic       write_next;
   logic       value_next;
   logic [7:0] select_next;
+  logic       access_enable_next;
+  logic       access_write_next;
+  logic [7:0] access_address_next;
+  logic [1:0] data_bits_next;
 
   logic       check_stage1;
   logic [1:0] expected_stage1;
@@ -76,9 +83,9 @@ module troon_bist (
   // next access
   assign descending = element == DOWN_READ_ZERO || element == DOWN_READ_ONE;
   assign single_access = element == WRITE_ZERO || element == READ_ZERO;
-  assign element_end = (single_access || second) && bist_address == (descending ? 8'h00 : 8'hFF);
+  assign element_end = (single_access || second) && access_address == (descending ? 8'h00 : 8'hFF);
   assign march_end = element_end && element == READ_ZERO && checkerboard;
-  assign address_step = descending ? bist_address - 8'd1 : bist_address + 8'd1;
+  assign address_step = descending ? access_address - 8'd1 : access_address + 8'd1;
 
   always_comb begin
     element_next = element;
@@ -87,7 +94,7 @@ module troon_bist (
     address_next = address_step;
     if (!single_access && !second) begin
       second_next = 1'b1;
-      address_next = bist_address;
+      address_next = access_address;
     end else if (element_end) begin
       if (element == READ_ZERO) begin
         element_next = WRITE_ZERO;
@@ -98,7 +105,7 @@ module troon_bist (
 
       // descending elements start where the ascending ones end, and the reverse
       if (element == UP_READ_ONE || element == DOWN_READ_ONE) begin
-        address_next = bist_address;
+        address_next = access_address;
       end
     end
   end
@@ -117,6 +124,26 @@ module troon_bist (
 
   assign select_next = bist_select == 8'h00 ? 8'h03 : {bist_select[5:0], 2'b00};
 
+  always_comb begin
+    access_enable_next = access_enable;
+    access_write_next = access_write;
+    access_address_next = access_address;
+    data_bits_next = data_bits;
+    if (running && marching) begin
+      access_address_next = address_next;
+      access_write_next = write_next;
+      data_bits_next = pattern(value_next, checkerboard_next, address_next[0]);
+      if (march_end) begin
+        access_enable_next = 1'b0;
+      end
+    end else if (running && wait_count == WAIT_ACCESS) begin
+      access_enable_next = 1'b1;
+      access_write_next = 1'b1;
+      access_address_next = 8'h00;
+      data_bits_next = 2'b00;
+    end
+  end
+
   // sequencer
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -124,56 +151,89 @@ module troon_bist (
       marching <= 1'b0;
       wait_count <= 3'd0;
       bist_select <= 8'h00;
-      bist_enable <= 1'b0;
-      bist_write <= 1'b0;
-      bist_address <= 8'h00;
+      access_enable <= 1'b0;
+      access_write <= 1'b0;
+      access_address <= 8'h00;
       element <= WRITE_ZERO;
       second <= 1'b0;
       checkerboard <= 1'b0;
       data_bits <= 2'b00;
-    end else if (!running) begin
-      if (start) begin
-        running <= 1'b1;
-        wait_count <= 3'd0;
-      end
-    end else if (marching) begin
-      bist_address <= address_next;
-      element <= element_next;
-      second <= second_next;
-      checkerboard <= checkerboard_next;
-      bist_write <= write_next;
-      data_bits <= pattern(value_next, checkerboard_next, address_next[0]);
-      if (march_end) begin
-        marching <= 1'b0;
-        wait_count <= 3'd1;
-        bist_enable <= 1'b0;
-      end
     end else begin
-      wait_count <= wait_count + 3'd1;
-      if (wait_count == WAIT_SELECT) begin
-        bist_select <= select_next;
-      end
-      if (wait_count == WAIT_FINISH && bist_select == 8'h00) begin
-        running <= 1'b0;
-      end
-      if (wait_count == WAIT_ACCESS) begin
-        marching <= 1'b1;
-        bist_enable <= 1'b1;
-        bist_write <= 1'b1;
-        bist_address <= 8'h00;
-        element <= WRITE_ZERO;
-        second <= 1'b0;
-        checkerboard <= 1'b0;
-        data_bits <= 2'b00;
+      access_enable <= access_enable_next;
+      access_write <= access_write_next;
+      access_address <= access_address_next;
+      data_bits <= data_bits_next;
+      if (!running) begin
+        if (start) begin
+          running <= 1'b1;
+          wait_count <= 3'd0;
+        end
+      end else if (marching) begin
+        element <= element_next;
+        second <= second_next;
+        checkerboard <= checkerboard_next;
+        if (march_end) begin
+          marching <= 1'b0;
+          wait_count <= 3'd1;
+        end
+      end else begin
+        wait_count <= wait_count + 3'd1;
+        if (wait_count == WAIT_SELECT) begin
+          bist_select <= select_next;
+        end
+        if (wait_count == WAIT_FINISH && bist_select == 8'h00) begin
+          running <= 1'b0;
+        end
+        if (wait_count == WAIT_ACCESS) begin
+          marching <= 1'b1;
+          element <= WRITE_ZERO;
+          second <= 1'b0;
+          checkerboard <= 1'b0;
+        end
       end
     end
   end
 
-  assign bist_write_data = {32{data_bits}};
+  // Each pair of banks gets its own copy of the access registers, placed next to its
+  // SRAMs, because one register could not drive the BIST inputs of all eight. A copy is
+  // clocked only while its pair is selected, which also keeps it from being merged.
+  for (genvar pair = 0; pair < 4; pair++) begin : gen_pair
+    logic       pair_clk;
+    logic       enable;
+    logic       write;
+    logic [7:0] address;
+    logic [1:0] bits;
+
+    troon_clock_gate u_gate (
+      .clk        (core_clk),
+      .enable     (bist_select[2 * pair]),
+      .test_enable(scan_en),
+      .gated_clk  (pair_clk)
+    );
+
+    always_ff @(posedge pair_clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        enable <= 1'b0;
+        write <= 1'b0;
+        address <= 8'h00;
+        bits <= 2'b00;
+      end else begin
+        enable <= access_enable_next;
+        write <= access_write_next;
+        address <= access_address_next;
+        bits <= data_bits_next;
+      end
+    end
+
+    assign bist_enable[pair] = enable;
+    assign bist_write[pair] = write;
+    assign bist_address[pair] = address;
+    assign bist_write_data[pair] = {32{bits}};
+  end
 
   always_ff @(posedge core_clk) begin
     if (core_rst_n) begin
-      assert (!(bist_enable && bist_select == 8'h00)) else $error("bist access with no pair selected");
+      assert (!(access_enable && bist_select == 8'h00)) else $error("bist access with no pair selected");
     end
   end
 
@@ -190,9 +250,9 @@ module troon_bist (
       compare_valid <= 1'b0;
       address_stage3 <= 8'h00;
     end else begin
-      check_stage1 <= bist_enable && !bist_write;
+      check_stage1 <= access_enable && !access_write;
       expected_stage1 <= data_bits;
-      address_stage1 <= bist_address;
+      address_stage1 <= access_address;
       bist_check <= check_stage1;
       expected_bits <= expected_stage1;
       address_stage2 <= address_stage1;

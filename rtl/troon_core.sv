@@ -37,7 +37,6 @@ module troon_core
   logic [3:0]       entry_frame;
   logic [3:0][22:0] entry_time;
   logic [3:0][79:0] entry_samples;
-  logic [3:0][3:0]  entry_lost;
   logic [3:0]       entry_take;
   logic [3:0]       port_in_reset;
 
@@ -48,7 +47,7 @@ module troon_core
   logic             release_valid;
   logic [22:0]      release_time;
   logic [3:0]       accepted_frame;
-  logic [3:0][3:0]  dropped_frames;
+  logic [3:0][COUNT_BITS-1:0] dropped_count;
 
   // banks to merge
   logic [7:0]       head_valid;
@@ -94,10 +93,10 @@ module troon_core
   logic [2:0]  bist_fail_bank;
   logic [7:0]  bist_fail_address;
   logic [7:0]  bist_select;
-  logic        bist_enable;
-  logic        bist_write;
-  logic [7:0]  bist_address;
-  logic [63:0] bist_write_data;
+  logic [3:0]       bist_enable;
+  logic [3:0]       bist_write;
+  logic [3:0][7:0]  bist_address;
+  logic [3:0][63:0] bist_write_data;
   logic        bist_check;
   logic [63:0] bist_expected;
   logic [7:0]  bist_mismatch;
@@ -132,6 +131,7 @@ module troon_core
     troon_adc_port u_adc_port (
       .adc_clk      (adc_clk_int),
       .adc_rst_n    (adc_rst_n),
+      .adc_tb_rst_n (adc_tb_rst_n),
       .test_mode    (test_mode),
       .scan_en      (scan_en),
       .lane_data    (adc_data[4*p+3:4*p]),
@@ -144,9 +144,10 @@ module troon_core
       .entry_frame  (entry_frame[p]),
       .entry_time   (entry_time[p]),
       .entry_samples(entry_samples[p]),
-      .entry_lost   (entry_lost[p]),
       .entry_take   (entry_take[p]),
-      .port_in_reset(port_in_reset[p])
+      .port_in_reset(port_in_reset[p]),
+      .core_rst_n   (core_rst_n),
+      .dropped_count(dropped_count[p])
     );
   end
 
@@ -161,7 +162,6 @@ module troon_core
     .entry_frame      (entry_frame),
     .entry_time       (entry_time),
     .entry_samples    (entry_samples),
-    .entry_lost       (entry_lost),
     .entry_take       (entry_take),
     .port_in_reset    (port_in_reset),
     .channel_enable   (channel_enable),
@@ -175,8 +175,7 @@ module troon_core
     .release_all      (release_all),
     .release_valid    (release_valid),
     .release_time     (release_time),
-    .accepted_frame   (accepted_frame),
-    .dropped_frames   (dropped_frames)
+    .accepted_frame   (accepted_frame)
   );
 
   // banks
@@ -197,10 +196,10 @@ module troon_core
       .head_take      (head_take[b]),
       .lost_count     (lost_count[b]),
       .bist_select    (bist_select[b]),
-      .bist_enable    (bist_enable),
-      .bist_write     (bist_write),
-      .bist_address   (bist_address),
-      .bist_write_data(bist_write_data),
+      .bist_enable    (bist_enable[b / 2]),
+      .bist_write     (bist_write[b / 2]),
+      .bist_address   (bist_address[b / 2]),
+      .bist_write_data(bist_write_data[b / 2]),
       .bist_check     (bist_check),
       .bist_expected  (bist_expected),
       .bist_mismatch  (bist_mismatch[b])
@@ -296,7 +295,7 @@ module troon_core
     .bist_fail_address(bist_fail_address),
     .lost_count       (lost_count),
     .accepted_frame   (accepted_frame),
-    .dropped_frames   (dropped_frames)
+    .dropped_count    (dropped_count)
   );
 
   // memory test

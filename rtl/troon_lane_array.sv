@@ -8,7 +8,6 @@ module troon_lane_array #(
   input  logic [3:0]        entry_frame,
   input  logic [3:0][22:0]  entry_time,
   input  logic [3:0][79:0]  entry_samples,
-  input  logic [3:0][3:0]   entry_lost,
   output logic [3:0]        entry_take,
   input  logic [3:0]        port_in_reset,
   input  logic [31:0]       channel_enable,
@@ -22,8 +21,7 @@ module troon_lane_array #(
   output logic              release_all,
   output logic              release_valid,
   output logic [22:0]       release_time,
-  output logic [3:0]        accepted_frame,
-  output logic [3:0][3:0]   dropped_frames
+  output logic [3:0]        accepted_frame
 );
 
   localparam int CHANNELS = 32 / LANES;
@@ -117,11 +115,9 @@ module troon_lane_array #(
   always_ff @(posedge core_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       accepted_frame <= '0;
-      dropped_frames <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         accepted_frame[p] <= entry_take[p] & entry_frame[p];
-        dropped_frames[p] <= entry_take[p] ? entry_lost[p] : 4'd0;
       end
     end
   end

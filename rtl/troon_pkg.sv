@@ -9,6 +9,9 @@ package troon_pkg;
   localparam int FINE_BITS = 6;
   localparam int WORD_BITS = 64;
 
+  // sample counters count frames, 8 samples each, so their bits 2:0 are not stored
+  localparam int COUNT_BITS = 29;
+
   // hit closes this many samples after its coarse time
   localparam int WINDOW = 16;
 

@@ -59,8 +59,8 @@ reason = "the flow replaces every flip-flop by a scan flip-flop and stitches fou
 # clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.gen_port[*].u_adc_port.u_fifo.gen_read_sync[*].u_sync.d_reg", "u_core.gen_port[*].u_adc_port.u_fifo.gen_write_sync[*].u_sync.d_reg", "u_core.u_dl_rx.u_fifo.gen_read_sync[*].u_sync.d_reg", "u_core.u_dl_rx.u_fifo.gen_write_sync[*].u_sync.d_reg"]
-reason = "Gray-coded FIFO pointers, one bit into each two-stage synchronizer"
+from = ["u_core.gen_port[*].u_adc_port.u_fifo.gen_read_sync[*].u_sync.d_reg", "u_core.gen_port[*].u_adc_port.u_fifo.gen_write_sync[*].u_sync.d_reg", "u_core.u_dl_rx.u_fifo.gen_read_sync[*].u_sync.d_reg", "u_core.u_dl_rx.u_fifo.gen_write_sync[*].u_sync.d_reg", "u_core.gen_port[*].u_adc_port.gen_lost_sync[*].u_sync.d_reg"]
+reason = "Gray-coded FIFO pointers and lost-frame counts, one bit into each two-stage synchronizer"
 
 # In test mode rst_n drives every domain's reset directly, past the
 # synchronizers. shift holds it high by case analysis, because the tester
