@@ -65,15 +65,15 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=single",
+      "+test=single +uplink_join=1203 +frame_mask=2500",
       "+test=pedestal",
       "+test=config",
       "+test=bist",
       "+test=order",
       "+test=latency",
       "+test=chip_reset",
-      "+test=adc_reset",
-      "+test=core_reset",
+      "+test=adc_reset +frame_mask=3001",
+      "+test=core_reset +uplink_join=2711",
       "+test=overrun",
       "+test=scan"
     ],

@@ -39,6 +39,11 @@ sdc = ["constraints/shift.sdc"]
 [power]
 mode = "func"
 workload = "test=workload"
+# The power virus's peak: every channel pulsing at full scale back to back,
+# every bank full and the uplink saturated. The workload prints the window's
+# start and end as FIGURE lines, so the drain after the pulses is left out.
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"
 
 # limits that no cell meets, held to the SDC's instead
 [[timing.macro_pin]]

@@ -49,6 +49,9 @@ module troon_tb;
   // clocks with unrelated start phases
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("uplink_join=%d", late_join));
+    void'($value$plusargs("frame_mask=%d", late_mask));
+    late_enable = late_join >= 0 || late_mask >= 0;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       $display("BENCH FAIL no +period_ns");
       $finish;
@@ -317,11 +320,15 @@ module troon_tb;
 
   bit         dl_packet_symbol;
 
+  bit         dl_manual;
+
   always @(negedge dl_clk) begin
-    dl_packet_symbol = dl_queue.size() > 0;
-    if (dl_queue.size() > 0) dl_data = dl_queue.pop_front();
-    else if (!rst_n) dl_data = dl_reset_fill;
-    else dl_data = 2'b00;
+    if (!dl_manual) begin
+      dl_packet_symbol = dl_queue.size() > 0;
+      if (dl_queue.size() > 0) dl_data = dl_queue.pop_front();
+      else if (!rst_n) dl_data = dl_reset_fill;
+      else dl_data = 2'b00;
+    end
   end
 
   // symbols of a packet never count as idle, nor do those before the fourth edge after rst_n
@@ -372,6 +379,9 @@ module troon_tb;
   request_t    pending_requests[$];
   logic [63:0] reply_word_of[int];
   real         reply_time_of[int];
+  real         second_edge_of[int];
+  bit          reply_timing;
+  int          replies_timed;
   int          next_sequence;
   int          replies_received;
 
@@ -386,6 +396,12 @@ module troon_tb;
                                  id: packet_id});
     dl_push(packet_bits(command, address, data), 28, gap, last_time);
     dl_lock = 0;
+    fork
+      begin
+        repeat (2) @(posedge dl_clk);
+        second_edge_of[packet_id] = $realtime;
+      end
+    join_none
   endtask
 
   task automatic wait_reply(int packet_id, output logic [15:0] value);
@@ -449,6 +465,22 @@ module troon_tb;
     end
   endfunction
 
+  // On a free uplink the reply starts at the end of cycle 4 or 5 of its packet, where cycle 0
+  // starts 2 to 4 core cycles after the second dl_clk edge behind the last CRC symbol.
+  function automatic void check_reply_time(int packet_id, real start_time);
+    real earliest;
+    real latest;
+    if (!second_edge_of.exists(packet_id)) return;
+    earliest = second_edge_of[packet_id] + 7 * core_period - 0.5;
+    latest = second_edge_of[packet_id] + 10 * core_period + 0.5;
+    if (last_word_before > earliest - core_period || last_crc_end > earliest - core_period) return;
+    replies_timed++;
+    if (start_time < earliest || start_time > latest) begin
+      fail($sformatf("reply to packet %0d started %0.1f core cycles after the second dl_clk edge",
+                     packet_id, (start_time - second_edge_of[packet_id]) / core_period));
+    end
+  endfunction
+
   function automatic void check_reply(logic [63:0] word, real start_time);
     request_t request;
     int       status;
@@ -483,6 +515,7 @@ module troon_tb;
                      reply_word(status, request.command, request.address, data)));
     end
     if (status == STATUS_WRITE) registers.write(request.address, request.data);
+    if (reply_timing) check_reply_time(request.id, start_time);
     reply_word_of[request.id] = word;
     reply_time_of[request.id] = start_time;
     replies_received++;
@@ -518,12 +551,17 @@ module troon_tb;
 
   // a netlist starts from any state, so the uplink is judged from the first reset on
   bit reset_applied;
+  bit link_in_test;
+  int up_bit;
+  int word_bit;
 
   always @(negedge rst_n) begin
     reset_applied = 1;
     rx_state = RX_BOUNDARY;
     group_words = 0;
     group_crc = 16'hFFFF;
+    up_bit = 0;
+    late_restart();
   end
 
   function automatic void receive_word(logic [63:0] word);
@@ -588,12 +626,14 @@ module troon_tb;
   endfunction
 
   always @(posedge up_clk) begin
-    if (rst_n && !test_mode && reset_applied) begin
+    if (rst_n && (!test_mode || link_in_test) && reset_applied) begin
+      late_sample();
       case (rx_state)
         RX_BOUNDARY: begin
           if (up_frame) begin
             rx_bytes[0] = up_data;
             word_start = up_fall_time;
+            word_bit = up_bit;
             rx_state = RX_PENDING;
           end else begin
             idle_bits++;
@@ -637,12 +677,220 @@ module troon_tb;
             for (int i = 0; i < 8; i++) word[63-8*i-:8] = rx_bytes[i];
             last_word_before = last_word_end;
             receive_word(word);
+            if (late_enable) uplink_words.push_back('{first: word_bit, word: word});
             rx_state = RX_BOUNDARY;
           end
         end
       endcase
+      up_bit++;
     end
   end
+
+  // A second receiver joins the stream late or misses one frame pulse, and must find the word
+  // and CRC boundaries again from up_frame alone. It counts as aligned after a CRC that matches
+  // a whole group seen since an earlier CRC, and from then on every word must equal the one
+  // that the first receiver took at the same bit time.
+  localparam int ALIGN_GROUPS = 3;
+
+  typedef struct {
+    int          first;
+    logic [63:0] word;
+  } sent_word_t;
+
+  sent_word_t  uplink_words[$];
+  int          late_join = -1;
+  int          late_mask = -1;
+  int          mask_bit = -1;
+  bit          late_enable;
+  bit          late_ready;
+  logic        late_frame;
+  logic [7:0]  late_data;
+  int          late_index;
+  bit          late_joined;
+  bit          late_aligned;
+  bit          late_clean;
+  bit          late_gave_up;
+  int          late_hunt_from;
+  int          late_hunt_crcs;
+  rx_state_t   late_state;
+  logic [7:0]  late_bytes[8];
+  int          late_count;
+  int          late_first;
+  int          late_words;
+  logic [15:0] late_crc;
+  int          late_checked;
+  int          late_checked_since;
+  int          late_crcs_checked;
+  int          late_losses;
+  string       late_history[$];
+
+  // one frame pulse at the start of a word or CRC is hidden from the second receiver
+  function automatic void late_sample();
+    if (!late_enable) return;
+    late_frame = up_frame;
+    late_data = up_data;
+    late_index = up_bit;
+    if (late_mask >= 0 && mask_bit < 0 && up_bit >= late_mask && up_frame
+        && rx_state == RX_BOUNDARY) begin
+      late_frame = 0;
+      mask_bit = up_bit;
+      late_history.push_back($sformatf("frame pulse masked at bit time %0d", up_bit));
+    end
+    late_ready = 1;
+  endfunction
+
+  function automatic void late_restart();
+    uplink_words.delete();
+    late_ready = 0;
+    late_state = RX_BOUNDARY;
+    late_words = 0;
+    late_crc = 16'hFFFF;
+  endfunction
+
+  function automatic void late_hunt(int index, string reason);
+    late_aligned = 0;
+    late_clean = 0;
+    late_hunt_from = index;
+    late_hunt_crcs = 0;
+    late_checked_since = 0;
+    late_history.push_back($sformatf("hunting from bit time %0d (%s)", index, reason));
+  endfunction
+
+  // once aligned, only the masked pulse may explain a fault
+  function automatic void late_fault(int index, string text);
+    if (!late_aligned) begin
+      late_clean = 0;
+    end else if (mask_bit >= 0 && late_losses == 0) begin
+      late_losses++;
+      late_hunt(index, text);
+    end else begin
+      fail($sformatf("second receiver at bit time %0d: %s", index, text));
+    end
+  endfunction
+
+  function automatic void late_group_end(int index, logic [15:0] crc);
+    if (late_aligned) begin
+      if (late_words == 0 || crc != late_crc) begin
+        late_fault(index, $sformatf("CRC 0x%04x, expected 0x%04x over %0d words", crc, late_crc,
+                                    late_words));
+      end else begin
+        late_crcs_checked++;
+      end
+    end else begin
+      late_hunt_crcs++;
+      if (late_clean && late_words > 0 && crc == late_crc) begin
+        late_aligned = 1;
+        late_history.push_back($sformatf("aligned at bit time %0d, %0d bit times and %0d CRCs later",
+                                         index, index - late_hunt_from, late_hunt_crcs));
+      end else if (late_hunt_crcs >= ALIGN_GROUPS && !late_gave_up) begin
+        late_gave_up = 1;
+        fail($sformatf("second receiver not aligned %0d CRCs after bit time %0d", ALIGN_GROUPS,
+                       late_hunt_from));
+      end
+    end
+    late_words = 0;
+    late_crc = 16'hFFFF;
+    late_clean = 1;
+  endfunction
+
+  function automatic void late_word(int index, logic [63:0] word);
+    late_words++;
+    late_crc = crc16_word(late_crc, word);
+    while (uplink_words.size() > 0 && uplink_words[0].first < late_first) begin
+      sent_word_t missed = uplink_words.pop_front();
+      if (late_aligned) begin
+        late_fault(index, $sformatf("word 0x%016x of bit time %0d missed", missed.word,
+                                    missed.first));
+      end
+    end
+    if (!late_aligned) begin
+      if (uplink_words.size() > 0 && uplink_words[0].first == late_first) begin
+        void'(uplink_words.pop_front());
+      end
+    end else if (uplink_words.size() == 0 || uplink_words[0].first != late_first) begin
+      late_fault(index, $sformatf("word 0x%016x from bit time %0d, where no word started", word,
+                                  late_first));
+    end else if (uplink_words[0].word !== word) begin
+      late_fault(index, $sformatf("word 0x%016x from bit time %0d, sent 0x%016x", word,
+                                  late_first, uplink_words[0].word));
+      void'(uplink_words.pop_front());
+    end else begin
+      void'(uplink_words.pop_front());
+      late_checked++;
+      late_checked_since++;
+    end
+  endfunction
+
+  function automatic void late_step(logic frame, logic [7:0] data, int index);
+    if (!late_joined) begin
+      if (index < late_join) return;
+      late_joined = 1;
+      late_restart();
+      if (late_join >= 0) begin
+        late_hunt(index, "join");
+      end else begin
+        late_aligned = 1;
+        late_clean = 1;
+      end
+    end
+    case (late_state)
+      RX_BOUNDARY: begin
+        if (frame) begin
+          late_bytes[0] = data;
+          late_first = index;
+          late_state = RX_PENDING;
+        end else if (data != 0) begin
+          late_fault(index, $sformatf("idle bit time with data 0x%02x", data));
+        end
+      end
+      RX_PENDING: begin
+        if (frame) begin
+          late_group_end(index, {late_bytes[0], data});
+          late_state = RX_BOUNDARY;
+        end else begin
+          late_bytes[1] = data;
+          late_count = 2;
+          late_state = RX_WORD;
+        end
+      end
+      RX_WORD: begin
+        if (frame) begin
+          late_fault(index, "frame marker inside a word");
+          late_bytes[0] = data;
+          late_first = index;
+          late_state = RX_PENDING;
+        end else begin
+          late_bytes[late_count] = data;
+          late_count++;
+          if (late_count == 8) begin
+            logic [63:0] word;
+            for (int i = 0; i < 8; i++) word[63-8*i-:8] = late_bytes[i];
+            late_word(index, word);
+            late_state = RX_BOUNDARY;
+          end
+        end
+      end
+    endcase
+  endfunction
+
+  // runs after the first receiver has taken the same bit time
+  always @(negedge up_clk) begin
+    if (late_ready) begin
+      late_ready = 0;
+      late_step(late_frame, late_data, late_index);
+    end
+  end
+
+  function automatic void late_report();
+    foreach (late_history[i]) $display("second receiver: %s", late_history[i]);
+    $display("second receiver: %0d words and %0d CRCs checked, %0d words since the last alignment",
+             late_checked, late_crcs_checked, late_checked_since);
+    if (!late_joined) fail("second receiver never joined the uplink");
+    if (late_mask >= 0 && mask_bit < 0) fail("no frame pulse was masked");
+    if (mask_bit >= 0 && late_losses == 0) fail($sformatf("frame pulse masked at bit time %0d went unnoticed", mask_bit));
+    if (!late_aligned) fail("second receiver not aligned at the end of the run");
+    if (late_checked_since == 0) fail("second receiver checked no word after aligning");
+  endfunction
 
   // uplink pins change only right after a falling edge of up_clk
   real up_change_time;
@@ -687,7 +935,8 @@ module troon_tb;
       end
       if (!rst_n && $realtime - reset_fall_time > 1.0
           && {up_clk, up_frame, up_data} !== '0) begin
-        fail("uplink outputs not low in reset");
+        fail($sformatf("uplink outputs not low in reset (up_clk %b, up_frame %b, up_data 0x%02x)",
+                       up_clk, up_frame, up_data));
       end
       if (rst_n && $realtime - reset_rise_time > 10 * core_period
           && $isunknown({up_clk, up_frame, up_data})) begin
@@ -807,6 +1056,7 @@ module troon_tb;
                                                      pending_requests.size()));
     $display("hits: model %0d, received %0d; replies %0d; CRC groups %0d; idle bit times %0d",
              model_hits, hits_received, replies_received, crc_groups, idle_bits);
+    if (late_enable) late_report();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -956,6 +1206,7 @@ module troon_tb;
     real input_msps = 0.0;
     int  dropped_samples = 0;
     int  edges = 8;
+    int  peak_period;
 
     default_pedestals(20, 60);
     begin_run(0);
@@ -992,10 +1243,20 @@ module troon_tb;
     $display("FIGURE input_msps %0.3f", input_msps);
     $display("FIGURE dropped_samples %0d", dropped_samples);
 
-    // every bank full, then drained and accounted for
+    // The power peak starts when every bank has been seen to drop hits, and ends with the last
+    // full-scale frame. The banks must keep dropping hits through it.
     wait_overflow(600000.0);
     #20000.0;
-    for (int c = 0; c < CHANNELS; c++) train_stop[c] = current_period();
+    peak_period = current_period();
+    for (int c = 0; c < CHANNELS; c++) train_stop[c] = peak_period;
+    wait_period(peak_period + 1);
+    $display("peak: %0d hit words, %0d replies and %0d CRCs in %0d bit times", hits_received - peak_hits,
+             replies_received - peak_replies, crc_groups - peak_groups, up_bit - peak_bits);
+    for (int b = 0; b < BANKS; b++) begin
+      if (lost_seen[b] <= peak_lost[b]) fail($sformatf("bank %0d dropped no hit in the peak", b));
+    end
+    $display("FIGURE peak_start_ns %0.1f", peak_start);
+    $display("FIGURE peak_end_ns %0.1f", period_end_time(peak_period));
     stop_flood();
     wait_periods(20);
     saturation_check = 0;
@@ -1116,6 +1377,7 @@ module troon_tb;
     dl_reset_fill = 2'b00;
     begin_run(1);
     wait_reply(early_sequence, value);
+    reply_timing = 1;
 
     // reset values
     expect_reg(REG_ID, 'h7C01);
@@ -1152,6 +1414,12 @@ module troon_tb;
     write_reg(REG_FREEZE, 'hAB12);
     write_reg(REG_CONTROL, 'hFFFC);
     write_reg(REG_BIST_CONTROL, 'hFFFE);
+    expect_reg(REG_BASELINE, 7);
+    expect_reg(REG_CFD, 'h3F);
+    expect_reg(REG_FREEZE, 'h12);
+    expect_reg(REG_CONTROL, 0);
+
+    // a read leaves its register as it was
     expect_reg(REG_BASELINE, 7);
     expect_reg(REG_CFD, 'h3F);
     expect_reg(REG_FREEZE, 'h12);
@@ -1263,6 +1531,9 @@ module troon_tb;
     expect_reg(REG_CHANNEL + 27, 'h8028);
     expect_reg(REG_CRC_ERRORS, 2);
     set_core_period(nominal_period);
+    reply_timing = 0;
+    $display("%0d replies timed on a free uplink", replies_timed);
+    if (replies_timed < 50) fail($sformatf("only %0d replies timed", replies_timed));
   endtask
 
   task automatic poll_bist(real limit_ns, output logic [15:0] status, output int packet_id);
@@ -1338,6 +1609,12 @@ module troon_tb;
   bit  flood_run;
   bit  flood_pause;
   int  lost_seen[BANKS];
+  real peak_start = -1.0;
+  int  peak_lost[BANKS];
+  int  peak_hits;
+  int  peak_replies;
+  int  peak_groups;
+  int  peak_bits;
 
   task automatic flood_reads();
     logic [15:0] lost;
@@ -1352,6 +1629,14 @@ module troon_tb;
                                                  lost_seen[bank], lost));
       lost_seen[bank] = lost;
       bank = (bank + 1) % BANKS;
+      if (peak_start < 0.0 && !(0 inside {lost_seen})) begin
+        peak_start = $realtime;
+        peak_lost = lost_seen;
+        peak_hits = hits_received;
+        peak_replies = replies_received;
+        peak_groups = crc_groups;
+        peak_bits = up_bit;
+      end
     end
   endtask
 
@@ -1696,6 +1981,43 @@ module troon_tb;
       end
     end
 
+    // Entries taken far apart: with core_clk at 300 ns each port has an entry taken about every
+    // 24 periods, so more than 15 frames are lost between two entries, and each is counted.
+    for (int p = 0; p < PORTS; p++) begin
+      snapshot(p, 8, accepted_before[p], dropped_before[p], period_before[p]);
+    end
+    hits_optional = 1;
+    set_core_period(300.0);
+    slow_from = $realtime;
+    wait_periods(120);
+    set_core_period(nominal_period);
+    slow_to = $realtime;
+    wait_periods(24);
+    hits_optional = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      snapshot(p, 8, accepted_after[p], dropped_after[p], period_after[p]);
+    end
+    frames = $rtoi((slow_to - slow_from) / FRAME_NS) - 1;
+    taken = $rtoi((slow_to - slow_from) / 300.0) / 8 + 1 + 8;
+    for (int p = 0; p < PORTS; p++) begin
+      int accepted = accepted_after[p] - accepted_before[p];
+      int dropped = dropped_after[p] - dropped_before[p];
+      $display("port %0d at 300 ns: %0d samples accepted and %0d dropped in %0d frames", p,
+               accepted, dropped, period_after[p] - period_before[p]);
+      if (accepted + dropped != 8 * (period_after[p] - period_before[p])) begin
+        fail($sformatf("port %0d accepted %0d and dropped %0d samples in %0d frames at 300 ns", p,
+                       accepted, dropped, period_after[p] - period_before[p]));
+      end
+    end
+    for (int lane = 0; lane < 2; lane++) begin
+      int dropped = dropped_after[2*lane] - dropped_before[2*lane] + dropped_after[2*lane+1]
+                  - dropped_before[2*lane+1];
+      if (dropped < 8 * (2 * frames - taken)) begin
+        fail($sformatf("ports of lane %0d dropped %0d samples at 300 ns, at least %0d expected",
+                       lane, dropped, 8 * (2 * frames - taken)));
+      end
+    end
+
     // pulses after the overrun
     clear_stimulus();
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1766,6 +2088,9 @@ module troon_tb;
     scan_in = '0;
     rst_n = 0;
     #(core_period);
+    test_mode_packet();
+    rst_n = 0;
+    #(core_period);
     test_mode = 0;
     core_period = nominal_period;
     chip_reset(100.0, 1);
@@ -1776,6 +2101,36 @@ module troon_tb;
       if (found[chain] < 0) fail($sformatf("scan_out[%0d] does not follow scan_in[%0d]", chain, chain));
       else $display("scan chain %0d: output follows input after %0d cycles", chain, found[chain]);
     end
+  endtask
+
+  // In test mode the downlink runs on core_clk and leaves reset with rst_n, so a start code from
+  // the first core_clk edge after rst_n rises is the first symbol accepted. The 11 driven during
+  // reset must not count as a symbol, or it would spoil the start code.
+  task automatic test_mode_packet();
+    logic [55:0] bits = packet_bits(CMD_READ, REG_ID, 0);
+    logic [15:0] value;
+    int          packet_id = new_sequence();
+    dl_manual = 1;
+    dl_data = 2'b11;
+    core_period = nominal_period;
+    repeat (8) @(posedge core_clk);
+    pending_requests.push_back('{command: CMD_READ, address: REG_ID, data: 0, id: packet_id});
+    link_in_test = 1;
+    @(negedge core_clk);
+    rst_n = 1;
+    reset_rise_time = $realtime;
+    for (int i = 0; i < 28; i++) begin
+      dl_data = bits[55-2*i-:2];
+      @(negedge core_clk);
+    end
+    dl_data = 2'b00;
+    wait_reply(packet_id, value);
+    if (reply_word_of.exists(packet_id) && value !== 16'h7C01) begin
+      fail($sformatf("ID reads 0x%04x in test mode", value));
+    end
+    link_in_test = 0;
+    dl_manual = 0;
+    @(negedge core_clk);
   endtask
 
   task automatic run_core_reset();
