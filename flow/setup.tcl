@@ -63,8 +63,9 @@ set corner_names(fast) fast_1p32V_m40C
 set sdc_file constraints/func.sdc
 
 proc read_views {} {
-  global corners libs
+  global corners libs rc_scenes
   define_corners {*}$corners
+  set rc_scenes [concat {*}[lmap corner $corners {list $corner $corner}]]
   foreach corner $corners {
     foreach lib $libs($corner) {
       read_liberty -corner $corner $lib
@@ -97,11 +98,19 @@ proc read_stage_modes {odb} {
   define_scene shift_fast -mode shift -liberty $libs(fast)
   define_scene func_slow -mode func -liberty $libs(slow)
   define_scene func_fast -mode func -liberty $libs(fast)
+  set ::rc_scenes {shift_fast fast func_slow slow func_fast fast}
 }
 
+# Wire and via RC fitted to the sign-off's extraction of a routed layout
+# (scripts/calibrate_rc.py), for each scene at its RC corner. The platform's
+# values had 2 ohm cuts against the sign-off's 20, 5.7 times the resistance
+# of the routed wires, and no corner scaling of the capacitance.
 proc set_parasitics {} {
-  global platform_dir
-  source $platform_dir/setRC.tcl
+  global rc_scenes
+  source flow/settings/rc.tcl
+  foreach {scene corner} $rc_scenes {
+    calibrated_rc_$corner $scene
+  }
 }
 
 # Before the tree core_clk is ideal, and OpenSTA then gives the forwarded
