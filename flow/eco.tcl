@@ -44,27 +44,18 @@ set_false_path -to [get_ports {up_data[*] up_frame}]
 # parasitics as the sign-off extracts them
 
 # The sign-off gives each cut its own resistance (20 ohm on Via1 to Via4),
-# far above the technology LEF's, and the routed clock and data nets then
-# come out slower than any estimate. The values are set for the extraction
-# only. It then reads the slow corner with its maximum RC and the fast one
-# with its minimum, the extracted capacitance scaled by 1.12 and 0.88 (the
-# C_UNIT of its SPEF files): without that the routed design read setup
-# 0.53 ns better here than at sign-off. extract_parasitics alone annotates
-# nothing, so the result goes through SPEF files.
+# and reads the slow corner with its maximum RC and the fast one with its
+# minimum, the extracted capacitance scaled by 1.12 and 0.88 (the C_UNIT of
+# its SPEF files). The extraction runs in a session of its own on the
+# database as written (flow/extract.tcl).
 set rc_scale {slow 1.12 fast 0.88}
-proc extract_to_sta {name} {
-  global tech settings platform_dir report_dir rc_scale spef_targets
-  set saved {}
-  foreach {layer ohms} $settings(cut_resistance) {
-    set cut [$tech findLayer $layer]
-    lappend saved $cut [$cut getResistance]
-    $cut setResistance $ohms
+proc extract_to_sta {name odb} {
+  global report_dir rc_scale spef_targets
+  set log $report_dir/${name}_extract.log
+  if {[catch {exec env ODB=$odb SPEF=$report_dir/$name.spef \
+      openroad -no_init -threads 1 -exit flow/extract.tcl >& $log}]} {
+    utl::error FLW 83 "extraction of $odb failed, see $log"
   }
-  extract_parasitics -ext_model_file $settings(rcx_rules)
-  foreach {cut ohms} $saved {
-    $cut setResistance $ohms
-  }
-  write_spef $report_dir/$name.spef
   set scaled {}
   foreach {target corner} $spef_targets {
     set file $report_dir/${name}_$corner.spef
@@ -79,8 +70,7 @@ proc extract_to_sta {name} {
   }
 }
 
-define_process_corner -ext_model_index 0 X
-extract_to_sta ${eco}_before
+extract_to_sta ${eco}_before $build_dir/$eco_input.odb
 set file [open $report_dir/${eco}_before.txt w]
 puts $file [format "setup WNS %.3f ns, hold WNS %.3f ns" \
   [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::worst_slack_cmd min] * 1e9}]]
@@ -164,8 +154,34 @@ proc add_diodes {report diode_round} {
   return $count
 }
 
-# every wire goes, and the design is routed again from its guides
-proc route_again {name} {
+# Only the nets of new, moved or resized cells, and nets whose pins changed,
+# lose their wires, and the router resumes on the rest. Where that route
+# ends with violations, every wire goes and the design is routed again from
+# its guides, as the earlier rounds did.
+proc connections {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+  }
+  return $pins
+}
+
+proc drc_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+
+proc route_again {name placed pins} {
   global settings report_dir
   set block [ord::get_db_block]
   lassign [guide_check $block] stale unguided
@@ -179,6 +195,42 @@ proc route_again {name} {
       utl::error FLW 86 "[llength $stale] nets keep stale guides: [lrange $stale 0 9]"
     }
   }
+
+  # changed nets
+  set changed [dict create]
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[dict exists $placed $inst_name]
+        && [dict get $placed $inst_name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] $net
+      }
+    }
+  }
+  dict for {net_name net_pins} [connections] {
+    if {![dict exists $pins $net_name] || [dict get $pins $net_name] ne $net_pins} {
+      dict set changed $net_name [$block findNet $net_name]
+    }
+  }
+  set removed 0
+  dict for {net_name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  utl::info FLW 79 "[dict size $changed] changed nets, $removed of them lose their wires"
+  detailed_route -output_drc $report_dir/${name}_drc.rpt -droute_end_iter $settings(route_iterations) -verbose 1
+  set violations [drc_count $report_dir/${name}_drc.rpt]
+  if {$violations == 0} {
+    return
+  }
+
+  utl::warn FLW 78 "$violations violations after the incremental route, so every net is routed again"
   set removed 0
   foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -277,6 +329,7 @@ set_routing_layers -signal $settings(signal_layers)
 
 # first round: diodes for the routed design's antennas, then timing repair
 set placed [snapshot]
+set pins [connections]
 global_route -start_incremental
 if {[info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT)} {
   set split [split_clock_sides]
@@ -290,18 +343,19 @@ repair_timing -setup -setup_margin $settings(setup_margin_eco)
 repair_timing -hold -hold_margin $settings(hold_margin_eco) -max_buffer_percent $settings(hold_buffer_percent)
 legalize_changes $placed
 global_route -end_incremental -allow_congestion
-route_again ${eco}_0
+route_again ${eco}_0 $placed $pins
 
 # further rounds for antennas that the new routes bring
 set antenna_rounds 1
-while {$antenna_rounds < 3 && [check_antennas -report_file $report_dir/${eco}_antenna_$antenna_rounds.txt] > 0} {
+while {$antenna_rounds < $settings(antenna_rounds) && [check_antennas -report_file $report_dir/${eco}_antenna_$antenna_rounds.txt] > 0} {
   set placed [snapshot]
+  set pins [connections]
   global_route -start_incremental
   set diodes [add_diodes $report_dir/${eco}_antenna_$antenna_rounds.txt $antenna_rounds]
   utl::info FLW 87 "round $antenna_rounds: $diodes antenna diodes"
   legalize_changes $placed
   global_route -end_incremental -allow_congestion
-  route_again ${eco}_$antenna_rounds
+  route_again ${eco}_$antenna_rounds $placed $pins
   incr antenna_rounds
 }
 set antenna_nets [check_antennas -report_file $report_dir/${eco}_antenna.txt]
@@ -310,7 +364,7 @@ write_db $build_dir/$eco_output.odb.tmp
 file rename -force $build_dir/$eco_output.odb.tmp $build_dir/$eco_output.odb
 
 # reports
-extract_to_sta ${eco}_after
+extract_to_sta ${eco}_after $build_dir/$eco_output.odb
 report_checks -path_delay max -fields {slew cap fanout} > $report_dir/${eco}_setup.txt
 report_checks -path_delay min -fields {slew cap fanout} > $report_dir/${eco}_hold.txt
 set violations 0

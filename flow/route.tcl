@@ -4,6 +4,11 @@ source flow/settings.tcl
 read_stage_modes $build_dir/6_0_global.odb
 set_parasitics
 set block [ord::get_db_block]
+
+# With both corners in one session OpenSTA mixes their latencies on the
+# forwarded up_clk (slow data against a fast strobe), so the uplink outputs
+# are cut here. The sign-off times them with one corner loaded, and so does
+# make report-modes.
 set_false_path -to [get_ports {up_data[*] up_frame}]
 
 # detailed route

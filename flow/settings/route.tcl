@@ -18,3 +18,6 @@ set settings(slew_margin_eco) 10
 set settings(cap_margin_eco) 10
 set settings(setup_margin_eco) 0.05
 set settings(hold_margin_eco) 0.05
+
+# rounds of diodes on the routed design, each followed by an incremental route
+set settings(antenna_rounds) 6
