@@ -264,21 +264,22 @@ Size
 
 Utilization counts standard cells (without fill, taps and decap) and macros
 over the whole core, on the routed design. The eight SRAMs cover
-8 x 784.48 x 118.78 um = 0.745 mm2. The placed standard cells of the chosen
-RTL cover 1.020 mm2, and the clock trees and hold repair of func and shift
-added a measured 17%, which gives 1.194 mm2. At 53% the core needs
-(1.194 + 0.745) / 0.53 = 3.66 mm2, a side of 1,913 um, and the side is taken
-as 63 x 30.24 um = 1,905.12 um. The step of 30.24 um is the least common
-multiple of the site width (0.48 um) and the row height (3.78 um). The tree
-stage measured 53.5%. The plan's first estimate (0.76 mm2 of cells, a
-1,690 um core) was too low by the per-channel state and the scan flip-flops.
+8 x 784.48 x 118.78 um = 0.745 mm2. On the third routed layout the standard
+cells covered 1.234 mm2 in 53,311 instances, 54.5% of a 1,905.12 um core.
+At 53% that needs a square core of 1,932.5 um, and the side is taken as
+64 x 30.24 um = 1,935.36 um (52.8% on those figures). The step of 30.24 um
+is the least common multiple of the site width (0.48 um) and the row height
+(3.78 um). The RTL changes of the fourth layout add about 1,000 cells, which
+the 0.9 points of margin between 52.8% and the 53% target do not fully
+carry, so the routed utilization is measured again on every layout.
 
 The pad ring takes 70 um of seal-ring offset, a 70 um bond pad, the 180 um
-pad and the core ring (2 + 8 + 2 + 8 um with 3 um of clearance), and the core
-origin sits on the 30.24 um grid, so the die is 2,611 um square. Each edge
-then has about 1,950 um of pad row between the corner cells, and the longest
-edge holds 17 pads of 80 um (1,360 um), so the pads are spread with fillers.
-On the south and east edges no pad faces the keep-out.
+pad and the core ring (2 + 8 + 2 + 8 um with 3 um of clearance), 343 um in
+all. The core origin sits on the 30.24 um grid at 362.88 um, and the die is
+rounded up to whole microns, 2,642 um square (6.98 mm2). Each edge then has
+about 1,980 um of pad row between the corner cells, and the longest edge
+holds 17 pads of 80 um (1,360 um), so the pads are spread with fillers. On
+the south and east edges no pad faces the keep-out.
 
 Pads
 ~~~~
@@ -364,16 +365,49 @@ left hold misses of up to 1.6 ns in ``shift``. The forwarded clock is judged
 with one corner loaded at a time, because with two corners OpenSTA mixes the
 latencies of the generated clock.
 
-The tree builder puts every clock gate on the macro branch of its clock and
-counts the gate's clock pin as the sink, so the registers behind a gate
-arrive later than the free registers by the gate and its own subtree (on
-the second layout 4.3 ns against 2.5 ns at the slow corner). After the tree
-is built, buffers ahead of each free branch's root bring its registers'
-mean arrival to that of the gated registers, and buffers ahead of each
-clock multiplexer's test input bring the ADC and downlink trees to
-core_clk's mean in test mode. Clock gates are clustered like registers (at
-most 8 within 60 um), and a buffer beside the core_clk pad drives the
-roots (run record ``runs/third-route.rst``).
+Every tree has the same shape below its root: the tree builder's buffer
+levels from the root to leaf clusters of at most 8 sinks within 60 um, and
+one leaf cell per cluster, a buffer for free registers or a clock gate for
+gated ones. A clock gate that enables more than 8 registers is copied before
+the tree is built, once for each cluster of its registers, and each copy is
+placed at its cluster's centre (``flow/clock_gates.tcl``). The gates'
+outputs are left out of the nets that the tree builder builds, so that no
+subtree grows below a gate. On the third layout each gate got a subtree of
+its own, two or three buffer levels deep, and the free registers were padded
+to the gated ones' latency, which put core_clk's mean insertion at 3.2 ns
+and its spread at 2.0 ns. The tree builder still counts a gate as a macro
+sink, one buffer deeper than a free leaf, so after the tree buffers ahead of
+each free branch's root bring its registers' mean arrival to that of the
+gated registers, and buffers ahead of each clock multiplexer's test input
+bring the ADC and downlink trees to core_clk's mean in test mode. A buffer
+beside the core_clk pad drives the roots.
+
+The targets at the slow corner, on the sign-off's extraction of the routed
+design and measured by ``make clock-report``, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Insertion, mean
+     - Insertion, maximum
+     - Spread (maximum less minimum)
+   * - core_clk
+     - 2.5 ns
+     - 3.0 ns
+     - 1.0 ns
+   * - adc_clk
+     - 2.5 ns
+     - 3.0 ns
+     - 0.5 ns
+   * - dl_clk
+     - 2.0 ns
+     - 2.5 ns
+     - 0.3 ns
+
+The spread counts every register, gate and SRAM of the clock, whether or not
+they exchange data. Setup between two registers sees only the part of the
+spread that is not common to both paths.
 
 No clock net below the first level of a tree may join two pair channels,
 for the same reason as the signal nets: its wire would detour round the
@@ -383,19 +417,26 @@ net with sinks in several channels gets a copy of its buffer in each of them
 (run record ``runs/clock-channels.rst``). The pins that timing repair leaves
 short of hold (scan data between branches of the tree, SRAM inputs, the
 first stages of the pointer synchronizers in ``shift``) get delay cells
-where their setup slack allows it. Repair at global route keeps margins on
-slew, capacitance and setup, because the routed wires come out longer than
-the global routes. After repair the whole design is routed globally again,
-and the stage fails if a net keeps guides away from its pins.
+where their setup slack allows it. After repair at global route the whole
+design is routed globally again, and the stage fails if a net keeps guides
+away from its pins.
+
+Every stage estimates wires with the RC that ``scripts/calibrate_rc.py``
+fitted to the sign-off's extraction of the third layout (run record
+``runs/rc-calibration.rst``): per-layer resistance and capacitance, the
+sign-off's cut resistances and the corner's capacitance scaling. Repair at
+global route keeps a setup margin of 0.2 ns, because the global route's
+estimate still read the worst slack 0.19 ns early on that layout.
 
 Two rounds of repair follow detailed routing (``flow/eco.tcl``), each on
-the sign-off's extraction: the sign-off's cut resistances and its maximum
-and minimum RC (capacitance times 1.12 and 0.88). The first round repairs
-``func``, the second ``func`` and ``shift`` together and gives a clock net
-whose sinks lie on both sides of the SRAM column a second buffer on the side
-with fewer of them. Antennas get a diode beside each failing gate pin. The
-detailed router cannot resume on a routed design that it reads back, so
-each round removes every wire and routes the design again from its guides.
+the sign-off's extraction, which runs in a session of its own. The first
+round repairs ``func``, the second ``func`` and ``shift`` together and gives
+a clock net whose sinks lie on both sides of the SRAM column a second buffer
+on the side with fewer of them. Antennas get a diode beside each failing gate
+pin. Only the nets of new, moved or resized cells and nets whose pins
+changed lose their wires, and the router resumes on the rest. Where such a
+route ends with violations, the whole design is routed again from its
+guides.
 
 Port budgets are pin timing: each port delay counts from its clock's edge
 at the clock pad, so the tree's insertion is inside the budget.

@@ -39,6 +39,11 @@ set_parasitics
 set_dont_use $settings(dont_use)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+
+# With both corners in one session OpenSTA mixes their latencies on the
+# forwarded up_clk (slow data against a fast strobe), so the uplink outputs
+# are cut here. The sign-off times them with one corner loaded, and so does
+# make report-modes.
 set_false_path -to [get_ports {up_data[*] up_frame}]
 
 # parasitics as the sign-off extracts them
