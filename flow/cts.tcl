@@ -8,6 +8,19 @@ set_dont_use $settings(dont_use)
 
 set block [ord::get_db_block]
 
+proc centroid {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+source flow/clock_gates.tcl
+
 # The clock muxes pass core_clk only in test mode. Their core_clk inputs are
 # kept off the tree and joined to its root afterwards, so that in shift the ADC
 # and downlink domains do not start a whole core insertion late.
@@ -29,6 +42,7 @@ if {[llength $test_inputs] != 2} {
 # Liberty's fanout limit of 8 holds on clock nets too, so a leaf cluster
 # takes at most eight sinks.
 clock_tree_synthesis \
+  -clk_nets $settings(cts_root_nets) \
   -root_buf $settings(cts_root_buffer) \
   -buf_list $settings(cts_buffers) \
   -sink_clustering_enable \
@@ -74,17 +88,6 @@ proc column_region {x y} {
     }
   }
   return [expr {$y < [$sram_box(0) yMin] ? "south" : "north"}]
-}
-
-proc centroid {iterms} {
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
 }
 
 # Sinks beside the column are reached through a channel's mouth and stay

@@ -13,7 +13,11 @@ set_timing_derate -late -cell_delay $settings(derate_late)
 set_timing_derate -late -net_delay $settings(derate_late)
 set_dont_use $settings(dont_use)
 
-global_placement -timing_driven -density $settings(place_density)
+# The placer's timing-driven passes keep no resizer changes (virtual), because
+# a kept pass aborted in OpenSTA's required-time search on this design (an
+# out-of-bounds Delay index under Rebuffer::fullyRebuffer, at an overflow of
+# 0.19). repair_design follows the placement.
+global_placement -timing_driven -density $settings(place_density) -keep_resize_below_overflow 0
 
 # The channel density limits serve global placement only, and the detailed
 # placer stalls on partial blockages, so they go once the cells are spread.
@@ -22,6 +26,45 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# SRAM read registers
+
+# Each SRAM output drives one read register, and the placer left some of them
+# far from the pins (A_DOUT up to 89.86 fF against the SRAM's 64 fF on the
+# third layout). Regions for them made global placement diverge (GPL-0304),
+# so each register is moved once the cells are spread, to its pin, just
+# outside the SRAM's halo, and legalized there with the rest.
+set dbu [$block getDbUnitsPerMicron]
+set read_registers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set offset [expr {round(($settings(sram_halo_pins) + $settings(read_register_offset)) * $dbu)}]
+  foreach iterm [$inst getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {![$load isInputSignal] || ![[$register getMaster] isSequential]} {
+        continue
+      }
+      set width [[$register getMaster] getWidth]
+      set height [[$register getMaster] getHeight]
+      if {$y > ([$box yMin] + [$box yMax]) / 2} {
+        set target_y [expr {[$box yMax] + $offset}]
+      } else {
+        set target_y [expr {[$box yMin] - $offset - $height}]
+      }
+      $register setLocation [expr {$x - $width / 2}] $target_y
+      incr read_registers
+    }
+  }
+}
+utl::info FLW 35 "$read_registers SRAM read registers moved to their pins"
 
 # scan chains
 proc pad_core_net {port} {
@@ -106,11 +149,46 @@ if {$unscanned > 0} {
   utl::error FLW 22 "$unscanned flops have no scan equivalent"
 }
 
-# domains one after another, each in a serpentine of 50 um bands
-set entries [lsort -integer -index 3 $entries]
-set entries [lsort -integer -index 2 $entries]
-set entries [lsort -integer -index 1 $entries]
-set flops [lmap entry $entries {lindex $entry 0}]
+# Domains follow one another, each in a serpentine of 50 um bands. A domain
+# starts at the corner nearest the end of the one before, because a hop
+# across the core left a long single-layer net that broke the antenna rule.
+proc serpentine {entries descending mirrored} {
+  set order [lmap entry $entries {
+    lassign $entry inst rank row x
+    if {$mirrored} {
+      set x [expr {-$x}]
+    }
+    list $inst $rank $row $x
+  }]
+  set order [lsort -integer -index 3 $order]
+  return [lsort -integer {*}[expr {$descending ? "-decreasing" : ""}] -index 2 $order]
+}
+
+proc distance {first second} {
+  lassign [$first getLocation] x1 y1
+  lassign [$second getLocation] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+set flops {}
+for {set rank 0} {$rank < [llength $domain_order]} {incr rank} {
+  set members [lsearch -all -inline -integer -index 1 $entries $rank]
+  if {[llength $members] == 0} {
+    continue
+  }
+  set best ""
+  foreach descending {0 1} {
+    foreach mirrored {0 1} {
+      set order [serpentine $members $descending $mirrored]
+      set hop [expr {[llength $flops] ? [distance [lindex $flops end] [lindex $order 0 0]] : 0}]
+      if {$best eq "" || $hop < $best_hop} {
+        set best $order
+        set best_hop $hop
+      }
+    }
+  }
+  lappend flops {*}[lmap entry $best {lindex $entry 0}]
+}
 
 proc not_first_stage {members} {
   set index 0

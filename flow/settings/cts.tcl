@@ -22,3 +22,8 @@ set settings(balance_tolerance) 0.03
 
 # buffer beside the core_clk pad, which drove 583 fF with a 1.56 ns slew
 set settings(pad_clock_buffer) sg13g2_buf_16
+
+# The tree builder builds these nets only. The clock gates' outputs are left
+# out, because each gate is copied to drive one leaf cluster
+# (flow/clock_gates.tcl).
+set settings(cts_root_nets) {core_clk_pad u_core.adc_clk_int u_core.dl_clk_int}

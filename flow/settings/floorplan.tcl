@@ -5,7 +5,7 @@
 # 3.659 mm2 of core, a side of 1,913 um. The side is taken as 63 x 30.24 um,
 # 30.24 um being the least common multiple of the site width (0.48) and the
 # row height (3.78), which gives 53.4% after the tree.
-set settings(core_side) 1905.12
+set settings(core_side) 1935.36
 set settings(cell_growth) 0.17
 set settings(utilization_target) 53.0
 set settings(utilization_tolerance) 3.0
