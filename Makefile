@@ -39,6 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+.PHONY: check-top-layer check-top-layer-fault calibrate-rc clock-report
 .PHONY: all synth floorplan pdn place cts global_route route eco eco2 finish views signoff ci-flow check-floorplan check-floorplan-fault \
   report-modes early clean FORCE ci function check-guides-fault
 
@@ -208,6 +209,44 @@ early: $(BUILD)/4_place.odb
 
 check-floorplan: $(BUILD)/4_place.odb
 	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# the flow's wire and via RC fitted to the sign-off's extraction of a routed
+# layout; the result, flow/settings/rc.tcl, is committed, so this runs only
+# when the calibration is redone
+CALIBRATION_ODB ?= build/signoff/$(DESIGN)/layout/final.odb
+CALIBRATION_SPEF ?= build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+DETOUR_SIGNAL ?= 1.068
+DETOUR_CLOCK ?= 1.014
+calibrate-rc:
+	ODB=$(CALIBRATION_ODB) SPEF=$(CALIBRATION_SPEF) OUTPUT=flow/settings/rc.tcl \
+	  DETOUR_SIGNAL=$(DETOUR_SIGNAL) DETOUR_CLOCK=$(DETOUR_CLOCK) \
+	  openroad -python -no_init -exit scripts/calibrate_rc.py
+	ODB=$(CALIBRATION_ODB) SPEF=$(CALIBRATION_SPEF) OUTPUT=$(REPORTS)/rc_correlation.txt GLOBAL=1 \
+	  $(OPENROAD) scripts/rc_correlation.tcl > $(REPORTS)/rc_correlation.log 2>&1
+	grep -E '^(platform|calibrated|sign-off)' $(REPORTS)/rc_correlation.txt
+
+# insertion and skew of each clock in each mode, on the sign-off's extraction
+# of the routed design, or on the calibrated estimate of a stage before it
+CLOCK_ODB ?= $(BUILD)/final.odb
+CLOCK_SPEF ?= build/signoff/$(DESIGN)/parasitics/slow_1p08V_125C.spef
+clock-report:
+	for mode in $(MODES); do \
+	  MODE=$$mode CORNER=slow ODB=$(CLOCK_ODB) SPEF=$(CLOCK_SPEF) OUTPUT=$(REPORTS)/clocks_$$mode.txt \
+	    $(OPENROAD) scripts/clock_report.tcl > $(REPORTS)/clocks_$$mode.log 2>&1 \
+	    || { tail -5 $(REPORTS)/clocks_$$mode.log; exit 1; }; \
+	done
+	cat $(foreach mode,$(MODES),$(REPORTS)/clocks_$(mode).txt)
+
+# signals and clocks on Metal1 to Metal5, ports above only on the bond pads
+TOP_LAYER_ODB ?= $(BUILD)/final.odb
+check-top-layer:
+	ODB=$(TOP_LAYER_ODB) $(OPENROAD) scripts/check_top_layer.tcl
+
+# the check must fail on a database with a signal strip on TopMetal1
+check-top-layer-fault:
+	ODB=$(TOP_LAYER_ODB) OUTPUT=$(BUILD)/top_layer_fault.odb $(OPENROAD) tests/cases/top_layer_fault.tcl
+	if ODB=$(BUILD)/top_layer_fault.odb $(OPENROAD) scripts/check_top_layer.tcl; then \
+	  echo "check_top_layer passed a signal on TopMetal1"; exit 1; fi
 
 # the check must fail on a database with one SRAM turned and one pad moved
 check-floorplan-fault: $(BUILD)/4_place.odb

@@ -37,8 +37,17 @@ switch $kind {
     read_sdc $copy
     file delete $copy
 
-    extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-    write_spef $view_dir/${design}_$corner_names($corner).spef
+    # extracted as at sign-off, with the corner's capacitance scaling
+    set spef $view_dir/${design}_$corner_names($corner).spef
+    exec env ODB=$build_dir/final.odb SPEF=$spef.raw \
+      openroad -no_init -threads 1 -exit flow/extract.tcl >& $report_dir/views_extract_$corner.log
+    set scale [dict get {slow 1.12 fast 0.88} $corner]
+    exec sed -e "s/^\\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" $spef.raw > $spef
+    file delete $spef.raw
+    if {[catch {exec grep -c -m1 "^\\*C_UNIT $scale PF\$" $spef}]} {
+      utl::error FLW 61 "no capacitance unit to scale in $spef"
+    }
+    read_spef $spef
     write_timing_model -library_name ${design}_$corner_names($corner) -cell_name $design \
       $view_dir/${design}_$corner_names($corner).lib
   }
