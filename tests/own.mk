@@ -23,7 +23,8 @@ VERILATE_NETLIST := $(VERILATE) --x-initial unique --output-split 20000 --output
 NETLIST_START := +verilator+rand+reset+2 +verilator+seed+7
 ICARUS := iverilog -g2012 -DFUNCTIONAL
 
-.PHONY: scan-shift scan-shift-fault x-check x-check-fault bist-fault bist-fault-fault bist-power bist-power-fault
+.PHONY: scan-shift scan-shift-fault x-check x-check-fault bist-fault bist-fault-fault bist-power bist-power-fault \
+  bist-pass bist-pass-fault pad-list pad-list-fault views-check views-check-fault
 
 # cell models from Liberty, without the clock gates
 $(OWN)/cells.v: $(CELL_LIBERTY)
@@ -151,3 +152,69 @@ bist-power-fault: $(POWER)/bist.vcd $(POWER)/idle.vcd
 	  cat $(POWER)/fault.txt; echo "bist-power passed against an idle window"; exit 1; fi
 	cat $(POWER)/fault.txt
 	grep -q "^bist-power FAIL  BIST .* above idle" $(POWER)/fault.txt
+
+# memory BIST on the netlist with the kit's SRAM, started and read back with
+# downlink packets
+bist-pass: $(NETLIST) $(OWN)/cells.v
+	mkdir -p $(OWN)/bist_pass
+	$(VERILATE_NETLIST) -DFUNCTIONAL --top-module bist_pass_tb --Mdir $(OWN)/bist_pass/obj -o sim $(OWN)/cells.v \
+	  -v tests/scan_shift_tb.sv $(IO_MODEL) $(SRAM_MODEL) $(NETLIST) tests/bist_pass_tb.sv \
+	  > $(OWN)/bist_pass/build.log 2>&1 || { grep -A3 "%Error" $(OWN)/bist_pass/build.log; exit 1; }
+	$(OWN)/bist_pass/obj/sim $(NETLIST_START) | tee $(OWN)/bist_pass/run.log
+	grep -q "^bist-pass PASS" $(OWN)/bist_pass/run.log
+
+# with the stuck bit in bank 3 the same bench must fail
+bist-pass-fault: $(NETLIST) $(OWN)/cells.v
+	mkdir -p $(OWN)/bist_pass_fault
+	$(VERILATE_NETLIST) --top-module bist_pass_tb --Mdir $(OWN)/bist_pass_fault/obj -o sim $(OWN)/cells.v \
+	  -v tests/scan_shift_tb.sv $(IO_MODEL) tests/cases/sram_stuck_bit.sv $(NETLIST) tests/bist_pass_tb.sv \
+	  > $(OWN)/bist_pass_fault/build.log 2>&1 || { grep -A3 "%Error" $(OWN)/bist_pass_fault/build.log; exit 1; }
+	if $(OWN)/bist_pass_fault/obj/sim $(NETLIST_START) > $(OWN)/bist_pass_fault/run.log; then \
+	  cat $(OWN)/bist_pass_fault/run.log; echo "bist-pass passed with a stuck bit in bank 3"; exit 1; fi
+	cat $(OWN)/bist_pass_fault/run.log
+	grep -q "bank 3 failed, expected to pass" $(OWN)/bist_pass_fault/run.log
+
+# pad list of a database, checked against the plan's pad table
+PAD_ODB ?= $(BUILD)/final.odb
+PAD_LIST ?= doc/pad_list.rst
+
+pad-list:
+	mkdir -p $(OWN)/pad_list
+	openroad -no_init -python -exit scripts/pad_list.py --odb $(PAD_ODB) --output $(PAD_LIST) \
+	  2>&1 | tee $(OWN)/pad_list/result.txt
+	grep -q "^pad-list PASS" $(OWN)/pad_list/result.txt
+
+# up_frame and up_data[7] trade places, each with its bond pad
+pad-list-fault:
+	mkdir -p $(OWN)/pad_list_fault
+	openroad -no_init -python -exit tests/cases/pad_swap.py $(PAD_ODB) $(OWN)/pad_list_fault/swapped.odb \
+	  > $(OWN)/pad_list_fault/swap.log 2>&1 || { tail -5 $(OWN)/pad_list_fault/swap.log; exit 1; }
+	if openroad -no_init -python -exit scripts/pad_list.py --odb $(OWN)/pad_list_fault/swapped.odb \
+	  --output $(OWN)/pad_list_fault/pad_list.rst > $(OWN)/pad_list_fault/result.txt 2>&1; then \
+	  cat $(OWN)/pad_list_fault/result.txt; echo "pad-list passed a database with two pads swapped"; exit 1; fi
+	rm -f $(OWN)/pad_list_fault/swapped.odb
+	grep "^pad-list FAIL" $(OWN)/pad_list_fault/result.txt
+	grep -q "^pad-list FAIL  east edge differs from the plan at position 9: up_data\[7\] placed, up_frame planned" \
+	  $(OWN)/pad_list_fault/result.txt
+
+# hand-off views read back, with a record of what each showed
+HANDOFF ?= $(VIEWS)
+VIEWS_RECORD ?= runs/views.rst
+
+views-check:
+	mkdir -p $(OWN)/views_check
+	$(PYTHON_EXE) scripts/views_check.py --views $(HANDOFF) --work $(OWN)/views_check --record $(VIEWS_RECORD) \
+	  | tee $(OWN)/views_check/result.txt
+	grep -q "^views-check PASS" $(OWN)/views_check/result.txt
+
+# a SPEF without one net and an SDC with a port the chip does not have
+views-check-fault:
+	rm -rf $(OWN)/views_check_fault
+	mkdir -p $(OWN)/views_check_fault
+	$(PYTHON_EXE) tests/cases/views_fault.py $(HANDOFF) $(OWN)/views_check_fault/handoff
+	if $(PYTHON_EXE) scripts/views_check.py --views $(OWN)/views_check_fault/handoff --work $(OWN)/views_check_fault \
+	  --record $(OWN)/views_check_fault/views.rst > $(OWN)/views_check_fault/result.txt; then \
+	  cat $(OWN)/views_check_fault/result.txt; echo "views-check passed a faulty SPEF and SDC"; exit 1; fi
+	cat $(OWN)/views_check_fault/result.txt
+	grep -q "^FAIL  troon_roc_slow_1p08V_125C.spef .*not every net annotated" $(OWN)/views_check_fault/result.txt
+	grep -q "^FAIL  troon_roc_func.sdc .*adc_data\[16\]" $(OWN)/views_check_fault/result.txt
