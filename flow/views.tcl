@@ -37,6 +37,11 @@ switch $kind {
     read_sdc $copy
     file delete $copy
 
+    # The forwarded clock's port would get arcs related to itself. Without
+    # its generated clock, up_clk and the uplink outputs get arcs from
+    # core_clk, and the integrator's constraints create up_clk again.
+    delete_generated_clock [get_clocks up_clk]
+
     # extracted as at sign-off, with the corner's capacitance scaling
     set spef $view_dir/${design}_$corner_names($corner).spef
     exec env ODB=$build_dir/final.odb SPEF=$spef.raw \
