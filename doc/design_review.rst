@@ -125,7 +125,9 @@ cases failed.
      - medium
      - ``up_frame`` is high in both CRC bit times, and a group is closed with
        a CRC whenever the link would go idle.
-     - uplink receiver checks in every run, ``bist``
+     - uplink receiver checks in every run, ``bist``, and a second
+       receiver that misses one frame pulse (``single``, ``adc_reset``) or
+       joins mid-stream (``single``, ``core_reset``)
    * - Hold between the former clock domains was never checked for the scan
        capture cycle, since ``func`` removes hold on crossings and ``shift``
        fixed ``scan_en`` at 1.
@@ -165,5 +167,5 @@ cases failed.
      - medium
      - Lost frames are counted in the ADC domain in a 29-bit Gray counter,
        reset by ``rst_n`` only, which is synchronized into the core domain.
-     - ``overrun`` for short losses; a stall of more than 15 frame periods
-       has no testbench run yet and is open
+     - ``overrun``, whose last phase runs ``core_clk`` at 300 ns until more
+       than 15 frames are lost between stored entries
