@@ -3,6 +3,7 @@ source flow/settings.tcl
 
 # port budgets follow the tree, since every SDC is read with the tree built
 read_stage_modes $build_dir/5_1_cts.odb
+flow_design_rules
 set_parasitics
 set_dont_use $settings(dont_use)
 estimate_parasitics -placement

@@ -33,6 +33,8 @@ if {$eco_modes eq "func"} {
 } else {
   utl::error FLW 88 "unknown ECO_MODES $eco_modes"
 }
+flow_design_rules
+
 # on-chip-variation analysis, as at sign-off
 sta::set_analysis_type_cmd on_chip_variation
 set_parasitics

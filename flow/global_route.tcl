@@ -3,6 +3,7 @@ source flow/settings.tcl
 source flow/guides.tcl
 
 read_stage_modes $build_dir/5_cts.odb
+flow_design_rules
 set_parasitics
 set_dont_use $settings(dont_use)
 set block [ord::get_db_block]

@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 
 # constraints
 read_sdc $sdc_file
+flow_design_rules
 set_parasitics
 set_timing_derate -early -cell_delay $settings(derate_early)
 set_timing_derate -early -net_delay $settings(derate_early)

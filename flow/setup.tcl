@@ -144,3 +144,9 @@ proc model_forwarded_clock {} {
   set_clock_latency -source $latency $clock
   utl::info FLW 40 "up_clk source latency before the tree: [format %.3f $latency] ns"
 }
+
+# the repairs' slew limit, tighter than Liberty's (flow/settings/place.tcl)
+proc flow_design_rules {} {
+  global settings
+  set_max_transition $settings(max_transition) [current_design]
+}

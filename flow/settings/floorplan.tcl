@@ -76,10 +76,13 @@ set settings(io_fillers) {
 
 set settings(sram_master) RM_IHPSG13_1P_256x64_c2_bm_bist
 
-# Pins face a 90 um channel inside each pair, and 40 um between pairs carries
-# the grid and the wires that cross the column. The column sits 60 um above
-# the core's south edge, leaving the north strip for lanes 2 and 3.
-set settings(pair_channel) 90.0
+# Pins face a channel inside each pair, and 40 um between pairs carries the
+# grid and the wires that cross the column. The channels of the middle pairs
+# overflowed by 606 on the fourth layout's global route at 90 um, once the
+# read registers stood at the pins, so they are 110 um. The column sits
+# 60 um above the core's south edge, leaving the north strip for lanes 2
+# and 3.
+set settings(pair_channel) 110.0
 set settings(pair_gap) 40.0
 set settings(column_bottom) 60.0
 
@@ -87,7 +90,7 @@ set settings(sram_halo_pins) 4.0
 set settings(sram_halo) 8.0
 
 # at most this share of each pair channel takes cells during global placement
-set settings(channel_density) 0.55
+set settings(channel_density) 0.45
 
 # the band above and below the column that takes no cells
 set settings(column_band) 60.0

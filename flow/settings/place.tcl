@@ -8,3 +8,8 @@ set settings(scan_flop_masters) {sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_2 sg13g2_sdfrbp
 
 # gap between an SRAM read register and its SRAM's halo
 set settings(read_register_offset) 2.0
+
+# Liberty allows 2.5 ns of slew, and the global route's repair left gates
+# driving 110 to 160 fF with 1.4 to 2.0 ns of slew (1.6 ns of delay into
+# bank_word[56]_reg). Every repair holds nets to this limit of its own.
+set settings(max_transition) 1.0
