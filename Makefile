@@ -169,7 +169,7 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j 8 --out build/signoff/$(DESIGN) | tee build/signoff-$(DESIGN).log || status=1; \
 	$(MAKE) -k x-check scan-shift bist-pass bist-fault bist-power bist-power-fault check-top-layer check-top-layer-fault \
-	  pad-list pad-list-fault views-check views-check-fault NETLIST_ODB=$(BUILD)/final.odb || status=1; \
+	  pad-list pad-list-fault views-check views-check-fault ir-report ir-report-fault NETLIST_ODB=$(BUILD)/final.odb || status=1; \
 	exit $$status
 
 # CI: the flow through placement, the floorplan and scan targets, and the

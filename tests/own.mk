@@ -24,7 +24,7 @@ NETLIST_START := +verilator+rand+reset+2 +verilator+seed+7
 ICARUS := iverilog -g2012 -DFUNCTIONAL
 
 .PHONY: scan-shift scan-shift-fault x-check x-check-fault bist-fault bist-fault-fault bist-power bist-power-fault \
-  bist-pass bist-pass-fault pad-list pad-list-fault views-check views-check-fault
+  bist-pass bist-pass-fault pad-list pad-list-fault views-check views-check-fault ir-report ir-report-fault
 
 # cell models from Liberty, without the clock gates
 $(OWN)/cells.v: $(CELL_LIBERTY)
@@ -218,3 +218,35 @@ views-check-fault:
 	cat $(OWN)/views_check_fault/result.txt
 	grep -q "^FAIL  troon_roc_slow_1p08V_125C.spef .*not every net annotated" $(OWN)/views_check_fault/result.txt
 	grep -q "^FAIL  troon_roc_func.sdc .*adc_data\[16\]" $(OWN)/views_check_fault/result.txt
+
+# power-integrity page of a sign-off run, with its drop maps
+IR_SIGNOFF ?= build/signoff/$(DESIGN)
+IR_ODB ?= $(BUILD)/final.odb
+IR_REPORT ?= doc/ir_report.rst
+IR_MAPS ?= runs
+IR_RUN ?=
+IR_CHANGES ?=
+
+ir-report:
+	mkdir -p $(OWN)/ir_report
+	openroad -no_init -python -exit scripts/ir_report.py --signoff $(IR_SIGNOFF) --odb $(IR_ODB) --output $(IR_REPORT) \
+	  --maps $(IR_MAPS) $(if $(IR_RUN),--run "$(IR_RUN)") $(if $(IR_CHANGES),--changes $(IR_CHANGES)) 2>&1 \
+	  | tee $(OWN)/ir_report/result.txt
+	grep -q "^ir-report wrote" $(OWN)/ir_report/result.txt
+
+# one line of the VSS voltages damaged in a copy of the run
+IR_FAULT := $(OWN)/ir_report_fault
+
+ir-report-fault:
+	rm -rf $(IR_FAULT)
+	mkdir -p $(IR_FAULT)/signoff/ir
+	ln -s $(abspath $(IR_SIGNOFF))/report.json $(abspath $(IR_SIGNOFF))/power $(IR_FAULT)/signoff/
+	ln -s $(abspath $(IR_SIGNOFF))/ir/* $(IR_FAULT)/signoff/ir/
+	rm $(IR_FAULT)/signoff/ir/VSS.voltage.csv
+	sed '1000s/,[^,]*$$/,1.19x/' $(IR_SIGNOFF)/ir/VSS.voltage.csv > $(IR_FAULT)/signoff/ir/VSS.voltage.csv
+	if openroad -no_init -python -exit scripts/ir_report.py --signoff $(IR_FAULT)/signoff --odb $(IR_ODB) \
+	  --output $(IR_FAULT)/ir_report.rst --maps $(IR_FAULT) > $(IR_FAULT)/result.txt 2>&1; then \
+	  cat $(IR_FAULT)/result.txt; echo "ir-report wrote a page from a damaged voltage file"; exit 1; fi
+	cat $(IR_FAULT)/result.txt
+	test ! -e $(IR_FAULT)/ir_report.rst
+	grep -q "^ir-report FAIL  cannot read a number from '1.19x' in .*VSS.voltage.csv line 1000" $(IR_FAULT)/result.txt
