@@ -86,6 +86,12 @@ $(BUILD)/4_place.odb: $(STAMPS)/place.sha
 	  || { tail -20 $(REPORTS)/place.log; exit 1; }
 	@if grep -E 'WARNING STA-[0-9]+\].*not found' $(REPORTS)/place.log; then rm -f $@; exit 1; fi
 
+# global placement alone, for CI
+$(BUILD)/4_1_global.odb: $(STAMPS)/place.sha
+	PLACE_STOP=global $(TIME) -o $(REPORTS)/place_global.time $(OPENROAD) flow/place.tcl > $(REPORTS)/place_global.log 2>&1 \
+	  || { tail -20 $(REPORTS)/place_global.log; exit 1; }
+	@if grep -E 'WARNING STA-[0-9]+\].*not found' $(REPORTS)/place_global.log; then rm -f $@; exit 1; fi
+
 $(STAMPS)/cts.sha: $(BUILD)/4_place.odb FORCE
 	$(call stamp,$(BUILD)/4_place.odb $(SDC) constraints/shift.sdc $(COMMON) $(SETTINGS_cts) flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl)
 
@@ -180,8 +186,9 @@ ci-flow: check-floorplan early
 # their fault cases
 SIGNOFF_FUNCTION := lock,design,bench,mutants,coverage
 
-ci: function ci-flow check-floorplan-fault x-check x-check-fault bist-fault bist-fault-fault \
-  scan-shift scan-shift-fault
+ci:
+	$(MAKE) function ci-flow check-floorplan-fault x-check x-check-fault bist-fault bist-fault-fault \
+	  scan-shift scan-shift-fault EARLY_STAGE=4_1_global NETLIST_ODB=$(BUILD)/4_1_global.odb
 
 function:
 	mkdir -p build
@@ -203,12 +210,14 @@ report-modes: $(BUILD)/$(STAGE).odb
 	cat $(REPORTS)/modes$(if $(filter 4_place,$(STAGE)),,_$(STAGE)).txt
 
 # the sign-off's judgement of the constraints on the placed design
-early: $(BUILD)/4_place.odb
+# the stage that early and the floorplan checks read; CI stops at global placement
+EARLY_STAGE ?= 4_place
+early: $(BUILD)/$(EARLY_STAGE).odb
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $< --out build/signoff/early \
 	  | tee $(REPORTS)/early.log
 	tail -1 $(REPORTS)/early.log | grep -q '^SIGNOFF PARTIAL'
 
-check-floorplan: $(BUILD)/4_place.odb
+check-floorplan: $(BUILD)/$(EARLY_STAGE).odb
 	ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
 # the flow's wire and via RC fitted to the sign-off's extraction of a routed
@@ -250,7 +259,7 @@ check-top-layer-fault:
 	  echo "check_top_layer passed a signal on TopMetal1"; exit 1; fi
 
 # the check must fail on a database with one SRAM turned and one pad moved
-check-floorplan-fault: $(BUILD)/4_place.odb
+check-floorplan-fault: $(BUILD)/$(EARLY_STAGE).odb
 	ODB=$< OUTPUT=$(BUILD)/fault.odb $(OPENROAD) tests/cases/floorplan_fault.tcl
 	if ODB=$(BUILD)/fault.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
 	  echo "check_floorplan passed a faulty floorplan"; exit 1; fi

@@ -311,6 +311,12 @@ check_power_grid -net VSS -floorplanning
 
 write_db $build_dir/4_1_global.odb
 
+# CI stops here, because its checks need the constraints, macros, supplies
+# and scan chains but not the repair, which takes most of the stage.
+if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
+  exit
+}
+
 # repair and legalize
 
 # scan_en reaches every flop and test_mode every clock gate, reset bypass

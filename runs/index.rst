@@ -91,3 +91,35 @@ total.
      - 38
      - 0 router violations, 10 antenna nets
      - 1.234 mm2 routed
+   * - ``rc-calibration``: estimate fitted to the third layout's extraction
+     - 53c8255
+     - third layout's database, no build
+     - -0.573 ns calibrated placement estimate against -0.835 ns extracted
+     -
+     -
+     -
+     -
+   * - ``fourth-route``, first global route: new RTL, 1,935.36 um core, gate leaves, read registers at the pins
+     - 60fcb1e
+     - ``6_0_global``, stopped before detailed routing
+     - -1.598 ns, calibrated global-route estimate
+     - -0.763 ns (left to the repair after routing)
+     - 606 (153 before repair), channels of pairs 1 and 2
+     -
+     -
+   * - ``fourth-route``, second global route: 110 um channels, repair slew limit of 1.0 ns
+     - 1d4db5e
+     - ``6_0_global``, then detailed routing
+     - -0.905 ns, calibrated global-route estimate
+     - -0.530 ns (left to the repair after routing)
+     - 68 (36 before repair)
+     -
+     -
+   * - ``fourth-route``, trial without the read-register move (not kept)
+     - 1d4db5e with the move taken out of the placement script
+     - ``6_0_global``
+     - -1.315 ns, calibrated global-route estimate
+     - -0.406 ns
+     - 109 (50 before repair)
+     -
+     -
