@@ -40,7 +40,7 @@ define stamp
 endef
 
 .PHONY: check-top-layer check-top-layer-fault calibrate-rc clock-report
-.PHONY: all synth floorplan pdn place cts global_route route eco eco2 finish views signoff ci-flow check-floorplan check-floorplan-fault \
+.PHONY: all synth floorplan pdn place cts global_route route eco eco2 eco3 finish views signoff ci-flow check-floorplan check-floorplan-fault \
   report-modes early clean FORCE ci function check-guides-fault
 
 all: finish
@@ -54,6 +54,7 @@ global_route: $(BUILD)/6_0_global.odb
 route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_1_eco.odb
 eco2: $(BUILD)/6_2_eco.odb
+eco3: $(BUILD)/6_3_eco.odb
 finish: $(BUILD)/final.gds
 
 $(STAMPS)/synth.sha: FORCE
@@ -137,8 +138,18 @@ $(BUILD)/6_2_eco.odb: $(STAMPS)/eco2.sha
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(REPORTS)/eco2.log 2>&1 \
 	  || { tail -20 $(REPORTS)/eco2.log; exit 1; }
 
-$(STAMPS)/finish.sha: $(BUILD)/6_2_eco.odb FORCE
-	$(call stamp,$(BUILD)/6_2_eco.odb $(COMMON) $(SETTINGS_finish) flow/finish.tcl scripts/stream_gds.py scripts/fill_front.py)
+# A third round removes the chains of rebuffer cells that the earlier ones
+# left, and repairs design rules once more with every net estimated.
+$(STAMPS)/eco3.sha: $(BUILD)/6_2_eco.odb FORCE
+	$(call stamp,$(BUILD)/6_2_eco.odb $(SDC) constraints/shift.sdc $(COMMON) $(SETTINGS_route) flow/eco.tcl flow/eco_unchain.tcl flow/guides.tcl,$(ROUTE_THREADS))
+
+$(BUILD)/6_3_eco.odb: $(STAMPS)/eco3.sha
+	ECO_ROUND=3 ECO_MODES="func shift" ECO_CLEANUP=1 THREADS=$(ROUTE_THREADS) $(TIME) -o $(REPORTS)/eco3.time \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(REPORTS)/eco3.log 2>&1 \
+	  || { tail -20 $(REPORTS)/eco3.log; exit 1; }
+
+$(STAMPS)/finish.sha: $(BUILD)/6_3_eco.odb FORCE
+	$(call stamp,$(BUILD)/6_3_eco.odb $(COMMON) $(SETTINGS_finish) flow/finish.tcl scripts/stream_gds.py scripts/fill_front.py)
 
 $(BUILD)/final.gds: $(STAMPS)/finish.sha
 	$(TIME) -o $(REPORTS)/finish.time $(OPENROAD) flow/finish.tcl > $(REPORTS)/finish.log 2>&1 \

@@ -342,12 +342,28 @@ if {[info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT)} {
   set split [split_clock_sides]
   utl::info FLW 91 "$split clock nets split at the SRAM column"
 }
+# With ECO_CLEANUP=1 the round first removes chains of rebuffer cells
+# (flow/eco_unchain.tcl).
+set cleanup [expr {[info exists ::env(ECO_CLEANUP)] && $::env(ECO_CLEANUP)}]
+if {$cleanup} {
+  source flow/eco_unchain.tcl
+}
 check_antennas -report_file $report_dir/${eco}_antenna_0.txt
 set diodes [add_diodes $report_dir/${eco}_antenna_0.txt 0]
 utl::info FLW 87 "round 0: $diodes antenna diodes"
 repair_design -slew_margin $settings(slew_margin_eco) -cap_margin $settings(cap_margin_eco)
 repair_timing -setup -setup_margin $settings(setup_margin_eco)
 repair_timing -hold -hold_margin $settings(hold_margin_eco) -max_buffer_percent $settings(hold_buffer_percent)
+
+# A net that the repair makes has no extracted parasitics, so the repair
+# above sees it without wire: a fanout buffer of the second round drove
+# 500 fF with a 3.1 ns slew once routed (setup -2.600 ns). With ECO_CLEANUP=1
+# the calibrated estimate then covers every net for a last repair of slew,
+# capacitance and fanout.
+if {$cleanup} {
+  estimate_parasitics -placement
+  repair_design -slew_margin $settings(slew_margin_eco) -cap_margin $settings(cap_margin_eco)
+}
 legalize_changes $placed
 global_route -end_incremental -allow_congestion
 route_again ${eco}_0 $placed $pins

@@ -166,7 +166,9 @@ if mode == "--front":
     # cells, seal ring and keep-out
     seal = None
     outlines = db.Region()
+    logic = db.Region()
     masters = set()
+    fillers = set()
     for instance in top.each_inst():
         cell = instance.cell
         if cell.name.startswith("VIA_"):
@@ -176,6 +178,10 @@ if mode == "--front":
             continue
         outlines.insert(instance.bbox())
         masters.add(cell.cell_index())
+        if cell.name.startswith("sg13g2_fill_"):
+            fillers.add(cell.cell_index())
+        else:
+            logic.insert(instance.bbox())
     if seal is None:
         sys.exit("no seal ring (EdgeSeal 39/0) in the top cell")
 
@@ -225,6 +231,44 @@ if mode == "--front":
         top.shapes(layer(*fill["layer"])).insert(shapes)
         print(f"{name:8s} {shapes.count():8d} fill shapes, {added[name]:10.0f} um2")
     print(f"fill placed after {time.time() - started:.0f} s")
+
+    # Metal1 between the rails
+    # The window round the keep-out held 22.6% of Metal1 on the fourth
+    # layout (M1Fil.h), since its rows are thin in logic and the 4 um squares
+    # fit nowhere in a row. Boxes of 4.0 x 2.2 um go between the rails of the
+    # rows, over filler cells, whose only Metal1 is those rails, and in the
+    # core ring, placed after the squares and kept from them. Other cells
+    # keep them 1 um away, as from the squares.
+    rows = {"layer": (8, 22), "box": (0.0, 0.79, 4.0, 2.99), "lattice": (5.0, 3.78), "near": fills["Metal1"]["near"]}
+    processor = db.TilingProcessor()
+    processor.dbu = dbu
+    processor.threads = threads
+    processor.frame = top.dbbox()
+    processor.tile_size(200.0, 200.0)
+    processor.tile_border(reach + 2.0, reach + 2.0)
+    processor.input("inner", inner)
+    processor.input("nofill", nofill)
+    processor.input("cells", logic)
+    rails = top.begin_shapes_rec(layer(8, 0))
+    rails.unselect_all_cells()
+    rails.select_cells(list(fillers))
+    processor.input("rails", rails)
+    for number, datatype in sorted(rows["near"]):
+        shapes = top.begin_shapes_rec(layer(number, datatype))
+        shapes.unselect_cells(list(masters))
+        processor.input(f"l{number}_{datatype}", shapes)
+    blocked = [f"cells.sized({to_dbu(max(rows['near'].values()))})", "nofill",
+               f"rails.sized({to_dbu(rows['near'][(8, 0)])})"]
+    blocked += [f"l{number}_{datatype}.sized({to_dbu(distance)})" for (number, datatype), distance in sorted(rows["near"].items())]
+    receiver = FillReceiver(rows)
+    processor.output("rows", receiver)
+    processor.var("reach", to_dbu(reach))
+    processor.queue(f"_output(rows, (inner & _tile.sized(reach)) - {' - '.join(blocked)}, false)")
+    processor.execute("Metal1 fill between rails")
+    shapes = receiver.placed
+    added["Metal1"] += shapes.area() * dbu * dbu
+    top.shapes(layer(*rows["layer"])).insert(shapes)
+    print(f"{'Metal1':8s} {shapes.count():8d} fill shapes between rails, {shapes.area() * dbu * dbu:10.0f} um2")
 
 
 class PieceReceiver(db.TileOutputReceiver):
