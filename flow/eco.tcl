@@ -334,6 +334,16 @@ foreach {layer adjustment} $settings(routing_adjustment) {
 }
 set_routing_layers -signal $settings(signal_layers)
 
+# With ECO_CLEANUP=1 the round first removes chains of rebuffer cells
+# (flow/eco_unchain.tcl). It does so ahead of the incremental global route,
+# whose antenna check stopped on the merged nets' old wires (GRT-0703); the
+# merged nets lose their wires, and their stale guides make the route below
+# global again.
+set cleanup [expr {[info exists ::env(ECO_CLEANUP)] && $::env(ECO_CLEANUP)}]
+if {$cleanup} {
+  source flow/eco_unchain.tcl
+}
+
 # first round: diodes for the routed design's antennas, then timing repair
 set placed [snapshot]
 set pins [connections]
@@ -341,12 +351,6 @@ global_route -start_incremental
 if {[info exists ::env(ECO_CLOCK_SPLIT)] && $::env(ECO_CLOCK_SPLIT)} {
   set split [split_clock_sides]
   utl::info FLW 91 "$split clock nets split at the SRAM column"
-}
-# With ECO_CLEANUP=1 the round first removes chains of rebuffer cells
-# (flow/eco_unchain.tcl).
-set cleanup [expr {[info exists ::env(ECO_CLEANUP)] && $::env(ECO_CLEANUP)}]
-if {$cleanup} {
-  source flow/eco_unchain.tcl
 }
 check_antennas -report_file $report_dir/${eco}_antenna_0.txt
 set diodes [add_diodes $report_dir/${eco}_antenna_0.txt 0]

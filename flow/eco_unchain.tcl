@@ -23,7 +23,28 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 77 "[llength $chained] buffers of rebuffer chains removed"
 
+# the nets on both sides of each chain, whose wires no longer match
+set merged {}
+foreach name $chained {
+  set inst [$block findInst $name]
+  foreach pin {A X} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net ne "NULL"} {
+      lappend merged [$net getName]
+    }
+  }
+}
+
 # remove_buffers with no argument strips every buffer, the clock tree too
 if {[llength $chained] > 0} {
   remove_buffers {*}$chained
 }
+set unwired 0
+foreach name [lsort -unique $merged] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+utl::info FLW 76 "$unwired merged nets lose their wires"
