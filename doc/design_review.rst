@@ -169,3 +169,78 @@ cases failed.
        reset by ``rst_n`` only, which is synchronized into the core domain.
      - ``overrun``, whose last phase runs ``core_clk`` at 300 ns until more
        than 15 frames are lost between stored entries
+
+Layout review of the third layout
+---------------------------------
+
+A reading of the third layout's records raised eight findings. Each fix
+below was built into the fourth layout; the last column names the run that
+shows its effect.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - The stages before routing estimated wires with the platform's RC, 2
+       ohm cuts and unscaled capacitance, while the sign-off extracts with
+       20 ohm cuts and 1.12 times the capacitance; the same design read
+       +0.05 ns after the tree and -0.835 ns at sign-off.
+     - high
+     - Per-layer R and C and the sign-off's cut resistances fitted to the
+       third layout's extraction, per scene at its RC corner, in every
+       stage.
+     - ``runs/rc-calibration.rst``: signal wire capacitance 606.7 pF
+       estimated against 606.5 pF extracted
+   * - core_clk reached its registers at a mean of 3.2 ns at the slow corner
+       with 2.0 ns of spread, because every clock gate had its own subtree
+       and the free branches were padded to the gated ones.
+     - high
+     - Clock gates copied to leaf clusters and built as leaves; targets for
+       insertion and spread in the plan; ``make clock-report`` on the
+       sign-off's extraction.
+     - ``runs/fourth-route.rst`` (insertion and spread per clock and mode)
+   * - 51 of the 55 failing endpoints ran from the payload register through
+       the register file's decode in one cycle.
+     - high
+     - A register stage in the register file (see the table above).
+     - ``config``, sign-off timing of the fourth layout
+   * - Each repair round on the routed design removed every wire, and the
+       new routes took back the repair. An incremental route had started
+       from 545,269 violations.
+     - medium
+     - The extraction runs in a session of its own, because
+       ``extract_parasitics`` had changed the wires that the router then
+       resumed on; only changed nets are routed again.
+     - ``runs/fourth-route.rst``: incremental routes from 6,329 violations
+       to none in seven iterations
+   * - The BIST address reached all eight SRAMs from one register (1.708 ns
+       of slew), SRAM outputs drove up to 89.86 fF against 64 fF, and
+       ``bank_word[37]_reg/Q`` drove 343.4 fF.
+     - medium
+     - BIST access registers per pair of banks; read registers moved to
+       their SRAM pins after global placement; every repair holds nets to
+       1.0 ns of slew on the calibrated estimate.
+     - sign-off electrical check of the fourth layout
+   * - Ten antenna nets were left after three rounds of diodes, the worst
+       into a scan input.
+     - medium
+     - Each clock domain's scan serpentine starts at the corner nearest the
+       end of the one before; up to six rounds of diodes, each followed by
+       an incremental route, until ``check_antennas`` finds none.
+     - sign-off antenna check of the fourth layout
+   * - Power and IR drop were the mean of the whole workload run, drain
+       included.
+     - medium
+     - The workload prints the start and end of its peak phase, and the
+       sign-off reads power and IR drop in that window.
+     - ``doc/ir_report.rst`` of the fourth layout
+   * - The repair sessions cut the uplink outputs without a written reason.
+     - low
+     - The reason stands beside each cut: with both corners loaded OpenSTA
+       mixes the forwarded clock's latencies. The sign-off and ``make
+       report-modes`` time them with one corner loaded.
+     - sign-off timing of ``up_data`` and ``up_frame``

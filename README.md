@@ -41,23 +41,34 @@ run that measured it.
 
 ## RTL freeze
 
-The RTL is frozen at 41c21c3. Its last change made the BIST port of every
-bank outside the pair under test idle, because the SRAM views charge BIST
-accesses whenever `A_BIST_MEN` is high (`runs/first-route.rst`). Later RTL
-changes need a reason from a report, a review or a failing test. Coverage
-of 90% of lines and branches is part of the test command.
+The RTL was frozen at 41c21c3. It changed once since, at fa2a9ec, for
+reasons from reports and a failing case: the third layout's sign-off put 51
+of its 55 setup misses on the register file's decode (a register stage now
+cuts it), its electrical check found one register driving the BIST inputs
+of all eight SRAMs (a copy per pair of banks now drives them), and the lost
+frames of a port were counted only up to 15 between two stored entries
+(every lost frame is now counted in the ADC domain). The specification, the
+design review and the testbench followed the change. Coverage of 90% of
+lines and branches is part of the test command.
 
 ## Outline
 
-On the third routed layout the standard cells (fill excepted) cover
-1.234 mm2 in 53,311 instances and the SRAMs 0.745 mm2, 54.5% of the
-1,905.12 um core. At 53% that needs a square core of 1,932.5 um. On the
-30.24 um grid of rows and sites that is 1,935.36 um (52.8%). The core's
-origin lies at 362.88 um (the first multiple of 30.24 um past the 343 um of
-seal ring, bond pad, pad, ring and clearance), and 343 um follow its far
-edge, so the die is 2,642 um on a side (rounded up to whole microns). The
-current floorplan keeps the 1,905.12 um core and 2,611 um die of the
-placement run.
+The third routed layout put 1.234 mm2 of standard cells (fill excepted) and
+0.745 mm2 of SRAMs in a 1,905.12 um core, 54.5%. At 53% that needs a square
+core of 1,932.5 um; on the 30.24 um grid of rows and sites that is
+1,935.36 um. The core's origin lies at 362.88 um (the first multiple of
+30.24 um past the 343 um of seal ring, bond pad, pad, ring and clearance),
+343 um follow its far edge, and the die is 2,642 um on a side (6.98 mm2,
+within the 6,990,000 um2 of the goal). The fourth layout is built on that
+outline; its utilization is measured on the routed design by
+`scripts/check_floorplan.tcl` (`make check-floorplan EARLY_STAGE=final`).
+
+Signals and clocks stay on Metal1 to Metal5. The flow routes signals on
+Metal2 to Metal5, and `make check-top-layer` holds the routed database to
+it: no signal or clock wire or via above Metal5, and port shapes above it
+only on the bond pads. The sign-off's own layer limit is not used, because
+the chip's ports are its bond pads on TopMetal2, which that limit counts as
+signal routing.
 
 ## Open items
 
@@ -118,12 +129,16 @@ placement run.
 ## Documents
 
 - `doc/plan.rst`: implementation plan (structure, clocks, modes, budgets,
-  floorplan, power grid, test)
+  floorplan, power grid, clock trees, test)
 - `doc/interface.rst`: interface specification (ports, formats, registers,
-  resets, BIST)
+  execution timing, resets, BIST)
 - `doc/design_review.rst`: review findings and what covers them
 - `doc/integration.rst`: notes for chip integration
-- `runs/`: the table of runs and a record of each run that decided something
+- `doc/pad_list.rst`: the pad list, generated from the final database
+- `doc/ir_report.rst`: the power-virus IR report, generated from the
+  sign-off's output
+- `runs/`: the table of runs, a record of each run that decided something,
+  the layout picture, drop maps and the views' record
 
 ## Build and test
 
@@ -137,12 +152,16 @@ tool is the installed `signoff` command, configured in
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of the function (lock, design, bench, mutants, coverage), the flow through placement with its checks, `signoff --early` in every mode, the floorplan and scan check and its fault case, and the project's own checks on the placed netlist |
-| `make` | every stage to the GDS with seal ring and fill (`build/troon_roc/final.gds`) |
+| `make ci` | the test command: sign-off of the function (lock, design, bench, mutants, coverage), the flow through global placement with its checks, `signoff --early` in every mode, the floorplan and scan check and its fault case, and the project's own checks on the globally placed netlist |
+| `make` | every stage to the GDS with seal ring and fill (`build/troon_roc/final.gds`): three repair rounds on the routed design (`eco`, `eco2`, `eco3`) come before the finish |
 | `make views` | the hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
-| `make signoff` | every stage to GDS, then `signoff run` and the own checks on the final netlist |
+| `make signoff` | every stage to GDS and the views, then `signoff run`, and on the final database the own checks with their fault cases: x-check, scan shift, BIST through packets (pass and stuck bit), BIST power, signal top layer, pad list, views read back, IR report |
+| `make clock-report` | insertion (min, mean, max) and spread of each clock in each mode on the sign-off's extraction |
+| `make calibrate-rc` | the flow's wire and via RC fitted again to the sign-off's extraction of a routed layout (`flow/settings/rc.tcl`), with the correlation |
 | `make check-guides-fault` | the global route's guide check must pass the stored routes and fail once cells have moved |
 
+CI stops the flow at global placement (`PLACE_STOP=global`): the repair
+after it takes most of the placement stage and CI's checks do not need it.
 `build/` holds every result and is not committed. Detailed routing runs on
 `ROUTE_THREADS` (12), the other stages on `THREADS` (8); each stage runs
 again when the content of its inputs or its thread count changes.
