@@ -166,3 +166,107 @@ clocked 0.36 ns before the launch register:
      1    0.33    0.22    0.40    9.17 ^ wire28699/X (sg13g2_buf_8)
                   0.51    0.24    9.41 ^ u_core.u_lane_array.pair_time[3]_reg/D
                                  -0.27   slack (VIOLATED)
+
+Sign-off
+--------
+
+``signoff run --record`` on the GDS of the third round (flow at 6697819).
+Results against the third layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Third layout
+     - Fourth layout
+   * - setup, slow corner, func and bist
+     - -0.835 ns, 55 endpoints
+     - -0.270 ns, 24 endpoints
+   * - hold, every mode and corner
+     - met
+     - met (worst +0.051 ns)
+   * - routing
+     - clean
+     - clean
+   * - antenna
+     - 10 nets
+     - none
+   * - slew, slow corner
+     - 14 pins
+     - 306 pins
+   * - capacitance and fanout, slow corner
+     - 55 pins
+     - 1 pin in func, 23 in shift; fanout 114 pins in shift
+   * - clock slew, typical corner
+     - met
+     - 1,192 ps against 150 ps, 8,555 pins
+   * - port skew
+     - met
+     - shift 1.509 ns against 1.2 ns
+   * - IR drop at the virus power (VDD / VSS)
+     - 6.19 / 10.74 mV, whole workload
+     - 8.01 / 5.96 mV, peak window
+   * - LVS
+     - pass
+     - pass
+
+The 24 setup misses are three classes: 18 from the lanes' ``select_channel``
+registers into ``stored_baseline`` (-0.266 ns), the baseline update that the
+requirements name as the lanes' known risk, 5 from lane 0's
+``finished_time`` into ``pair_time`` across the core (-0.270 ns), and one in
+bank 6 (-0.038 ns). None of the register-file paths of the third layout is
+left.
+
+Clock trees
+-----------
+
+``make clock-report`` on the sign-off's extraction, func at the slow corner
+(``runs/clock-report.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Third layout: min / mean / max, spread
+     - Fourth layout: min / mean / max, spread
+     - Plan's target: mean / max, spread
+   * - core_clk
+     - 1.893 / 3.226 / 3.861 ns, 1.967 ns
+     - 2.063 / 2.571 / 4.162 ns, 2.100 ns
+     - 2.5 / 3.0 ns, 1.0 ns
+   * - adc_clk
+     - 2.020 / 2.143 / 2.288 ns, 0.268 ns
+     - 1.908 / 2.137 / 2.363 ns, 0.454 ns
+     - 2.5 / 3.0 ns, 0.5 ns
+   * - dl_clk
+     - 1.482 / 1.540 / 1.572 ns, 0.090 ns
+     - 1.267 / 1.348 / 1.399 ns, 0.132 ns
+     - 2.0 / 2.5 ns, 0.3 ns
+
+The gate leaves took core_clk's mean insertion down by 0.66 ns, and adc_clk
+and dl_clk meet their targets. core_clk misses its maximum and spread: its
+earliest sinks are the SRAM clocks (2.06 ns) and its latest the
+``bank_word`` registers (4.07 to 4.16 ns), which hang on gate copies whose
+clusters reach across a pair channel; the channel-crossing rule of the tree
+stage moves and copies clock buffers, not gate copies. The copies also
+broke the clock slew limit. A gate copy is an ``sg13g2_slgcp_1``, the kit's
+only clock-gate size, and drives up to eight registers with no buffer, so
+8,555 sink pins see more than 150 ps at the typical corner; the copies'
+scan-enable pins, added after the placement's repair on a net that is
+constant in func, account for most of the 306 slew misses. The next tree
+puts a buffer behind each gate copy and keeps a copy's cluster within one
+channel.
+
+Unchecked
+---------
+
+The layout was built stage by stage with the committed scripts rather than
+by one ``make signoff`` from a clean checkout. Two script changes came after
+the stages that they touch had run, and their stamps were renewed by hand
+because neither changes what those stages do: the placement's stop for CI
+(``PLACE_STOP``, unset in the flow) and the third round's clean-up (set only
+by ``make eco3``). A ``make views`` started at three threads ran synthesis,
+floorplan and power grid again before it was stopped; the synthesized
+netlist came out identical to the one of eight threads (same SHA-1), and
+the sign-off, which read it, found it equivalent to the final netlist. The
+calibration of the wire estimate was not repeated on this layout.

@@ -50,13 +50,16 @@ foreach clock [get_clocks *] {
   }
   set pins [all_registers -clock $name -clock_pins]
   set arrivals {}
+  set named {}
   foreach pin $pins {
     set arrival [sink_arrival $pin $name]
     if {$arrival eq ""} {
       continue
     }
     lappend arrivals $arrival
+    lappend named [list $arrival [get_full_name $pin]]
   }
+  set extremes($name) [lsort -real -index 0 $named]
   if {[llength $arrivals] == 0} {
     puts $output [format "%-9s no sink with an arrival" $name]
     incr failed
@@ -66,6 +69,18 @@ foreach clock [get_clocks *] {
   set high [tcl::mathfunc::max {*}$arrivals]
   set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
   puts $output [format "%-9s %6d %8.3f %8.3f %8.3f %8.3f" $name [llength $arrivals] $low $mean $high [expr {$high - $low}]]
+}
+
+# the earliest and latest sinks of each clock
+foreach name [lsort [array names extremes]] {
+  puts $output "$name earliest:"
+  foreach entry [lrange $extremes($name) 0 4] {
+    puts $output [format "  %8.3f  %s" {*}$entry]
+  }
+  puts $output "$name latest:"
+  foreach entry [lrange $extremes($name) end-4 end] {
+    puts $output [format "  %8.3f  %s" {*}$entry]
+  }
 }
 close $output
 if {$failed} {
