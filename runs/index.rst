@@ -123,3 +123,11 @@ total.
      - 109 (50 before repair)
      -
      -
+   * - ``fourth-route``: third repair round and whole sign-off
+     - 6697819
+     - GDS, whole sign-off
+     - -0.270 ns, extracted (24 endpoints)
+     - met in every mode and corner
+     - 68
+     - 0 router violations, no antenna net
+     - 1.214 mm2 routed
