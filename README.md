@@ -11,32 +11,52 @@ ring, on a 135 MHz core clock.
 
 ![routed, filled GDS](runs/layout.png)
 
-The chip is not signed off. It has been taken three times through routing,
-fill, the seal ring and the GDS, and the sign-off has run on each layout
-(`runs/first-route.rst`, `runs/second-route.rst`, `runs/third-route.rst`).
-The misses of the third layout, which the current scripts build, are listed
-in `signoff/pending` with their figures. The table gives each target and the
-run that measured it.
+Release 1.0 (tag `v1.0`) is the fourth layout, on the 1,935.36 um core and
+2,642 um die of the goal. It is not signed off. The whole sign-off of its GDS
+(`signoff run --record`, flow at 6697819, `runs/fourth-route.rst`) passes 25
+checks, among them routing, antennas, DRC, LVS, IR drop at the power virus,
+crossings, equivalence, gate simulation, coverage, mutants and the goals,
+and meets hold in every mode and corner. It misses three classes, which
+stand in `signoff/pending` with their figures:
+
+- setup at the slow corner, -0.270 ns on 24 endpoints (third layout
+  -0.835 ns on 55), missed on all four layouts;
+- clock slew (1,192 ps against 150 ps) and the port skew of shift, new on
+  this layout, from the clock-gate copies that drive registers directly;
+- slew, capacitance and fanout, worse than on the third layout, from the
+  same copies and their scan-enable nets.
+
+That run ended in SIGNOFF FAIL, because it read the pending list before the
+antenna row (nothing left under it) was taken out and the clocks row put in;
+with the pending list as committed, every failing check is listed, which
+makes the verdict SIGNOFF OPEN. The run under the release bars
+(`signoff run --release`) ends in SIGNOFF FAIL on antenna (the same stale
+row), slack, clocks, electrical and the record, whose figures it compared
+with the third layout's before the recording run wrote the new ones. The
+layout was built stage by stage with the committed scripts, not by one
+`make signoff` from a clean checkout (`runs/fourth-route.rst`, Unchecked).
+The table gives each target and the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, at 41c21c3 |
-| Cells | about 31,000 | 34,301 without buffers and ties (`LANES` = 2); 53,311 cells on the routed layout, with tree, repair, hold and antenna cells | `runs/synth-lanes.rst`, `runs/third-route.rst` |
-| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | setup -0.835 ns in func and bist after two repair rounds on the routed design, 55 endpoints (second layout -0.763 ns, first -1.543 ns) | sign-off on the third layout |
-| Hold | every corner, 0.05 ns uncertainty | met in every mode and corner (second layout -0.551 ns at the slow corner) | sign-off on the third layout |
-| Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist | sign-off on the third layout, `make scan-shift` |
-| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port registers within the skew limit in every mode (second layout: uplink 0.973 ns against 0.5 ns) | sign-off on the third layout |
-| Utilization | 53%, square core | 54.5% on the routed layout in a 1,905.12 um core (die 2,611 um); 53% needs a 1,935.36 um core and a 2,642 um die | `runs/third-route.rst` |
+| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, sign-off of the fourth layout |
+| Cells | about 31,000 | 42,276 in synthesis with buffers and ties after the RTL change of fa2a9ec; 53,820 on the routed layout, with tree, repair, hold and antenna cells | `runs/synth-lanes.rst`, `runs/fourth-route.rst` |
+| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | setup -0.270 ns in func and bist on 24 endpoints (third layout -0.835 ns on 55); typical and fast corners met | sign-off of the fourth layout |
+| Hold | every corner, 0.05 ns uncertainty | met in every mode and corner (worst +0.051 ns) | sign-off of the fourth layout |
+| Clock insertion and spread | plan: core_clk mean 2.5 ns, maximum 3.0 ns, spread 1.0 ns at the slow corner; adc_clk 2.5 / 3.0 / 0.5 ns; dl_clk 2.0 / 2.5 / 0.3 ns | core_clk 2.063 / 2.571 / 4.162 ns (min / mean / max), spread 2.100 ns, missed (third layout 1.893 / 3.226 / 3.861 ns, 1.967 ns); adc_clk 1.908 / 2.137 / 2.363 ns, 0.454 ns; dl_clk 1.267 / 1.348 / 1.399 ns, 0.132 ns; func at the slow corner, bist the same | `make clock-report` on the sign-off's extraction of the fourth layout |
+| Clock slew | 150 ps at the typical corner | 1,192 ps, 8,555 of 11,897 sink pins over; missed | sign-off of the fourth layout |
+| Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist (chains of 2,975, 2,974, 2,974, 2,974 flip-flops) | sign-off of the fourth layout, `make scan-shift` |
+| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port skew in shift 1.509 ns against 1.2 ns (bank_word[30]_reg) | sign-off of the fourth layout |
+| Utilization | 53%, square core | 52.3% on the routed layout (cells 1.214 mm2, SRAMs 0.745 mm2) in a 1,935.36 um core; die 2,642 um, 6.98 mm2 against the goal of 6.99 mm2 | `make check-floorplan EARLY_STAGE=final` on the fourth layout |
 | Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 26.5 core cycles from the ADC frame | bench `+test=latency` |
-| Scan chains | four, balanced | 2,908, 2,908, 2,907, 2,907 flip-flops, shifted through on the third layout's final netlist | `make scan-shift` |
-| Memory BIST | March C- of all eight banks, one pair at a time | passes on the third layout's final netlist; a stuck bit in bank 3 is found (BIST_STATUS 0xF701, BIST_FAIL 0x83A6) | `make bist-fault` |
-| BIST power | below the power virus | 71.80 mW against the workload's 74.50 mW (typical corner, placement estimate) | `make bist-power` on the third layout's final netlist |
-| Routing | Metal1 to Metal5 | no short, open or rule violation; 10 antenna nets left (second layout 129 shorts and 154 antenna nets) | sign-off on the third layout, `runs/third-route.rst` |
-| Power | the power virus (`+test=workload`) sets the IR load | 69.5 mW at the typical corner | sign-off on the third layout, `runs/signoff.csv` |
-| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 6.19 mV (0.52%) on VDD, 10.74 mV (0.90%) on VSS; passes | sign-off on the third layout, `runs/ir-vdd.png`, `runs/ir-vss.png` |
-| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density (767 markers of the kit's bond pads, Pad.fR, inside black boxes are noted, not counted); LVS passes (172,467 instances, 50,726 nets, 50 ports) | sign-off on the third layout |
-| Mutants | 85% of 30, 70% of 20 in control | pass; survivors 9, 12, 18, 27, 103 | sign-off on every layout |
-| Gate simulation | the bench on the synthesized and the final netlist | passes from three random starts and from all ones | sign-off on the third layout |
+| Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist, started and read through downlink packets (BIST_STATUS 0xFF01 within 156.2 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` on the fourth layout |
+| BIST power | below the power virus | not measured on the fourth layout: OpenSTA's `read_vcd` stops with `stoll` on the VCD of its final netlist, so `make bist-power` fails; on the third layout 71.80 mW against the workload's 74.50 mW | `make bist-power` |
+| Routing | Metal1 to Metal5 | no short, open or rule violation; no antenna net; no signal wire above Metal5 | sign-off of the fourth layout, `make check-top-layer` |
+| Power | the power virus (`+test=workload`) sets the IR load | 87.59 mW at the typical corner in the virus's peak window (825,085 to 846,441 ns of the workload): clock 38.37, sequential 27.12, combinational 6.75, macros 1.41, pads 13.95 mW | sign-off of the fourth layout, `doc/ir_report.rst` |
+| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 8.01 mV (0.67%) on VDD, 5.96 mV (0.50%) on VSS at the virus window; passes | sign-off of the fourth layout, `doc/ir_report.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
+| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density (767 markers of the kit's bond pads, Pad.fR, inside black boxes are noted, not counted); LVS passes | sign-off of the fourth layout |
+| Mutants | 85% of 30, 70% of 20 in control | pass; survivors 8, 11, 20 and 104 (control), reasons under Open items | sign-off of the fourth layout |
+| Gate simulation | the bench on the synthesized and the final netlist | passes | sign-off of the fourth layout |
 | Coverage | 90% of lines and branches | passes, in CI since RTL freeze | `make ci` |
 
 ## RTL freeze
@@ -72,52 +92,58 @@ signal routing.
 
 ## Open items
 
-- The whole list of sign-off misses is `signoff/pending`, with the figures
-  of the third layout's sign-off.
-- Setup at the slow corner has been missed on all three layouts: -1.543,
-  -0.763 and -0.835 ns. The third layout meets hold everywhere and routes
-  clean, but its setup is 0.07 ns worse than the second's. What limits it:
-  each repair round routes the whole design again, and the new wires take
-  back part of what the repair reached on the old ones (+0.06 ns); the
-  worst path runs through a buf_1 and a buf_2 of earlier repairs that drive
-  160 and 290 fF of routed wire, from a register clocked at 3.60 ns to one
-  at 2.56 ns, so the spread of clock arrivals costs about a nanosecond on
-  that path.
-- The detailed router cannot resume on a routed design that it reads back
-  (DRT-1010 on wires with an extended point after a turn; with those taken
-  out, 545,269 violations at the start of an incremental route). Each round
-  of repair on the routed design (`flow/eco.tcl`) therefore routes the whole
-  design again from its guides, and its new wires differ from those that the
-  repair saw: on the third layout the first round ended at -1.033 ns of
-  setup where its repair had reached +0.055 ns on the old wires; the worst
-  path ran through a buf_1 of that repair, which drove 220 fF of routed wire
-  and had been judged by a wire-load estimate.
-- Antennas are mended with diodes ahead of each route, up to three rounds
-  a repair; the last round's route can bring a few new ones.
-- A clock net whose sinks lie on both sides of the SRAM column gets a copy
-  of its buffer for the side with fewer sinks; the buffer itself stays in
-  the channel, so its other sinks keep a wire of several hundred microns.
+- `signoff/pending` lists the sign-off's misses with the fourth layout's
+  figures: slack, clocks and electrical.
+- Setup at the slow corner has been missed on all four layouts: -1.543,
+  -0.763, -0.835 and -0.270 ns, the last on 24 endpoints. What limits it:
+  the lanes' baseline update (read, subtract, freeze compare, accumulate,
+  write back) in one core cycle, the risk that the requirements name (18
+  endpoints, -0.266 ns), and lane 0's finished time crossing the core into
+  the pair registers beside the merge (5 endpoints, -0.270 ns, captured
+  0.36 ns before launch). A pipeline stage in either, or pair registers
+  placed with their lane, is the next change; each needs an RTL change
+  with its review.
+- The global route of the fourth layout read -0.905 ns on the calibrated
+  estimate, short of the +0.15 ns that detailed routing was to wait for;
+  routing was started anyway and the three repair rounds brought it to
+  -0.270 ns.
+- Clock slew and port skew (new on the fourth layout): every gated register
+  hangs on a copy of its clock gate, an `sg13g2_slgcp_1`, with up to eight
+  sinks and no buffer, which gives 1,192 ps of slew where 150 ps is the
+  limit; copies whose cluster spans a pair channel clock `bank_word`
+  registers at 4.16 ns, 1.6 ns after core_clk's mean. The next tree puts a
+  buffer behind each copy and keeps a copy's cluster in one channel.
+- Slew, capacitance and fanout: the gate copies' enable and scan-enable
+  nets were added after the placement's repair and are constant in func, so
+  no repair buffers them (306 slew pins, 114 fanout pins in shift).
+- core_clk misses its planned maximum insertion (4.162 against 3.0 ns) and
+  spread (2.100 against 1.0 ns); its mean (2.571 ns) is 0.66 ns below the
+  third layout's. No trunk from the north pad to the core centre was built;
+  the fit of the wire estimate gives Metal2 to Metal5 the same resistance,
+  so clock wires on the upper layers were not pursued.
+- `make bist-power` fails on the fourth layout: OpenSTA's `read_vcd` stops
+  with `stoll` on the VCD of its final netlist. It passed on the third.
+- A repair round's own new nets have no extracted parasitics until the next
+  round; the third round repairs design rules once more on the calibrated
+  estimate for that reason, but the timing repair still sees them without
+  wire.
+- The stage that estimates wires was calibrated on the third layout only.
 - Cells whose wells reach into the keep-out: the rows end at its edge, and
   the cells' wells and implants reach 0.24 um past their outlines. The
   finish stage leaves the last micron without fill cells; a logic cell
-  there is reported but not moved, and the floorplan still ends the rows at
-  the edge.
-- The flow's stages before routing time with the platform's RC estimate and
-  no capacitance scaling, so they see the routed design's setup too
-  optimistically; only the repair on the routed design reads the sign-off's
-  extraction.
-- `troon_adc_rx` counts at most 15 lost frames between two stored entries,
-  so with `core_clk` slower than about 200 ns or stopped the DROPPED
-  counters undercount, while the specification counts every lost frame. No
-  run goes that slow.
-- The testbench's uplink receiver always starts at reset, so a receiver that
-  joins the uplink mid-stream, or misses one frame pulse, is not simulated.
-- Mutant survivors: a register of the fine-time divider and the downlink
-  capture register without reset, bit 63 of the merge's word from bank 7
-  (always 0 in a hit), `scan_en` stuck at its pad, and the copy of a
-  remembered fine time when a crossing is found after the trigger. The
-  bench's runs take 49 s together, over the 40 s that keeps gate simulation
-  and mutants short.
+  there is reported but not moved.
+- Mutant survivors: the fine-time divider's `divisor` without reset (stage
+  0 loads it every cycle, so every result carries its own divisor), bit 63
+  of the merge's word from bank 7 (always 0 in a hit), `scan_en` stuck at
+  its pad (no run written from the specification shifts chains that the
+  flow inserts) and, in the control draw, the copy of a remembered fine
+  time (overwritten by the divider's result six cycles later, before the
+  channel's next sample). The downlink capture register without reset is
+  now caught by `+test=scan`. The bench's runs take 41 s together, over the
+  40 s that keeps gate simulation and mutants short.
+- Two checks of the bench have not been seen to fail: the second uplink
+  receiver's limit of three CRCs to regain alignment, and the check that
+  every bank drops hits in the virus's peak window.
 - The x-check runs Icarus with a 10 ps delay on every flop output in a copy
   of the kit's models; lost bits behind the clock tree without it were not
   reproduced here, so the delay is a precaution.
