@@ -315,8 +315,10 @@ Macros and channels
 
 The SRAMs form a column in the middle of the core, four pairs stacked from
 south to north. Pair ``P`` holds banks ``2P`` and ``2P + 1``, with bank ``2P``
-below. The lower SRAM is mirrored so that both face a shared channel of about
-90 um, which holds both banks' logic and registers. Pairs are 41 um apart.
+below. The lower SRAM is mirrored so that both face a shared channel of 110 um,
+which holds both banks' logic and registers; at 90 um the channels of the
+middle pairs overflowed once the read registers stood at the SRAM pins
+(``runs/fourth-route.rst``). Pairs are 41 um apart.
 At ``LANES`` = 2 each lane writes two pairs and sits between them: lane 0 in
 the west strip between pairs 0 and 1, lane 1 between pairs 2 and 3 near the
 ADC ports of the north edge. The merge sits in the east strip at the east mouths, the uplink
