@@ -6,9 +6,24 @@
 # and the free registers were then padded with buffer chains to the gated
 # ones' latency (3.3 ns at the slow corner on the third layout). Each such
 # gate is copied instead, once for every cluster of at most eight of its
-# registers, and the copy placed at the cluster's centre. Every gated
-# register is then one gate below the tree, as a free one is one buffer below
-# it, and the gates' outputs are left out of the tree builder's nets.
+# registers, and the gates' outputs are left out of the tree builder's nets.
+#
+# The fourth layout hung each cluster directly on its gate. sg13g2_slgcp_1 is
+# the kit's only clock-gate drive and reached 150 ps of slew at the typical
+# corner with about 30 fF, so 8,555 register clock pins missed the clock slew
+# limit, and clusters that spanned a pair channel clocked their registers up
+# to 1.5 ns after the mean. A cluster now lies within one region of the
+# column (a side, a channel, north or south of it), and a buffer beside the
+# cluster drives its registers, so the gate itself sees one short net.
+
+proc gate_region {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set region [column_region $x $y]
+  if {$region eq "side"} {
+    return [expr {$x < $::column_x1 ? "west" : "east"}]
+  }
+  return $region
+}
 
 proc gate_clusters {sinks size} {
   if {[llength $sinks] <= $size} {
@@ -29,38 +44,66 @@ proc gate_clusters {sinks size} {
     [gate_clusters [lrange $order $split end] $size]]
 }
 
-set gate_outputs {}
-set gate_copies 0
+set gates {}
 foreach inst [$block getInsts] {
-  if {![string match *lgcp* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [$inst findITerm GCLK]
-  set net [$output getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  set sinks [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set clusters [gate_clusters $sinks $settings(cts_cluster_size)]
-  $inst setLocation {*}[centroid [lindex $clusters 0]]
-  lappend gate_outputs $net
-  foreach cluster [lrange $clusters 1 end] {
-    set name [$inst getName]_leaf_$gate_copies
-    set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set copy_net [odb::dbNet_create $block ${name}_net]
-    $copy_net setSigType CLOCK
-    foreach pin {CLK GATE SCE} {
-      [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
-    }
-    [$copy findITerm GCLK] connect $copy_net
-    foreach iterm $cluster {
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation {*}[centroid $cluster]
-    $copy setPlacementStatus PLACED
-    lappend gate_outputs $copy_net
-    incr gate_copies
+  if {[string match *lgcp* [[$inst getMaster] getName]] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    lappend gates $inst
   }
 }
-utl::info FLW 34 "clock gates copied to leaf clusters: $gate_copies copies, [llength $gate_outputs] gated leaf nets"
+
+set leaf_buffer [[ord::get_db] findMaster $settings(gate_leaf_buffer)]
+set gate_copies 0
+set leaf_buffers 0
+foreach inst $gates {
+  set net [[$inst findITerm GCLK] getNet]
+  set regions [dict create]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      dict lappend regions [gate_region $iterm] $iterm
+    }
+  }
+  set clusters {}
+  foreach region [lsort [dict keys $regions]] {
+    lappend clusters {*}[gate_clusters [dict get $regions $region] $settings(cts_cluster_size)]
+  }
+
+  for {set index 0} {$index < [llength $clusters]} {incr index} {
+    set cluster [lindex $clusters $index]
+    if {$index == 0} {
+      set gate $inst
+    } else {
+      set name [$inst getName]_leaf_$gate_copies
+      set gate [odb::dbInst_create $block [$inst getMaster] $name]
+      foreach pin {CLK GATE SCE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      incr gate_copies
+    }
+
+    # gate and buffer both at the cluster's centre
+    set name clkbuf_gate_$leaf_buffers
+    set buffer [odb::dbInst_create $block $leaf_buffer $name]
+    set gate_net [odb::dbNet_create $block ${name}_in]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $gate_net setSigType CLOCK
+    $leaf_net setSigType CLOCK
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    [$gate findITerm GCLK] disconnect
+    [$gate findITerm GCLK] connect $gate_net
+    [$buffer findITerm A] connect $gate_net
+    [$buffer findITerm X] connect $leaf_net
+    lassign [centroid $cluster] x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr leaf_buffers
+  }
+  if {[llength [$net getITerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+utl::info FLW 34 "clock gates copied to leaf clusters: $gate_copies copies, $leaf_buffers leaf buffers"

@@ -4,7 +4,7 @@ source flow/settings.tcl
 read_stage $build_dir/4_place.odb
 read_sdc $sdc_file
 set_parasitics
-set_dont_use $settings(dont_use)
+set_dont_use $settings(repair_dont_use)
 
 set block [ord::get_db_block]
 
@@ -17,6 +17,33 @@ proc centroid {iterms} {
     incr y $pin_y
   }
   return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+# pair channels and the SRAM column
+
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $settings(sram_master)} {
+    regexp {gen_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
+    set sram_box($bank) [$inst getBBox]
+  }
+}
+set column_x1 [$sram_box(0) xMin]
+set column_x2 [$sram_box(0) xMax]
+
+proc column_region {x y} {
+  global column_x1 column_x2 sram_box dbu
+  if {$x < $column_x1 || $x > $column_x2} {
+    return side
+  }
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set channel_y1 [expr {[$sram_box([expr {2 * $pair}]) yMax] - 10 * $dbu}]
+    set channel_y2 [expr {[$sram_box([expr {2 * $pair + 1}]) yMin] + 10 * $dbu}]
+    if {$y >= $channel_y1 && $y <= $channel_y2} {
+      return channel$pair
+    }
+  }
+  return [expr {$y < [$sram_box(0) yMin] ? "south" : "north"}]
 }
 
 source flow/clock_gates.tcl
@@ -65,30 +92,6 @@ foreach iterm $test_inputs {
 # in the next, detours round the end of the column and arrives late at its
 # registers. Such buffers are moved to their sinks, and a net whose sinks
 # lie in several channels is split with a copy of its buffer in each.
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $settings(sram_master)} {
-    regexp {gen_bank\\?\[(\d+)\\?\]} [$inst getName] -> bank
-    set sram_box($bank) [$inst getBBox]
-  }
-}
-set column_x1 [$sram_box(0) xMin]
-set column_x2 [$sram_box(0) xMax]
-
-proc column_region {x y} {
-  global column_x1 column_x2 sram_box dbu
-  if {$x < $column_x1 || $x > $column_x2} {
-    return side
-  }
-  for {set pair 0} {$pair < 4} {incr pair} {
-    set channel_y1 [expr {[$sram_box([expr {2 * $pair}]) yMax] - 10 * $dbu}]
-    set channel_y2 [expr {[$sram_box([expr {2 * $pair + 1}]) yMin] + 10 * $dbu}]
-    if {$y >= $channel_y1 && $y <= $channel_y2} {
-      return channel$pair
-    }
-  }
-  return [expr {$y < [$sram_box(0) yMin] ? "south" : "north"}]
-}
 
 # Sinks beside the column are reached through a channel's mouth and stay
 # with the buffer. Buffers driven by a pad or a clock gate stay where they
@@ -226,6 +229,19 @@ set pad_buffer [[lindex $pad_loads 0] getInst]
 [[$pad_buffer findITerm X] getNet] setSigType CLOCK
 
 source flow/cts_balance.tcl
+
+# enables of the gate copies
+
+# The copies share their gate's enable and scan-enable nets, which the
+# placement's repair buffered for the original gates alone (a scan-enable
+# buffer drove 58 copies on the fourth layout). scan_en and test_mode are
+# constant in func, so their case analysis is lifted for the repair, as in
+# the placement.
+flow_design_rules
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 estimate_parasitics -placement
 detailed_placement

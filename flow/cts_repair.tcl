@@ -5,7 +5,7 @@ source flow/settings.tcl
 read_stage_modes $build_dir/5_1_cts.odb
 flow_design_rules
 set_parasitics
-set_dont_use $settings(dont_use)
+set_dont_use $settings(repair_dont_use)
 estimate_parasitics -placement
 
 # With both corners in one session OpenSTA mixes their latencies on the

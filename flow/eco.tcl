@@ -38,7 +38,7 @@ flow_design_rules
 # on-chip-variation analysis, as at sign-off
 sta::set_analysis_type_cmd on_chip_variation
 set_parasitics
-set_dont_use $settings(dont_use)
+set_dont_use $settings(repair_dont_use)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 
@@ -77,6 +77,11 @@ proc extract_to_sta {name odb} {
   }
 }
 
+# The placement estimate is made the source for nets that the repair makes
+# or changes, and the extraction then replaces it on every routed net. With
+# no source, a new net had no wire at all: a fanout buffer of the fourth
+# layout's second round saw none and drove 500 fF once routed.
+estimate_parasitics -placement
 extract_to_sta ${eco}_before $build_dir/$eco_input.odb
 set file [open $report_dir/${eco}_before.txt w]
 puts $file [format "setup WNS %.3f ns, hold WNS %.3f ns" \
@@ -367,6 +372,8 @@ repair_timing -hold -hold_margin $settings(hold_margin_eco) -max_buffer_percent 
 if {$cleanup} {
   estimate_parasitics -placement
   repair_design -slew_margin $settings(slew_margin_eco) -cap_margin $settings(cap_margin_eco)
+  repair_timing -setup -setup_margin $settings(setup_margin_eco)
+  repair_timing -hold -hold_margin $settings(hold_margin_eco) -max_buffer_percent $settings(hold_buffer_percent)
 }
 legalize_changes $placed
 global_route -end_incremental -allow_congestion

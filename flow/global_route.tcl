@@ -5,7 +5,7 @@ source flow/guides.tcl
 read_stage_modes $build_dir/5_cts.odb
 flow_design_rules
 set_parasitics
-set_dont_use $settings(dont_use)
+set_dont_use $settings(repair_dont_use)
 set block [ord::get_db_block]
 
 # the forwarded clock is judged one corner at a time, as after the tree

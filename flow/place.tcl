@@ -12,7 +12,7 @@ set_timing_derate -early -cell_delay $settings(derate_early)
 set_timing_derate -early -net_delay $settings(derate_early)
 set_timing_derate -late -cell_delay $settings(derate_late)
 set_timing_derate -late -net_delay $settings(derate_late)
-set_dont_use $settings(dont_use)
+set_dont_use $settings(repair_dont_use)
 
 # The placer's timing-driven passes keep no resizer changes (virtual), because
 # a kept pass aborted in OpenSTA's required-time search on this design (an

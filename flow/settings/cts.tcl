@@ -27,3 +27,6 @@ set settings(pad_clock_buffer) sg13g2_buf_16
 # out, because each gate is copied to drive one leaf cluster
 # (flow/clock_gates.tcl).
 set settings(cts_root_nets) {core_clk_pad u_core.adc_clk_int u_core.dl_clk_int}
+
+# buffer behind each clock gate, beside its leaf cluster (flow/clock_gates.tcl)
+set settings(gate_leaf_buffer) sg13g2_buf_4

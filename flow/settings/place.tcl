@@ -13,3 +13,8 @@ set settings(read_register_offset) 2.0
 # driving 110 to 160 fF with 1.4 to 2.0 ns of slew (1.6 ns of delay into
 # bank_word[56]_reg). Every repair holds nets to this limit of its own.
 set settings(max_transition) 1.0
+
+# The repairs of the fourth layout put sg13g2_buf_1 fanout buffers on nets of
+# 55 to 97 fF, 0.5 to 0.6 ns each on the worst baseline path, and repair_timing
+# did not size them up again. Repairs start at size 2.
+set settings(repair_dont_use) [concat $settings(dont_use) sg13g2_buf_1]
