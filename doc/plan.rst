@@ -372,9 +372,16 @@ levels from the root to leaf clusters of at most 8 sinks within 60 um, and
 one leaf cell per cluster, a buffer for free registers or a clock gate for
 gated ones. A clock gate that enables more than 8 registers is copied before
 the tree is built, once for each cluster of its registers, and each copy is
-placed at its cluster's centre (``flow/clock_gates.tcl``). The gates'
-outputs are left out of the nets that the tree builder builds, so that no
-subtree grows below a gate. On the third layout each gate got a subtree of
+placed at its cluster's centre with a ``sg13g2_buf_4`` beside it that drives
+the cluster (``flow/clock_gates.tcl``). A gate's clusters never span two
+regions of the column (the west and east sides, a pair channel, north and
+south of the column). The gates' outputs are left out of the nets that the
+tree builder builds, so that no subtree grows below a gate. The buffer is
+needed because ``sg13g2_slgcp_1``, the only clock gate of the kit, reaches
+the 150 ps clock slew limit of the typical corner at about 30 fF, and a
+cluster of 8 registers loads it with about 37 fF. The gates' enable and
+scan-enable nets are repaired once the copies stand, with the case analysis
+of ``scan_en`` and ``test_mode`` lifted. On the third layout each gate got a subtree of
 its own, two or three buffer levels deep, and the free registers were padded
 to the gated ones' latency, which put core_clk's mean insertion at 3.2 ns
 and its spread at 2.0 ns. The tree builder still counts a gate as a macro

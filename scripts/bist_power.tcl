@@ -58,11 +58,25 @@ proc measure {run} {
     fail "no power window in $run.log"
   }
 
+  # A real in the trace is refused before read_vcd, which misreads the
+  # identifier after a real value as a value change or a time of its own.
+  set file [open $run.vcd]
+  while {[gets $file line] >= 0 && ![string match {$enddefinitions*} $line]} {
+    if {[regexp {^\s*\$var\s+(real|realtime|string)\s+\S+\s+\S+\s+(\S+)} $line -> type variable]} {
+      close $file
+      fail "$run.vcd traces the $type $variable, which read_vcd cannot parse"
+    }
+  }
+  close $file
+
   # A pin keeps the activity of an earlier VCD unless this one names it, so the
   # count of this read is checked as well as the state after it.
   sta::redirect_string_begin
-  read_vcd -scope $scope $run.vcd
+  set status [catch {read_vcd -scope $scope $run.vcd} error]
   set read [sta::redirect_string_end]
+  if {$status} {
+    fail "read_vcd of $run.vcd stopped with '$error'"
+  }
   if {![regexp -line {^Annotated (\d+) pin activities\.$} $read -> count]} {
     fail "no count of annotated pins from read_vcd of $run.vcd"
   }
