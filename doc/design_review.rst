@@ -7,10 +7,10 @@ plan added five cases. Each finding below was shown with a failing case, and
 the plan and the specification carry the fix. The last column names the
 testbench run (``+test=NAME``) or the flow run that covers it.
 
-The last three rows come from the third layout and from the sample counters.
-Their fixes (a register stage in the register file, BIST access registers per
-pair of banks, lost frames counted in the ADC domain) were worked through the
-same way. The register stage adds one core cycle to every reply. The reply
+The last four rows come from the third and fourth layouts and from the sample
+counters. Their fixes (a register stage in the register file, BIST access
+registers per pair of banks, lost frames counted in the ADC domain, a register
+for each port's view in the release) were worked through the same way. The register stage adds one core cycle to every reply. The reply
 queue still holds at most one reply, because packets come at most once per 28
 downlink symbols (about 94 core cycles) and a reply waits at most one hit
 word. A write and a read of the same register in back-to-back packets are
@@ -169,6 +169,17 @@ cases failed.
        reset by ``rst_n`` only, which is synchronized into the core domain.
      - ``overrun``, whose last phase runs ``core_clk`` at 300 ns until more
        than 15 frames are lost between stored entries
+   * - The fourth layout missed setup by 0.270 ns from lane 0's finished
+       time into ``pair_time``, a path that crosses the core through the
+       age compare of two ports in one cycle.
+     - medium
+     - Each port's finished time, its valid bit and whether it takes part
+       are registered before the pairs compare them. The release then sees
+       a finished entry two cycles after the banks hold its hits instead of
+       one, which can only hold a head longer. The worst latency from the
+       ADC frame rises from 26.5 to 27.4 core cycles, against 64.
+     - ``latency``, ``order``, ``adc_reset``, sign-off timing of the fifth
+       layout
 
 Layout review of the third layout
 ---------------------------------

@@ -200,6 +200,10 @@ therefore releases a head with time ``tc`` once every running lane has
 finished ``tc + 16``. A bank that holds hits but has not yet loaded its head
 register blocks all releases, so no older hit can hide in an SRAM. Lanes of a
 port in reset take no part, so stored hits drain during an ADC domain reset.
+Each port's finished time is registered once before the pairs of ports are
+compared, because the lanes of a pair stand far apart. The release then lags
+the banks by two cycles, which holds a head longer but never releases it
+early.
 
 Merge latency
 ~~~~~~~~~~~~~
@@ -230,7 +234,7 @@ becomes eligible at or after the end of a word the CRC overlaps edges 1 to 3
 and the word still starts at edge 4 or 5. The worst case, with an early CRC
 starting just before, is 7 cycles. An assertion in ``troon_merge`` checks the
 bound in every simulation, and the testbench run ``latency`` measures the
-whole path from the ADC frame (26.5 core cycles at most, against the
+whole path from the ADC frame (27.4 core cycles at most, against the
 specification's 64).
 
 Resets

@@ -124,13 +124,32 @@ module troon_lane_array #(
 
   // A port whose lane still has slots in flight takes part even in reset. A port taking part
   // with no finished entry yet holds every release.
-  logic [3:0] taking_part;
-  logic [3:0] candidate;
-  logic [3:0] holding;
+  logic [3:0]       taking_part;
+  logic [3:0]       candidate;
+  logic [3:0]       holding;
+  logic [3:0]       view_taking_part;
+  logic [3:0]       view_finished_valid;
+  logic [3:0][22:0] view_finished_time;
 
   assign taking_part = ~port_in_reset | port_busy;
-  assign candidate = taking_part & port_finished_valid;
-  assign holding = taking_part & ~port_finished_valid;
+
+  // Each port's view is registered before the pairs compare it, because the path from lane
+  // 0's finished time into pair_time crossed the core and missed setup. A view one cycle old
+  // releases later, never earlier.
+  always_ff @(posedge core_clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      view_taking_part <= '0;
+      view_finished_valid <= '0;
+      view_finished_time <= '0;
+    end else begin
+      view_taking_part <= taking_part;
+      view_finished_valid <= port_finished_valid;
+      view_finished_time <= port_finished_time;
+    end
+  end
+
+  assign candidate = view_taking_part & view_finished_valid;
+  assign holding = view_taking_part & ~view_finished_valid;
 
   logic [1:0]       pair_valid;
   logic [1:0][22:0] pair_time;
@@ -143,7 +162,7 @@ module troon_lane_array #(
   endfunction
 
   // The lanes update their finished time with the word register, so this pipeline shows a
-  // finished entry one cycle after the banks hold its hits.
+  // finished entry two cycles after the banks hold its hits.
   always_ff @(posedge core_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       pair_valid <= '0;
@@ -154,11 +173,11 @@ module troon_lane_array #(
       for (int i = 0; i < 2; i++) begin
         pair_valid[i] <= candidate[2*i] | candidate[2*i+1];
         pair_holding[i] <= holding[2*i] | holding[2*i+1];
-        pair_taking_part[i] <= taking_part[2*i] | taking_part[2*i+1];
-        if (candidate[2*i] && (!candidate[2*i+1] || older(port_finished_time[2*i], port_finished_time[2*i+1]))) begin
-          pair_time[i] <= port_finished_time[2*i];
+        pair_taking_part[i] <= view_taking_part[2*i] | view_taking_part[2*i+1];
+        if (candidate[2*i] && (!candidate[2*i+1] || older(view_finished_time[2*i], view_finished_time[2*i+1]))) begin
+          pair_time[i] <= view_finished_time[2*i];
         end else begin
-          pair_time[i] <= port_finished_time[2*i+1];
+          pair_time[i] <= view_finished_time[2*i+1];
         end
       end
     end

@@ -48,7 +48,7 @@ The table gives each target and the run that measured it.
 | Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist (chains of 2,975, 2,974, 2,974, 2,974 flip-flops) | sign-off of the fourth layout, `make scan-shift` |
 | Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port skew in shift 1.509 ns against 1.2 ns (bank_word[30]_reg) | sign-off of the fourth layout |
 | Utilization | 53%, square core | 52.3% on the routed layout (cells 1.214 mm2, SRAMs 0.745 mm2) in a 1,935.36 um core; die 2,642 um, 6.98 mm2 against the goal of 6.99 mm2 | `make check-floorplan EARLY_STAGE=final` on the fourth layout |
-| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 26.5 core cycles from the ADC frame | bench `+test=latency` |
+| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 27.4 core cycles from the ADC frame | bench `+test=latency` |
 | Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist, started and read through downlink packets (BIST_STATUS 0xFF01 within 156.2 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` on the fourth layout |
 | BIST power | below the power virus | not measured on the fourth layout: OpenSTA's `read_vcd` stops with `stoll` on the VCD of its final netlist, so `make bist-power` fails; on the third layout 71.80 mW against the workload's 74.50 mW | `make bist-power` |
 | Routing | Metal1 to Metal5 | no short, open or rule violation; no antenna net; no signal wire above Metal5 | sign-off of the fourth layout, `make check-top-layer` |
