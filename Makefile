@@ -94,7 +94,7 @@ $(BUILD)/4_1_global.odb: $(STAMPS)/place.sha
 	@if grep -E 'WARNING STA-[0-9]+\].*not found' $(REPORTS)/place_global.log; then rm -f $@; exit 1; fi
 
 $(STAMPS)/cts.sha: $(BUILD)/4_place.odb FORCE
-	$(call stamp,$(BUILD)/4_place.odb $(SDC) constraints/shift.sdc $(COMMON) $(SETTINGS_cts) flow/cts.tcl flow/cts_balance.tcl flow/cts_repair.tcl)
+	$(call stamp,$(BUILD)/4_place.odb $(SDC) constraints/shift.sdc $(COMMON) $(SETTINGS_cts) flow/cts.tcl flow/clock_gates.tcl flow/cts_balance.tcl flow/cts_repair.tcl flow/eco_unchain.tcl)
 
 # the tree in func, then repair in func and shift together
 $(BUILD)/5_cts.odb: $(STAMPS)/cts.sha

@@ -15,6 +15,15 @@ set_false_path -to [get_ports {up_data[*] up_frame}]
 
 # timing repair
 repair_timing -setup -repair_tns 100 -setup_margin $settings(setup_margin_cts)
+
+# The setup repair strung 20 rebuffer cells in a row (2.5 ns) on a baseline
+# path of the fifth layout's first build, which then failed at global route.
+# Such chains are removed and their nets repaired again before hold.
+set block [ord::get_db_block]
+source flow/eco_unchain.tcl
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin $settings(setup_margin_cts)
 repair_timing -hold -hold_margin $settings(hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
 
 # remaining hold misses

@@ -1,7 +1,8 @@
 # Chains of rebuffer cells, each driving only the next, that earlier repairs
 # left on side paths. On the fourth layout the path from lane 0's active
 # register to pair_taking_part[0]_reg ran through 30 of them (3.4 ns). They
-# are removed ahead of the repair, which buffers those nets afresh.
+# are removed after the tree's setup repair and ahead of the third round on
+# the routed design, and the nets are then buffered afresh.
 set chained {}
 foreach inst [$block getInsts] {
   if {![string match rebuffer* [$inst getName]]} {
