@@ -1,0 +1,134 @@
+Fifth layout
+============
+
+The fifth layout is built from synthesis on the fourth layout's outline with
+the changes that its sign-off called for: a buffer behind each clock-gate
+copy and gate clusters within one region of the column (clock slew, port
+skew), the copies' enable and scan-enable nets repaired with the case
+analysis lifted (electrical), no ``sg13g2_buf_1`` in any repair, and repair
+rounds on the routed design that estimate the nets they make. Two changes
+followed from its first global route: a register for each port's view in the
+release (RTL, 792c47a) and the removal of rebuffer chains after the tree's
+setup repair (8d974b9).
+
+Fourth layout's misses
+----------------------
+
+The worst baseline path of the fourth layout ran through two
+``sg13g2_buf_1`` fanout buffers that the placement's repair had inserted:
+
+::
+
+     8   97.1489    0.6158    0.6294    4.1282 ^ fanout33894/X (sg13g2_buf_1)
+     8   55.1299    0.3560    0.5164    4.6446 ^ fanout33893/X (sg13g2_buf_1)
+
+repair_timing did not size them up again. Every repair now leaves out
+``sg13g2_buf_1``. The clock slew misses came from ``sg13g2_slgcp_1``
+driving a whole leaf cluster, which is 37 fF for eight registers; its
+Liberty table at the typical corner reaches 150 ps at about 30 fF.
+
+First global route
+------------------
+
+Flow at da72083, RTL of the fourth layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (calibrated estimate, slow corner)
+     - Fourth layout
+     - Fifth layout, first build
+   * - setup after the tree's repair
+     - -0.049 ns
+     - +0.72 ns
+   * - setup at global route before repair
+     - -1.747 ns
+     - -1.231 ns
+   * - setup after repair and the second global route
+     - -0.905 ns, 47 endpoints
+     - -0.571 ns, 9 endpoints
+   * - hold (left to the repair after routing)
+     - -0.530 ns
+     - -0.443 ns
+   * - overflow before and after repair
+     - 36 / 68
+     - 35 / 85
+
+The tree stage copied the gates 994 times and put 1,281 leaf buffers behind
+them; its repair of the enables fixed 195 slew and 155 fanout misses with 467
+buffers. The 9 failing endpoints were two classes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst
+     - From
+     - To
+   * - 7
+     - -0.571 ns
+     - ``gen_lane[*].u_lane.finished_time[*]_reg``
+     - ``pair_time[*]_reg``
+   * - 2
+     - -0.263 ns
+     - ``gen_lane[*].u_lane.select_port_reg``
+     - ``u_baseline.gen_ring[*].stored_baseline[*]_reg``
+
+The first class crosses the core with five wire buffers, as on the fourth
+layout, so each port's view is now registered before the pairs compare it.
+The second class ran through 20 ``rebuffer`` cells in a row, each driving
+only the next (2.5 ns), strung by the tree stage's setup repair:
+
+::
+
+     1    0.01    0.04    0.12    7.42 v rebuffer37296/X (sg13g2_buf_2)
+     1    0.01    0.04    0.12    7.54 v rebuffer37295/X (sg13g2_buf_2)
+     1    0.01    0.04    0.12    7.65 v rebuffer37294/X (sg13g2_buf_2)
+
+The tree stage now removes such chains after its setup repair and repairs
+again. On the same tree that left 1 chained buffer instead of 45, with the
+same setup slack.
+
+Second global route
+-------------------
+
+Flow at 8d974b9 with the release's register stage. The tree stage removed
+153 chained rebuffer cells and ended at +2.17 ns of setup on the calibrated
+estimate. Global routing read -1.989 ns before repair and -0.218 ns after
+it, with overflow 3 before and 7 after the repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Worst
+     - From
+     - To
+   * - 5
+     - -0.218 ns
+     - ``gen_port[*].u_adc_port.gen_lost_sync[*].u_sync.q_reg``
+     - ``u_regs.counter_data[*]_reg``
+   * - 3
+     - -0.017 ns
+     - ``gen_lane[*].u_lane.select_port_reg``
+     - ``u_baseline.gen_ring[*].stored_baseline[*]_reg``
+   * - 1
+     - -0.001 ns
+     - ``bist_expected[*]_reg``
+     - ``gen_bank[*].u_bank.bist_mismatch_reg``
+
+The worst class runs through 23 XOR gates in a row: synthesis had folded the
+Gray-to-binary conversion of the lost-frame count, written as a five-level
+prefix, into a chain.
+
+::
+
+     3    0.01    0.12    0.37    2.85 ^ u_core.gen_port[0].u_adc_port.gen_lost_sync[28].u_sync.q_reg/Q (sg13g2_sdfrbpq_1)
+     2    0.01    0.17    0.26    3.11 ^ _54605_/X (sg13g2_xor2_1)
+     2    0.02    0.28    0.36    3.47 ^ _54606_/X (sg13g2_xor2_1)
+     ...
+     1    0.01    0.15    0.23    9.33 ^ _54662_/Y (sg13g2_xnor2_1)
+
+Each prefix level is now a kept net (f5819d9), so synthesis maps one XOR
+per level. The layout was not routed; the third build starts from synthesis
+with that change.

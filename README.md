@@ -132,15 +132,26 @@ signal routing.
   the cells' wells and implants reach 0.24 um past their outlines. The
   finish stage leaves the last micron without fill cells; a logic cell
   there is reported but not moved.
-- Mutant survivors: the fine-time divider's `divisor` without reset (stage
-  0 loads it every cycle, so every result carries its own divisor), bit 63
-  of the merge's word from bank 7 (always 0 in a hit), `scan_en` stuck at
-  its pad (no run written from the specification shifts chains that the
-  flow inserts) and, in the control draw, the copy of a remembered fine
-  time (overwritten by the divider's result six cycles later, before the
-  channel's next sample). The downlink capture register without reset is
-  now caught by `+test=scan`. The bench's runs take 41 s together, over the
-  40 s that keeps gate simulation and mutants short.
+- Mutants: the function sign-off of f5819d9 caught 25 of the 30 drawn
+  mutants, one short of the 26 that the check asks, so the check fails and
+  stands in `signoff/pending`. The survivors are the fine-time divider's
+  `divisor` without reset (stage 0 loads it every cycle, so every result
+  carries its own divisor), bit 63 of the merge's word from bank 7 (always
+  0 in a hit), `scan_en` stuck at its pad (in the RTL it reaches only
+  clock-gate test inputs, and no run written from the specification
+  shifts chains that the flow inserts), bit 23 of port 0's dropped-count
+  conversion stuck at 0 (nonzero only after 2^23 lost frames) and bit 20 of
+  a port's registered view of its finished time inverted. The time base
+  reaches bit 20 only after 2^20 periods, 0.52 s of ADC time, beyond any
+  run. With the bit at 0 the inverted view makes that port's time younger,
+  so the release could run ahead of the port's lane, but every lane advances
+  by one entry per period, frame or not, so the lanes stay in step and hits
+  still leave in order. The last two came with the RTL changes of this
+  layout, whose expressions entered the draw. In the control draw the copy
+  of a remembered fine time survives (overwritten by the divider's result
+  six cycles later, before the channel's next sample). The downlink capture
+  register without reset is caught by `+test=scan`. The bench's runs take
+  41 s together, over the 40 s that keeps gate simulation and mutants short.
 - Two checks of the bench have not been seen to fail: the second uplink
   receiver's limit of three CRCs to regain alignment, and the check that
   every bank drops hits in the virus's peak window.
