@@ -132,3 +132,42 @@ prefix, into a chain.
 Each prefix level is now a kept net (f5819d9), so synthesis maps one XOR
 per level. The layout was not routed; the third build starts from synthesis
 with that change.
+
+Third global route
+------------------
+
+Flow at f5819d9, the build that was routed. The tree stage copied the gates
+996 times with 1,283 leaf buffers, removed 38 chained rebuffer cells and
+ended at +0.57 ns. Global routing read -1.420 ns before repair and
++0.075 ns after it, with overflow 0 before and 1 after the repair; hold
+(-0.182 ns in ``func``, -0.151 ns in ``shift``) is left to the repair on the
+routed design. The +0.15 ns asked before detailed routing was not quite
+reached, and detailed routing was started from this database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route (calibrated estimate, slow corner)
+     - First build (da72083)
+     - Second build (8d974b9)
+     - Third build (f5819d9)
+   * - setup after the tree's repair
+     - +0.72 ns
+     - +2.17 ns
+     - +0.57 ns
+   * - setup before repair
+     - -1.231 ns
+     - -1.989 ns
+     - -1.420 ns
+   * - setup after repair
+     - -0.571 ns, 9 endpoints
+     - -0.218 ns, 9 endpoints
+     - +0.075 ns
+   * - hold, ``func`` at the fast corner
+     - -0.443 ns
+     - -0.153 ns
+     - -0.182 ns
+   * - overflow before and after repair
+     - 35 / 85
+     - 3 / 7
+     - 0 / 1

@@ -131,3 +131,27 @@ total.
      - 68
      - 0 router violations, no antenna net
      - 1.214 mm2 routed
+   * - ``fifth-route``, first global route: leaf buffer behind each gate copy, clusters within one column region, no buf_1 in repairs
+     - da72083
+     - ``6_0_global``, stopped before detailed routing
+     - -0.571 ns, calibrated global-route estimate (9 endpoints)
+     - -0.443 ns (left to the repair after routing)
+     - 85 (35 before repair)
+     -
+     - 1.091 mm2 placed
+   * - ``fifth-route``, second global route: register for each port's view in the release
+     - 8d974b9
+     - ``6_0_global``, stopped before detailed routing
+     - -0.218 ns, calibrated global-route estimate (9 endpoints)
+     - -0.153 ns (left to the repair after routing)
+     - 7 (3 before repair)
+     -
+     -
+   * - ``fifth-route``, third global route: kept prefix levels in the dropped-count conversion
+     - f5819d9
+     - ``6_0_global``, then detailed routing
+     - +0.075 ns, calibrated global-route estimate
+     - -0.182 ns (left to the repair after routing)
+     - 1 (0 before repair)
+     -
+     -
