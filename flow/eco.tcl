@@ -77,11 +77,6 @@ proc extract_to_sta {name odb} {
   }
 }
 
-# The placement estimate is made the source for nets that the repair makes
-# or changes, and the extraction then replaces it on every routed net. With
-# no source, a new net had no wire at all: a fanout buffer of the fourth
-# layout's second round saw none and drove 500 fF once routed.
-estimate_parasitics -placement
 extract_to_sta ${eco}_before $build_dir/$eco_input.odb
 set file [open $report_dir/${eco}_before.txt w]
 puts $file [format "setup WNS %.3f ns, hold WNS %.3f ns" \
@@ -365,16 +360,15 @@ repair_timing -setup -setup_margin $settings(setup_margin_eco)
 repair_timing -hold -hold_margin $settings(hold_margin_eco) -max_buffer_percent $settings(hold_buffer_percent)
 
 # A net that the repair makes has no extracted parasitics, so the repair
-# above sees it without wire: a fanout buffer of the second round drove
-# 500 fF with a 3.1 ns slew once routed (setup -2.600 ns). With ECO_CLEANUP=1
-# the calibrated estimate then covers every net for a last repair of slew,
-# capacitance and fanout.
-if {$cleanup} {
-  estimate_parasitics -placement
-  repair_design -slew_margin $settings(slew_margin_eco) -cap_margin $settings(cap_margin_eco)
-  repair_timing -setup -setup_margin $settings(setup_margin_eco)
-  repair_timing -hold -hold_margin $settings(hold_margin_eco) -max_buffer_percent $settings(hold_buffer_percent)
-}
+# above sees it without wire: a fanout buffer of the fourth layout's second
+# round drove 500 fF with a 3.1 ns slew once routed (setup -2.600 ns). The
+# calibrated estimate then covers every net for a last repair. The estimate
+# cannot be the source for new nets beside the extraction: set before
+# read_spef, the repair stopped with EST-0104 (inconsistent parasitics).
+estimate_parasitics -placement
+repair_design -slew_margin $settings(slew_margin_eco) -cap_margin $settings(cap_margin_eco)
+repair_timing -setup -setup_margin $settings(setup_margin_eco)
+repair_timing -hold -hold_margin $settings(hold_margin_eco) -max_buffer_percent $settings(hold_buffer_percent)
 legalize_changes $placed
 global_route -end_incremental -allow_congestion
 route_again ${eco}_0 $placed $pins
