@@ -171,3 +171,50 @@ reached, and detailed routing was started from this database.
      - 35 / 85
      - 3 / 7
      - 0 / 1
+
+Detailed route and repair rounds
+--------------------------------
+
+Detailed routing of the third build ended clean in 15.6 minutes (20,904
+violations after the first pass, none after the last), with 181 antenna
+nets. Its extraction read +0.168 ns of setup and -0.209 ns of hold. The first
+round of repair on the routed design stopped at once in the flow of 8d974b9:
+with the placement estimate made the source ahead of ``read_spef``, the
+resizer failed with EST-0104 (inconsistent parasitics state). From a2034f9
+each round repairs on the extraction and then once more on the calibrated
+estimate, so that the nets its own repair makes are seen with wire.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Setup before
+     - Hold before
+     - Changes
+     - Setup after
+     - Hold after
+     - Antenna nets after
+   * - 1 (``func``)
+     - +0.168 ns
+     - -0.209 ns
+     - 206 diodes, 408 hold buffers
+     - +0.086 ns
+     - +0.019 ns
+     - 0
+   * - 2 (``func`` and ``shift``)
+     - +0.086 ns
+     - -0.209 ns (``shift``)
+     - 2 diodes, 29 hold buffers
+     - +0.086 ns
+     - +0.051 ns
+     - 0
+   * - 3 (chains removed)
+     - +0.086 ns
+     - +0.051 ns
+     - 11 chained buffers removed
+     - +0.089 ns
+     - +0.051 ns
+     - 0
+
+Each round's figures are from its own extraction of ``func`` with both
+corners loaded. Every round ended with no router violation.

@@ -155,10 +155,14 @@ for corner, name in CORNERS.items():
     if "unannotated" in facts:
         count, names = named_list(facts["unannotated"])
         ports, _ = named_list(facts.get("port_nets", "0"))
-        text = (f"{count} nets unannotated, {ports} port nets (bond pad to pad cell, no wire) and "
-                f"{facts.get('unconnected', '?')} driver pins without a net left aside")
+        unloaded, _ = named_list(facts.get("unloaded", "0"))
+        text = (f"{count} nets unannotated, {ports} port nets (bond pad to pad cell, no wire), "
+                f"{unloaded} nets without a load and {facts.get('unconnected', '?')} driver pins without a net "
+                f"left aside")
         if "port_nets" not in facts:
             problems.append("port nets not reported")
+        if "unloaded" not in facts:
+            problems.append("nets without a load not reported")
         if count:
             problems.append(f"not every net annotated ({', '.join(names[:4])}{', ...' if count > 4 else ''})")
     else:

@@ -62,9 +62,11 @@ switch $step {
 
     # A driver pin without a net, such as a dummy clock load's output, has
     # nothing to annotate. A port's net joins the bond pad to its pad cell by
-    # abutment and has no wire to extract, so it is counted apart.
+    # abutment and has no wire to extract, so it is counted apart, and so is
+    # a net that drives no pin (the unused prefix nets that synthesis keeps).
     set unannotated {}
     set port_nets {}
+    set unloaded {}
     set unconnected 0
     set listing 0
     foreach line [split $report "\n"] {
@@ -84,6 +86,8 @@ switch $step {
           incr unconnected
         } elseif {[get_ports -quiet [get_full_name $net]] ne ""} {
           lappend port_nets "$name"
+        } elseif {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+          lappend unloaded "$name"
         } else {
           lappend unannotated "$name"
         }
@@ -92,6 +96,7 @@ switch $step {
     puts "views-check unconnected $unconnected"
     puts "views-check unannotated [llength $unannotated] [join $unannotated]"
     puts "views-check port_nets [llength $port_nets] [join $port_nets]"
+    puts "views-check unloaded [llength $unloaded] [join $unloaded]"
   }
   sdc {
     read_netlist slow

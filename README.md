@@ -11,53 +11,49 @@ ring, on a 135 MHz core clock.
 
 ![routed, filled GDS](runs/layout.png)
 
-Release 1.0 (tag `v1.0`) is the fourth layout, on the 1,935.36 um core and
-2,642 um die of the goal. It is not signed off. The whole sign-off of its GDS
-(`signoff run --record`, flow at 6697819, `runs/fourth-route.rst`) passes 25
-checks, among them routing, antennas, DRC, LVS, IR drop at the power virus,
-crossings, equivalence, gate simulation, coverage, mutants and the goals,
-and meets hold in every mode and corner. It misses three classes, which
-stand in `signoff/pending` with their figures:
+The current layout is the fifth, on the 1,935.36 um core and 2,642 um die of
+the goal, built by `make signoff` from synthesis with the flow at a2034f9
+(`runs/fifth-route.rst`). It is not signed off. Its sign-off meets setup and
+hold in every mode and corner (worst setup +0.089 ns, worst hold
++0.051 ns), the electrical limits, the port skew, routing, antennas, DRC,
+LVS, IR drop at the power virus, equivalence, gate simulation and coverage.
+Two checks stand in `signoff/pending`:
 
-- setup at the slow corner, -0.270 ns on 24 endpoints (third layout
-  -0.835 ns on 55), missed on all four layouts;
-- clock slew (1,192 ps against 150 ps) and the port skew of shift, new on
-  this layout, from the clock-gate copies that drive registers directly;
-- slew, capacitance and fanout, worse than on the third layout, from the
-  same copies and their scan-enable nets.
+- clocks: clock slew at the typical corner on 60 of 11,997 register clock
+  pins (207.5 ps against 150 ps), where a clock-gate copy's cluster joins a
+  few head registers across a pair channel;
+- mutants: 25 of 30 drawn mutants caught against 26, with five survivors
+  that no short run reaches.
 
-That run ended in SIGNOFF FAIL, because it read the pending list before the
-antenna row (nothing left under it) was taken out and the clocks row put in;
-with the pending list as committed, every failing check is listed, which
-makes the verdict SIGNOFF OPEN. The run under the release bars
-(`signoff run --release`) ends in SIGNOFF FAIL on antenna (the same stale
-row), slack, clocks, electrical and the record, whose figures it compared
-with the third layout's before the recording run wrote the new ones. The
-layout was built stage by stage with the committed scripts, not by one
-`make signoff` from a clean checkout (`runs/fourth-route.rst`, Unchecked).
-The table gives each target and the run that measured it.
+The run of `make signoff` ended in SIGNOFF FAIL, because it read the slack
+and electrical rows of the fourth layout (nothing was left under them) and
+compared its figures with the fourth layout's record. A second run with the
+pending list as committed, `signoff run --record`, records the new figures
+(see the closing paragraph of `runs/fifth-route.rst` for its verdict).
+Release 1.0 (tag `v1.0`) is still the fourth layout. The table gives each
+target and the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, sign-off of the fourth layout |
-| Cells | about 31,000 | 42,276 in synthesis with buffers and ties after the RTL change of fa2a9ec; 53,820 on the routed layout, with tree, repair, hold and antenna cells | `runs/synth-lanes.rst`, `runs/fourth-route.rst` |
-| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | setup -0.270 ns in func and bist on 24 endpoints (third layout -0.835 ns on 55); typical and fast corners met | sign-off of the fourth layout |
-| Hold | every corner, 0.05 ns uncertainty | met in every mode and corner (worst +0.051 ns) | sign-off of the fourth layout |
-| Clock insertion and spread | plan: core_clk mean 2.5 ns, maximum 3.0 ns, spread 1.0 ns at the slow corner; adc_clk 2.5 / 3.0 / 0.5 ns; dl_clk 2.0 / 2.5 / 0.3 ns | core_clk 2.063 / 2.571 / 4.162 ns (min / mean / max), spread 2.100 ns, missed (third layout 1.893 / 3.226 / 3.861 ns, 1.967 ns); adc_clk 1.908 / 2.137 / 2.363 ns, 0.454 ns; dl_clk 1.267 / 1.348 / 1.399 ns, 0.132 ns; func at the slow corner, bist the same | `make clock-report` on the sign-off's extraction of the fourth layout |
-| Clock slew | 150 ps at the typical corner | 1,192 ps, 8,555 of 11,897 sink pins over; missed | sign-off of the fourth layout |
-| Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist (chains of 2,975, 2,974, 2,974, 2,974 flip-flops) | sign-off of the fourth layout, `make scan-shift` |
-| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port skew in shift 1.509 ns against 1.2 ns (bank_word[30]_reg) | sign-off of the fourth layout |
-| Utilization | 53%, square core | 52.3% on the routed layout (cells 1.214 mm2, SRAMs 0.745 mm2) in a 1,935.36 um core; die 2,642 um, 6.98 mm2 against the goal of 6.99 mm2 | `make check-floorplan EARLY_STAGE=final` on the fourth layout |
-| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 27.4 core cycles from the ADC frame | bench `+test=latency` |
-| Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist, started and read through downlink packets (BIST_STATUS 0xFF01 within 156.2 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` on the fourth layout |
-| BIST power | below the power virus | not measured on the fourth layout: OpenSTA's `read_vcd` stops with `stoll` on the VCD of its final netlist, so `make bist-power` fails; on the third layout 71.80 mW against the workload's 74.50 mW | `make bist-power` |
-| Routing | Metal1 to Metal5 | no short, open or rule violation; no antenna net; no signal wire above Metal5 | sign-off of the fourth layout, `make check-top-layer` |
-| Power | the power virus (`+test=workload`) sets the IR load | 87.59 mW at the typical corner in the virus's peak window (825,085 to 846,441 ns of the workload): clock 38.37, sequential 27.12, combinational 6.75, macros 1.41, pads 13.95 mW | sign-off of the fourth layout, `doc/ir_report.rst` |
-| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 8.01 mV (0.67%) on VDD, 5.96 mV (0.50%) on VSS at the virus window; passes | sign-off of the fourth layout, `doc/ir_report.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
-| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density (767 markers of the kit's bond pads, Pad.fR, inside black boxes are noted, not counted); LVS passes | sign-off of the fourth layout |
-| Mutants | 85% of 30, 70% of 20 in control | pass; survivors 8, 11, 20 and 104 (control), reasons under Open items | sign-off of the fourth layout |
-| Gate simulation | the bench on the synthesized and the final netlist | passes | sign-off of the fourth layout |
-| Coverage | 90% of lines and branches | passes, in CI since RTL freeze | `make ci` |
+| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, sign-off of the fifth layout |
+| Cells | about 31,000 | 43,623 in synthesis with buffers and ties (35,992 logic cells, 11,997 registers); 55,493 on the routed layout, with tree, repair, hold and antenna cells | sign-off of the fifth layout |
+| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | met in func, bist and shift at every corner; worst setup +0.089 ns (func and bist, slow corner; fourth layout -0.270 ns) | sign-off of the fifth layout |
+| Hold | every corner, 0.05 ns uncertainty | met in every mode and corner (worst +0.051 ns, fast corner) | sign-off of the fifth layout |
+| Clock insertion and spread | plan: core_clk mean 2.5 ns, maximum 3.0 ns, spread 1.0 ns at the slow corner; adc_clk 2.5 / 3.0 / 0.5 ns; dl_clk 2.0 / 2.5 / 0.3 ns | core_clk 2.213 / 2.601 / 3.132 ns (min / mean / max), spread 0.919 ns, mean and maximum 0.10 and 0.13 ns over the plan (fourth layout 2.063 / 2.571 / 4.162 ns, 2.100 ns); adc_clk 1.888 / 2.041 / 2.096 ns, 0.208 ns; dl_clk 1.304 / 1.391 / 1.442 ns, 0.138 ns; func at the slow corner, bist the same | `make clock-report` on the sign-off's extraction of the fifth layout, `runs/clock-report.txt` |
+| Clock slew | 150 ps at the typical corner | 207.5 ps, 60 of 11,997 register clock pins over (fourth layout 1,192 ps on 8,555); missed | sign-off of the fifth layout |
+| Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist (chains of 3,000, 2,999, 2,999, 2,999 flip-flops) | sign-off of the fifth layout, `make scan-shift` |
+| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port skew 0.505 ns, met in every mode | sign-off of the fifth layout |
+| Utilization | 53%, square core | 53.7% on the routed layout (cells 1.266 mm2, SRAMs 0.745 mm2) in a 1,935.36 um core; die 2,642 um, 6.98 mm2 against the goal of 6.99 mm2 | `scripts/check_floorplan.tcl` on the fifth layout's final database |
+| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 27.4 core cycles from the ADC frame | bench `+test=latency`, sign-off of the fifth layout |
+| Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist, started and read through downlink packets (BIST_STATUS 0xFF01 within 156.2 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` on the fifth layout |
+| BIST power | below the power virus | 77.50 mW in BIST against 88.50 mW in the workload's window (placement estimate of the wires); against an idle window (62.20 mW) the comparison fails as it should | `make bist-power`, `make bist-power-fault` on the fifth layout |
+| Routing | Metal1 to Metal5 | no short, open or rule violation; no antenna net; no signal wire above Metal5 | sign-off of the fifth layout, `make check-top-layer` |
+| Power | the power virus (`+test=workload`) sets the IR load | 88.66 mW at the typical corner in the virus's peak window (825,085 to 846,441 ns of the workload): clock 38.50, sequential 27.73, combinational 7.07, macros 1.41, pads 13.94 mW | sign-off of the fifth layout, `doc/ir_report.rst` |
+| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 8.12 mV (0.68%) on VDD, 6.06 mV (0.50%) on VSS at the virus window; passes | sign-off of the fifth layout, `doc/ir_report.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
+| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density (767 markers of the kit's bond pads, Pad.fR, inside black boxes are noted, not counted); LVS passes | sign-off of the fifth layout |
+| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), missed by one; control 95%; survivors under Open items | function sign-off of f5819d9 and sign-off of the fifth layout |
+| Gate simulation | the bench on the synthesized and the final netlist | passes | sign-off of the fifth layout |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off of the fifth layout, `make ci` |
 
 ## RTL freeze
 
@@ -68,8 +64,13 @@ cuts it), its electrical check found one register driving the BIST inputs
 of all eight SRAMs (a copy per pair of banks now drives them), and the lost
 frames of a port were counted only up to 15 between two stored entries
 (every lost frame is now counted in the ADC domain). The specification, the
-design review and the testbench followed the change. Coverage of 90% of
-lines and branches is part of the test command.
+design review and the testbench followed the change. Two more changes came
+from the global routes of the fifth layout: each port's view of its lane's
+finished time is registered before the release compares the pairs
+(792c47a, the path crossed the core), and the Gray-to-binary conversion of
+the lost-frame count keeps one net per prefix level (f5819d9, synthesis had
+folded it into a chain of 28 gates). Coverage of 90% of lines and branches
+is part of the test command.
 
 ## Outline
 
