@@ -218,3 +218,117 @@ estimate, so that the nets its own repair makes are seen with wire.
 
 Each round's figures are from its own extraction of ``func`` with both
 corners loaded. Every round ended with no router violation.
+
+Sign-off
+--------
+
+``make signoff`` (flow at a2034f9) ran the stages from the third global
+route on, the views, ``signoff run`` and the own checks. The run read the
+pending list of the fourth layout, so slack and electrical failed only on
+their stale rows ("nothing fails under the pending row"), and the record
+failed against the fourth layout's figures. Its verdict was SIGNOFF FAIL
+(25 passed; failed: slack, electrical, record; open: mutants, clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fourth layout
+     - Fifth layout
+   * - setup, slow corner, func and bist
+     - -0.270 ns, 24 endpoints
+     - +0.089 ns
+   * - hold, every mode and corner
+     - met (worst +0.051 ns)
+     - met (worst +0.051 ns)
+   * - routing, antenna
+     - clean, no antenna net
+     - clean, no antenna net
+   * - slew, capacitance and fanout, slow corner
+     - 306 slew pins, 24 capacitance, 114 fanout
+     - met
+   * - clock slew, typical corner
+     - 1,192 ps, 8,555 pins
+     - 207.5 ps, 60 pins
+   * - port skew
+     - shift 1.509 ns against 1.2 ns
+     - 0.505 ns, met
+   * - IR drop at the virus window (VDD / VSS)
+     - 8.01 / 5.96 mV
+     - 8.12 / 6.06 mV
+   * - power, typical corner, virus window
+     - 87.59 mW
+     - 88.66 mW
+   * - utilization, routed
+     - 52.3%
+     - 53.7%
+   * - DRC, LVS
+     - pass
+     - pass
+   * - mutants
+     - pass
+     - 25 of 30, one short
+
+The 60 clock pins over the slew limit are 58 head registers and 2 bank
+storage registers. Their leaf nets are driven by the buffers behind
+clock-gate copies whose clusters hold 6 to 8 of a bank's head registers
+that stand in the next pair channel, spread across its width:
+
+::
+
+    clkbuf_gate_28   sg13g2_buf_4   sinks  7  span  757.0 x   37.8 um  fed by u_core.gen_bank\[1\].u_bank.u_head_gate.u_cell
+    clkbuf_gate_171  sg13g2_buf_4   sinks  8  span  729.6 x   30.2 um  fed by u_core.gen_bank\[6\].u_bank.u_head_gate.u_cell
+
+``flow/clock_gates.tcl`` cuts a region's registers into clusters by count
+alone, so a few stragglers of a bank became one cluster. A limit on the
+cluster's diameter would split them; it was not run.
+
+Clock trees
+-----------
+
+``make clock-report`` on the sign-off's extraction, func at the slow corner
+(``runs/clock-report.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Fourth layout: min / mean / max, spread
+     - Fifth layout: min / mean / max, spread
+     - Plan's target: mean / max, spread
+   * - core_clk
+     - 2.063 / 2.571 / 4.162 ns, 2.100 ns
+     - 2.213 / 2.601 / 3.132 ns, 0.919 ns
+     - 2.5 / 3.0 ns, 1.0 ns
+   * - adc_clk
+     - 1.908 / 2.137 / 2.363 ns, 0.454 ns
+     - 1.888 / 2.041 / 2.096 ns, 0.208 ns
+     - 2.5 / 3.0 ns, 0.5 ns
+   * - dl_clk
+     - 1.267 / 1.348 / 1.399 ns, 0.132 ns
+     - 1.304 / 1.391 / 1.442 ns, 0.138 ns
+     - 2.0 / 2.5 ns, 0.3 ns
+
+core_clk now meets its spread; its latest sinks are the same head registers
+(3.13 ns), which keep its mean and maximum 0.10 and 0.13 ns over the plan.
+
+Own checks
+----------
+
+On the final netlist: x-check, scan shift (chains of 3,000, 2,999, 2,999
+and 2,999 flip-flops), bist-pass (0xFF01 within 156.2 us), bist-fault,
+bist-power (77.50 mW in BIST against 88.50 mW in the workload's window),
+check-top-layer, pad-list and ir-report pass, and each fault case fails as
+intended. views-check failed at first on 130 nets that drive no pin (the
+kept prefix nets that synthesis leaves unused), which have no wire to
+extract; the check now sets such nets aside, passes on the views, and its
+fault case still fails.
+
+Unchecked
+---------
+
+The layout was built by ``make`` from synthesis in three builds, each from
+committed scripts; the routed one is the third (f5819d9), continued with
+the ECO scripts of a2034f9 after the first attempt stopped with EST-0104.
+No stage was run by hand. The build folder was the persistent one, not a
+clean checkout. The clock slew fix was not run.

@@ -155,3 +155,11 @@ total.
      - 1 (0 before repair)
      -
      -
+   * - ``fifth-route``: three repair rounds after routing and whole sign-off (``make signoff``)
+     - a2034f9
+     - GDS, whole sign-off
+     - +0.089 ns, extracted
+     - met in every mode and corner (worst +0.051 ns)
+     - 1
+     - 0 router violations, no antenna net
+     - 1.266 mm2 routed

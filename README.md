@@ -93,41 +93,30 @@ signal routing.
 
 ## Open items
 
-- `signoff/pending` lists the sign-off's misses with the fourth layout's
-  figures: slack, clocks and electrical.
-- Setup at the slow corner has been missed on all four layouts: -1.543,
-  -0.763, -0.835 and -0.270 ns, the last on 24 endpoints. What limits it:
-  the lanes' baseline update (read, subtract, freeze compare, accumulate,
-  write back) in one core cycle, the risk that the requirements name (18
-  endpoints, -0.266 ns), and lane 0's finished time crossing the core into
-  the pair registers beside the merge (5 endpoints, -0.270 ns, captured
-  0.36 ns before launch). A pipeline stage in either, or pair registers
-  placed with their lane, is the next change; each needs an RTL change
-  with its review.
-- The global route of the fourth layout read -0.905 ns on the calibrated
-  estimate, short of the +0.15 ns that detailed routing was to wait for;
-  routing was started anyway and the three repair rounds brought it to
-  -0.270 ns.
-- Clock slew and port skew (new on the fourth layout): every gated register
-  hangs on a copy of its clock gate, an `sg13g2_slgcp_1`, with up to eight
-  sinks and no buffer, which gives 1,192 ps of slew where 150 ps is the
-  limit; copies whose cluster spans a pair channel clock `bank_word`
-  registers at 4.16 ns, 1.6 ns after core_clk's mean. The next tree puts a
-  buffer behind each copy and keeps a copy's cluster in one channel.
-- Slew, capacitance and fanout: the gate copies' enable and scan-enable
-  nets were added after the placement's repair and are constant in func, so
-  no repair buffers them (306 slew pins, 114 fanout pins in shift).
-- core_clk misses its planned maximum insertion (4.162 against 3.0 ns) and
-  spread (2.100 against 1.0 ns); its mean (2.571 ns) is 0.66 ns below the
-  third layout's. No trunk from the north pad to the core centre was built;
-  the fit of the wire estimate gives Metal2 to Metal5 the same resistance,
-  so clock wires on the upper layers were not pursued.
-- `make bist-power` fails on the fourth layout: OpenSTA's `read_vcd` stops
-  with `stoll` on the VCD of its final netlist. It passed on the third.
-- A repair round's own new nets have no extracted parasitics until the next
-  round; the third round repairs design rules once more on the calibrated
-  estimate for that reason, but the timing repair still sees them without
-  wire.
+- `signoff/pending` lists the two misses of the fifth layout: clocks and
+  mutants.
+- Clock slew: 60 register clock pins see up to 207.5 ps at the typical
+  corner against 150 ps. A few of a bank's head registers stand in the next
+  pair channel, away from the rest of the bank, and the clock-gate copy's
+  cluster there is cut by count, not by distance, so one `sg13g2_buf_4`
+  drives 6 to 8 of them across the channel's width (up to 757 um). The fix
+  is a diameter limit on the gate clusters (the tree builder's own 60 um),
+  or an ECO that splits those nine leaf nets on the routed database; neither
+  was run.
+- core_clk's insertion at the slow corner misses the plan's mean and
+  maximum by 0.10 and 0.13 ns (2.601 and 3.132 ns against 2.5 and 3.0 ns)
+  and meets its spread (0.919 ns against 1.0 ns); the latest sinks are the
+  same head registers. No trunk from the north pad to the core centre was
+  built; the fit of the wire estimate gives Metal2 to Metal5 the same
+  resistance, so clock wires on the upper layers were not pursued.
+- The third global route of the fifth layout read +0.075 ns on the
+  calibrated estimate, short of the +0.15 ns that detailed routing was to
+  wait for; the repair rounds after routing ended at +0.089 ns.
+- Setup after routing is +0.089 ns at the slow corner, a thin margin. The
+  worst path is the BIST compare from `bist_expected` into bank 6's
+  mismatch register, then a bank's read pointer (+0.244 ns) and the BIST
+  address (+0.330 ns), in the sign-off's report of the five worst paths of
+  each group.
 - The stage that estimates wires was calibrated on the third layout only.
 - Cells whose wells reach into the keep-out: the rows end at its edge, and
   the cells' wells and implants reach 0.24 um past their outlines. The
