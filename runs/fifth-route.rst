@@ -283,6 +283,11 @@ that stand in the next pair channel, spread across its width:
 alone, so a few stragglers of a bank became one cluster. A limit on the
 cluster's diameter would split them; it was not run.
 
+A second run on the same GDS with the pending list as committed
+(``signoff run --record``, its own output folder) ended in SIGNOFF OPEN: 27
+checks passed, slack and electrical among them, and mutants and clocks are
+open on their rows. It wrote the new figures to ``runs/signoff.csv``.
+
 Clock trees
 -----------
 
@@ -331,4 +336,5 @@ The layout was built by ``make`` from synthesis in three builds, each from
 committed scripts; the routed one is the third (f5819d9), continued with
 the ECO scripts of a2034f9 after the first attempt stopped with EST-0104.
 No stage was run by hand. The build folder was the persistent one, not a
-clean checkout. The clock slew fix was not run.
+clean checkout. The clock slew fix was not run. A clean clone of f7af3ce
+passed ``.ci/run`` with an empty HOME at four threads in 25 min 36 s.

@@ -27,10 +27,10 @@ Two checks stand in `signoff/pending`:
 
 The run of `make signoff` ended in SIGNOFF FAIL, because it read the slack
 and electrical rows of the fourth layout (nothing was left under them) and
-compared its figures with the fourth layout's record. A second run with the
-pending list as committed, `signoff run --record`, records the new figures
-(see the closing paragraph of `runs/fifth-route.rst` for its verdict).
-Release 1.0 (tag `v1.0`) is still the fourth layout. The table gives each
+compared its figures with the fourth layout's record. A second run on the
+same GDS with the pending list as committed, `signoff run --record`, ended
+in SIGNOFF OPEN (27 passed; open: mutants, clocks) and wrote the new
+figures to `runs/signoff.csv`. Release 1.0 (tag `v1.0`) is still the fourth layout. The table gives each
 target and the run that measured it.
 
 | Target | Specification | Measured | Run |
