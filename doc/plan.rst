@@ -379,7 +379,12 @@ the tree is built, once for each cluster of its registers, and each copy is
 placed at its cluster's centre with a ``sg13g2_buf_4`` beside it that drives
 the cluster (``flow/clock_gates.tcl``). A gate's clusters never span two
 regions of the column (the west and east sides, a pair channel, north and
-south of the column). The gates' outputs are left out of the nets that the
+south of the column), and each spans at most 200 um in x and in y. On the
+fifth layout, whose clusters were cut by count alone, a few of a bank's head
+registers that stood in the next pair channel formed clusters up to 757 um
+wide, and their clock slew reached 207.5 ps at the typical corner. In that
+layout 24 of 1,281 clusters were over 200 um, and all of those over the slew
+limit were over 449 um. The gates' outputs are left out of the nets that the
 tree builder builds, so that no subtree grows below a gate. The buffer is
 needed because ``sg13g2_slgcp_1``, the only clock gate of the kit, reaches
 the 150 ps clock slew limit of the typical corner at about 30 fF, and a

@@ -25,23 +25,43 @@ proc gate_region {iterm} {
   return $region
 }
 
-proc gate_clusters {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# A cluster holds at most `size` registers and spans at most `diameter` um in
+# x and in y. The fifth layout cut clusters by count alone, so six to eight of
+# a bank's head registers that stood apart in the next pair channel became one
+# cluster up to 757 um across, and their clock slew reached 207.5 ps at the
+# typical corner against 150 ps. A cluster over the span is cut at the widest
+# gap between neighbouring registers along its longer side.
+proc gate_clusters {sinks size diameter} {
   set xs [lmap iterm $sinks {lindex [$iterm getAvgXY] 1}]
   set ys [lmap iterm $sinks {lindex [$iterm getAvgXY] 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set order [lmap entry [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [$iterm getAvgXY] $axis]}]] {
-    lindex $entry 0
-  }]
-  # halves that are whole clusters where possible
-  set count [llength $order]
-  set clusters [expr {($count + $size - 1) / $size}]
-  set split [expr {($clusters / 2) * $count / $clusters}]
-  return [concat [gate_clusters [lrange $order 0 [expr {$split - 1}]] $size] \
-    [gate_clusters [lrange $order $split end] $size]]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set limit [expr {$diameter * $::dbu}]
+  set count [llength $sinks]
+  if {$count <= $size && ($count == 1 || max($span_x, $span_y) <= $limit)} {
+    return [list $sinks]
+  }
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set sorted [lsort -integer -index 1 [lmap iterm $sinks {list $iterm [lindex [$iterm getAvgXY] $axis]}]]
+  set order [lmap entry $sorted {lindex $entry 0}]
+  if {$count > $size} {
+    # halves that are whole clusters where possible
+    set clusters [expr {($count + $size - 1) / $size}]
+    set split [expr {($clusters / 2) * $count / $clusters}]
+  } else {
+    # at the widest gap
+    set split 1
+    set widest -1
+    for {set i 1} {$i < $count} {incr i} {
+      set gap [expr {[lindex $sorted $i 1] - [lindex $sorted [expr {$i - 1}] 1]}]
+      if {$gap > $widest} {
+        set widest $gap
+        set split $i
+      }
+    }
+  }
+  return [concat [gate_clusters [lrange $order 0 [expr {$split - 1}]] $size $diameter] \
+    [gate_clusters [lrange $order $split end] $size $diameter]]
 }
 
 set gates {}
@@ -54,6 +74,7 @@ foreach inst [$block getInsts] {
 set leaf_buffer [[ord::get_db] findMaster $settings(gate_leaf_buffer)]
 set gate_copies 0
 set leaf_buffers 0
+set widest_cluster 0
 foreach inst $gates {
   set net [[$inst findITerm GCLK] getNet]
   set regions [dict create]
@@ -64,7 +85,8 @@ foreach inst $gates {
   }
   set clusters {}
   foreach region [lsort [dict keys $regions]] {
-    lappend clusters {*}[gate_clusters [dict get $regions $region] $settings(cts_cluster_size)]
+    lappend clusters {*}[gate_clusters [dict get $regions $region] $settings(cts_cluster_size) \
+      $settings(gate_cluster_diameter)]
   }
 
   for {set index 0} {$index < [llength $clusters]} {incr index} {
@@ -96,6 +118,10 @@ foreach inst $gates {
     [$buffer findITerm A] connect $gate_net
     [$buffer findITerm X] connect $leaf_net
     lassign [centroid $cluster] x y
+    foreach iterm $cluster {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set widest_cluster [expr {max($widest_cluster, abs($pin_x - $x), abs($pin_y - $y))}]
+    }
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
     $buffer setLocation $x $y
@@ -106,4 +132,5 @@ foreach inst $gates {
     odb::dbNet_destroy $net
   }
 }
-utl::info FLW 34 "clock gates copied to leaf clusters: $gate_copies copies, $leaf_buffers leaf buffers"
+utl::info FLW 34 "clock gates copied to leaf clusters: $gate_copies copies, $leaf_buffers leaf buffers, \
+  farthest register [format %.1f [expr {double($widest_cluster) / $dbu}]] um from its buffer"

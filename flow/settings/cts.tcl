@@ -30,3 +30,6 @@ set settings(cts_root_nets) {core_clk_pad u_core.adc_clk_int u_core.dl_clk_int}
 
 # buffer behind each clock gate, beside its leaf cluster (flow/clock_gates.tcl)
 set settings(gate_leaf_buffer) sg13g2_buf_4
+
+# largest span in x or y of a clock-gate copy's cluster (flow/clock_gates.tcl)
+set settings(gate_cluster_diameter) 200
