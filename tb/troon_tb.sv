@@ -2040,6 +2040,7 @@ module troon_tb;
     bit          seen[4][$];
     int          found[4] = '{default: -1};
     int          chains_found = 0;
+    int          chains_direct = 0;
     logic [15:0] value;
     default_pedestals(40, 150);
     begin_run(0);
@@ -2083,12 +2084,22 @@ module troon_tb;
       end
     end
 
+    foreach (found[chain]) if (found[chain] == 0) chains_direct++;
+
     // leave test mode in reset, since the shift left every flop with chain data
     scan_en = 0;
     scan_in = '0;
     rst_n = 0;
     #(core_period);
     test_mode_packet();
+    if (chains_direct == 4) begin
+      check_gated_clocks();
+    end else begin
+      $display("scan chains carry the test, scan_en pulse on the clock gates skipped");
+    end
+    link_in_test = 0;
+    dl_manual = 0;
+    @(negedge core_clk);
     rst_n = 0;
     #(core_period);
     test_mode = 0;
@@ -2107,30 +2118,62 @@ module troon_tb;
   // the first core_clk edge after rst_n rises is the first symbol accepted. The 11 driven during
   // reset must not count as a symbol, or it would spoil the start code.
   task automatic test_mode_packet();
-    logic [55:0] bits = packet_bits(CMD_READ, REG_ID, 0);
     logic [15:0] value;
-    int          packet_id = new_sequence();
     dl_manual = 1;
     dl_data = 2'b11;
     core_period = nominal_period;
     repeat (8) @(posedge core_clk);
-    pending_requests.push_back('{command: CMD_READ, address: REG_ID, data: 0, id: packet_id});
     link_in_test = 1;
     @(negedge core_clk);
     rst_n = 1;
     reset_rise_time = $realtime;
+    test_packet(CMD_READ, REG_ID, 0, value);
+    if (value !== 16'h7C01) begin
+      fail($sformatf("ID reads 0x%04x in test mode", value));
+    end
+  endtask
+
+  // one symbol per core cycle from a falling edge, returns at a falling edge
+  task automatic test_packet(int command, int address, int data, output logic [15:0] value);
+    logic [55:0] bits = packet_bits(command, address, data);
+    int          packet_id = new_sequence();
+    pending_requests.push_back('{command: command, address: address, data: data, id: packet_id});
     for (int i = 0; i < 28; i++) begin
       dl_data = bits[55-2*i-:2];
       @(negedge core_clk);
     end
     dl_data = 2'b00;
     wait_reply(packet_id, value);
-    if (reply_word_of.exists(packet_id) && value !== 16'h7C01) begin
-      fail($sformatf("ID reads 0x%04x in test mode", value));
-    end
-    link_in_test = 0;
-    dl_manual = 0;
     @(negedge core_clk);
+  endtask
+
+  // Without chains scan_en reaches only the test enables of the clock gates, so a pulse of it
+  // must load every configuration register from request_data, the data of the last write.
+  localparam int SCAN_CFD = 'h13;
+  localparam int SCAN_FREEZE = 'h6C;
+
+  task automatic check_gated_clocks();
+    logic [15:0] value;
+    int          idle_from;
+    int          expected = SCAN_FREEZE & 'h3F;
+    test_packet(CMD_WRITE, REG_CFD, SCAN_CFD, value);
+    test_packet(CMD_WRITE, REG_FREEZE, SCAN_FREEZE, value);
+
+    // uplink idle after the reply's CRC
+    idle_from = idle_bits;
+    while (idle_bits < idle_from + 4) @(negedge core_clk);
+
+    // Hold scan_en over exactly two rising edges. The downlink payload shifts in idle symbols
+    // from the first edge on, and a third edge would pass the shifted data on to CFD.
+    scan_en = 1;
+    repeat (2) @(negedge core_clk);
+    scan_en = 0;
+    registers.write(REG_CFD, SCAN_FREEZE);
+
+    test_packet(CMD_READ, REG_CFD, 0, value);
+    if (value !== 16'(expected)) begin
+      fail($sformatf("CFD reads 0x%04x after a scan_en pulse, expected 0x%04x", value, expected));
+    end
   endtask
 
   task automatic run_core_reset();
