@@ -51,7 +51,7 @@ target and the run that measured it.
 | Power | the power virus (`+test=workload`) sets the IR load | 88.66 mW at the typical corner in the virus's peak window (825,085 to 846,441 ns of the workload): clock 38.50, sequential 27.73, combinational 7.07, macros 1.41, pads 13.94 mW | sign-off of the fifth layout, `doc/ir_report.rst` |
 | IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 8.12 mV (0.68%) on VDD, 6.06 mV (0.50%) on VSS at the virus window; passes | sign-off of the fifth layout, `doc/ir_report.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
 | GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density (767 markers of the kit's bond pads, Pad.fR, inside black boxes are noted, not counted); LVS passes | sign-off of the fifth layout |
-| Mutants | 85% of 30, 70% of 20 in control | 83.3% (25 of 30), missed by one; control 95%; survivors under Open items | function sign-off of f5819d9 and sign-off of the fifth layout |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); control 95% (19 of 20); survivors under Open items | `signoff run --only mutants` at 3fd4444 |
 | Gate simulation | the bench on the synthesized and the final netlist | passes | sign-off of the fifth layout |
 | Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off of the fifth layout, `make ci` |
 
@@ -122,26 +122,31 @@ signal routing.
   the cells' wells and implants reach 0.24 um past their outlines. The
   finish stage leaves the last micron without fill cells; a logic cell
   there is reported but not moved.
-- Mutants: the function sign-off of f5819d9 caught 25 of the 30 drawn
-  mutants, one short of the 26 that the check asks, so the check fails and
-  stands in `signoff/pending`. The survivors are the fine-time divider's
-  `divisor` without reset (stage 0 loads it every cycle, so every result
-  carries its own divisor), bit 63 of the merge's word from bank 7 (always
-  0 in a hit), `scan_en` stuck at its pad (in the RTL it reaches only
-  clock-gate test inputs, and no run written from the specification
-  shifts chains that the flow inserts), bit 23 of port 0's dropped-count
-  conversion stuck at 0 (nonzero only after 2^23 lost frames) and bit 20 of
-  a port's registered view of its finished time inverted. The time base
-  reaches bit 20 only after 2^20 periods, 0.52 s of ADC time, beyond any
-  run. With the bit at 0 the inverted view makes that port's time younger,
-  so the release could run ahead of the port's lane, but every lane advances
-  by one entry per period, frame or not, so the lanes stay in step and hits
-  still leave in order. The last two came with the RTL changes of this
-  layout, whose expressions entered the draw. In the control draw the copy
+- Mutants: `signoff run --only mutants` at 3fd4444 caught 26 of the 30
+  drawn mutants, the 26 that the check asks. Until then `scan_en` stuck at
+  its pad survived: in the RTL it reaches only the clock gates' test
+  inputs. `+test=scan` now pulses `scan_en` for two core cycles in test
+  mode after two register writes and reads back a configuration register,
+  which must then hold the last write's data, since every configuration
+  register loads the request data behind its gate; this runs only where the
+  chains are absent (RTL and synthesis netlist) and is skipped, with a
+  printed note, on the final netlist, whose chains carry the test. The four
+  survivors are the fine-time divider's `divisor` without reset (stage 0
+  loads it every cycle, so every result carries its own divisor), bit 63
+  of the merge's word from bank 7 (always 0 in a hit), bit 23 of port 0's
+  dropped-count conversion stuck at 0 (nonzero only after 2^23 lost frames)
+  and bit 20 of a port's registered view of its finished time inverted.
+  The time base reaches bit 20 only after 2^20 periods, 0.52 s of ADC time,
+  beyond any run. With the bit at 0 the inverted view makes that port's
+  time younger, so the release could run ahead of the port's lane, but
+  every lane advances by one entry per period, frame or not, so the lanes
+  stay in step and hits still leave in order. In the control draw the copy
   of a remembered fine time survives (overwritten by the divider's result
   six cycles later, before the channel's next sample). The downlink capture
-  register without reset is caught by `+test=scan`. The bench's runs take
-  41 s together, over the 40 s that keeps gate simulation and mutants short.
+  register without reset is caught by `+test=scan`. The bench's runs took
+  55 s together in the bench check at 3fd4444, on a machine that was also
+  placing the layout, over the 40 s that keeps gate simulation and mutants
+  short.
 - Two checks of the bench have not been seen to fail: the second uplink
   receiver's limit of three CRCs to regain alignment, and the check that
   every bank drops hits in the virus's peak window.
