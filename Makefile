@@ -41,7 +41,7 @@ endef
 
 .PHONY: check-top-layer check-top-layer-fault calibrate-rc clock-report
 .PHONY: all synth floorplan pdn place cts global_route route eco eco2 eco3 finish views signoff ci-flow check-floorplan check-floorplan-fault \
-  report-modes early clean FORCE ci function check-guides-fault
+  report-modes early clean FORCE ci function check-guides-fault eco4
 
 all: finish
 
@@ -55,6 +55,7 @@ route: $(BUILD)/6_route.odb
 eco: $(BUILD)/6_1_eco.odb
 eco2: $(BUILD)/6_2_eco.odb
 eco3: $(BUILD)/6_3_eco.odb
+eco4: $(BUILD)/6_4_eco.odb
 finish: $(BUILD)/final.gds
 
 $(STAMPS)/synth.sha: FORCE
@@ -148,8 +149,18 @@ $(BUILD)/6_3_eco.odb: $(STAMPS)/eco3.sha
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco.tcl > $(REPORTS)/eco3.log 2>&1 \
 	  || { tail -20 $(REPORTS)/eco3.log; exit 1; }
 
-$(STAMPS)/finish.sha: $(BUILD)/6_3_eco.odb FORCE
-	$(call stamp,$(BUILD)/6_3_eco.odb $(COMMON) $(SETTINGS_finish) flow/finish.tcl scripts/stream_gds.py scripts/fill_front.py)
+# Clock nets with register clock pins near the typical corner's clock slew
+# limit are split on the routed design, and setup and hold repaired again.
+$(STAMPS)/eco4.sha: $(BUILD)/6_3_eco.odb FORCE
+	$(call stamp,$(BUILD)/6_3_eco.odb $(SDC) constraints/shift.sdc $(COMMON) $(SETTINGS_route) flow/eco_clock.tcl flow/clock_slew.tcl flow/eco.tcl flow/extract.tcl flow/guides.tcl,$(ROUTE_THREADS))
+
+$(BUILD)/6_4_eco.odb: $(STAMPS)/eco4.sha
+	THREADS=$(ROUTE_THREADS) $(TIME) -o $(REPORTS)/eco4.time \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit flow/eco_clock.tcl > $(REPORTS)/eco4.log 2>&1 \
+	  || { tail -20 $(REPORTS)/eco4.log; exit 1; }
+
+$(STAMPS)/finish.sha: $(BUILD)/6_4_eco.odb FORCE
+	$(call stamp,$(BUILD)/6_4_eco.odb $(COMMON) $(SETTINGS_finish) flow/finish.tcl scripts/stream_gds.py scripts/fill_front.py)
 
 $(BUILD)/final.gds: $(STAMPS)/finish.sha
 	$(TIME) -o $(REPORTS)/finish.time $(OPENROAD) flow/finish.tcl > $(REPORTS)/finish.log 2>&1 \

@@ -446,15 +446,25 @@ sign-off's cut resistances and the corner's capacitance scaling. Repair at
 global route keeps a setup margin of 0.2 ns, because the global route's
 estimate still read the worst slack 0.19 ns early on that layout.
 
-Two rounds of repair follow detailed routing (``flow/eco.tcl``), each on
-the sign-off's extraction, which runs in a session of its own. The first
-round repairs ``func``, the second ``func`` and ``shift`` together and gives
-a clock net whose sinks lie on both sides of the SRAM column a second buffer
-on the side with fewer of them. Antennas get a diode beside each failing gate
-pin. Only the nets of new, moved or resized cells and nets whose pins
-changed lose their wires, and the router resumes on the rest. Where such a
-route ends with violations, the whole design is routed again from its
-guides.
+Four rounds of repair follow detailed routing, each on the sign-off's
+extraction, which runs in a session of its own. The first round
+(``flow/eco.tcl``) repairs ``func``, the second ``func`` and ``shift``
+together and gives a clock net whose sinks lie on both sides of the SRAM
+column a second buffer on the side with fewer of them, and the third removes
+chains of rebuffer cells and repairs once more. The fourth
+(``flow/eco_clock.tcl``) reads the clock slew of every register clock pin at
+the typical corner in a session with that corner alone
+(``flow/clock_slew.tcl``), and splits each clock net with a pin over 135 ps,
+15 ps below the limit: the sinks nearer to the slow pins than to the net's
+driver move to a copy of the driver, placed among them and driven from the
+driver's input net, so that they stay at the same level of the tree. The
+sixth layout's routed database had one such net, whose buffer stood beside
+its parent, 450 to 700 um from its sinks. Each round then repairs setup and
+hold on the calibrated estimate of every net. Antennas get a diode beside
+each failing gate pin. Only the nets of new, moved or resized cells and nets
+whose pins changed lose their wires, and the router resumes on the rest.
+Where such a route ends with violations, the whole design is routed again
+from its guides.
 
 Port budgets are pin timing: each port delay counts from its clock's edge
 at the clock pad, so the tree's insertion is inside the budget.

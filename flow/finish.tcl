@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/settings.tcl
 
-read_stage $build_dir/6_3_eco.odb
+read_stage $build_dir/6_4_eco.odb
 set block [ord::get_db_block]
 
 # Plain fill only, because the kit's decap cells break M1.b next to some

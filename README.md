@@ -185,7 +185,7 @@ tool is the installed `signoff` command, configured in
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of the function (lock, design, bench, mutants, coverage), the flow through global placement with its checks, `signoff --early` in every mode, the floorplan and scan check and its fault case, and the project's own checks on the globally placed netlist |
-| `make` | every stage to the GDS with seal ring and fill (`build/troon_roc/final.gds`): three repair rounds on the routed design (`eco`, `eco2`, `eco3`) come before the finish |
+| `make` | every stage to the GDS with seal ring and fill (`build/troon_roc/final.gds`): three repair rounds on the routed design (`eco`, `eco2`, `eco3`) and a round that splits clock nets near the typical corner's clock slew limit (`eco4`) come before the finish |
 | `make views` | the hand-off views: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
 | `make signoff` | every stage to GDS and the views, then `signoff run`, and on the final database the own checks with their fault cases: x-check, scan shift, BIST through packets (pass and stuck bit), BIST power, signal top layer, pad list, views read back, IR report |
 | `make clock-report` | insertion (min, mean, max) and spread of each clock in each mode on the sign-off's extraction |
