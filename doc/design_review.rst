@@ -213,7 +213,10 @@ shows its effect.
      - Clock gates copied to leaf clusters and built as leaves; targets for
        insertion and spread in the plan; ``make clock-report`` on the
        sign-off's extraction.
-     - ``runs/fourth-route.rst`` (insertion and spread per clock and mode)
+     - ``runs/fourth-route.rst`` (insertion and spread per clock and mode);
+       ``runs/sixth-route.rst`` (clock slew met at the typical corner, after
+       gate clusters cut at 200 um and a split of one tree net on the
+       routed design)
    * - 51 of the 55 failing endpoints ran from the payload register through
        the register file's decode in one cycle.
      - high

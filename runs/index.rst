@@ -163,3 +163,19 @@ total.
      - 1
      - 0 router violations, no antenna net
      - 1.266 mm2 routed
+   * - ``sixth-route``, global route: clock-gate clusters cut at 200 um
+     - 8887ced
+     - ``6_0_global``, then detailed routing
+     - -0.082 ns, calibrated global-route estimate (6 endpoints)
+     - -0.100 ns (left to the repair after routing)
+     - 0
+     -
+     - 1.101 mm2 placed
+   * - ``sixth-route``: four repair rounds after routing, the fourth splitting one slow clock net, and whole sign-off (``make signoff``, SIGNOFF PASS)
+     - 31a97f2
+     - GDS, whole sign-off
+     - +0.107 ns, extracted
+     - met in every mode and corner (worst +0.0496 ns)
+     - 0
+     - 0 router violations, no antenna net
+     - 1.266 mm2 routed

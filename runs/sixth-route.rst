@@ -118,6 +118,122 @@ only a load inverter of the tree builder stands beside it.
     u_core.u_lane_array.view_finished_time[15]_reg/CLK   1761.6  1495.2  149.9 ps
 
 The fourth repair round (``flow/eco_clock.tcl``) splits such nets on the
-routed database: on a copy of this database it read the same 168.3 ps from
-the flow's own extraction and moved the six far sinks to a copy of the
-buffer, driven from the parent's net.
+routed database. A trial on a copy of this database read the same 168.3 ps
+from the flow's own extraction and moved the six far sinks to a copy of the
+buffer, driven from the parent's net; it was stopped once the build's own
+run of the round began.
+
+Fourth repair round
+-------------------
+
+Flow at 4bc1844, on the third round's database (``make signoff``; the
+stages before it were not run again, since their inputs were unchanged).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - worst register clock slew, typical corner, own extraction
+     - 168.5 ps, 3 pins over 135 ps
+     - 109.9 ps, none over 135 ps
+   * - changes
+     -
+     - 1 clock net split, 6 sinks moved to ``clkbuf_6_26_0_core_clk_pad_regs_slew``; no setup or hold repair needed
+   * - setup / hold, ``func``, both corners loaded
+     - +0.108 / +0.051 ns
+     - +0.107 / +0.050 ns
+   * - router violations, antenna nets
+     -
+     - 0, 0
+
+Sign-off
+--------
+
+``make signoff`` at 31a97f2, with ``signoff/pending`` empty, ran the fourth
+round, the finish, the views, ``signoff run`` and the own checks. Its
+verdict is SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt,
+levels, faults). The record check passed against ``runs/signoff.csv``,
+which holds the fifth layout's figures: every main figure of this run lies
+within 2% of them, and the file was not recorded again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Fifth layout
+     - Sixth layout
+   * - setup, slow corner, func and bist
+     - +0.089 ns
+     - +0.107 ns (``u_bist.element[2]_reg`` to ``bist_address[7]_reg``)
+   * - hold, every mode and corner
+     - met (worst +0.051 ns)
+     - met (worst +0.0496 ns, shift at the fast corner, an ADC input)
+   * - clock slew, typical corner
+     - 207.5 ps, 60 pins
+     - 109.9 ps, none over 150 ps
+   * - port skew, worst
+     - 0.505 ns, met
+     - 0.374 ns (shift, limit 1.2 ns); func 0.262 ns (limit 0.5 ns)
+   * - slew, capacitance and fanout, slow corner
+     - met
+     - met
+   * - routing, antenna
+     - clean, no antenna net
+     - clean, no antenna net
+   * - IR drop at the virus window (VDD / VSS)
+     - 8.12 / 6.06 mV
+     - 8.05 / 6.05 mV (0.67% / 0.50%, limit 1.6%)
+   * - power, typical corner, virus window
+     - 88.66 mW
+     - 89.26 mW (clock 39.14, sequential 27.74, combinational 7.03, macros 1.41, pads 13.94)
+   * - utilization, routed
+     - 53.7%
+     - 53.7% (cells 1.266 mm2, SRAMs 0.745 mm2)
+   * - DRC, LVS
+     - pass
+     - pass
+   * - mutants
+     - 25 of 30, one short
+     - 26 of 30; control 19 of 20
+
+Clock trees
+-----------
+
+``make clock-report`` on the sign-off's extraction, func at the slow corner
+(``runs/clock-report.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Fifth layout: min / mean / max, spread
+     - Sixth layout: min / mean / max, spread
+     - Plan's target: mean / max, spread
+   * - core_clk
+     - 2.213 / 2.601 / 3.132 ns, 0.919 ns
+     - 2.255 / 2.609 / 2.978 ns, 0.722 ns
+     - 2.5 / 3.0 ns, 1.0 ns
+   * - adc_clk
+     - 1.888 / 2.041 / 2.096 ns, 0.208 ns
+     - 1.924 / 2.077 / 2.141 ns, 0.217 ns
+     - 2.5 / 3.0 ns, 0.5 ns
+   * - dl_clk
+     - 1.304 / 1.391 / 1.442 ns, 0.138 ns
+     - 1.321 / 1.411 / 1.463 ns, 0.143 ns
+     - 2.0 / 2.5 ns, 0.3 ns
+
+core_clk now meets its maximum and spread; its mean stays 0.109 ns over the
+plan's 2.5 ns. Its latest sinks are bank 2's head registers (2.978 ns).
+
+Unchecked
+---------
+
+The layout was built by ``make signoff`` from synthesis in an empty build
+folder on a new machine, with the committed scripts; the first run stopped
+at the finish, whose script had been changed to read the fourth round's
+database while the third round ran, and the second run went on from the
+fourth round. No stage was run by hand. A clean clone of 31a97f2 passed
+``.ci/run`` with an empty HOME at four threads (about 38 minutes, beside
+the sign-off run).

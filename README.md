@@ -11,49 +11,42 @@ ring, on a 135 MHz core clock.
 
 ![routed, filled GDS](runs/layout.png)
 
-The current layout is the fifth, on the 1,935.36 um core and 2,642 um die of
-the goal, built by `make signoff` from synthesis with the flow at a2034f9
-(`runs/fifth-route.rst`). It is not signed off. Its sign-off meets setup and
-hold in every mode and corner (worst setup +0.089 ns, worst hold
-+0.051 ns), the electrical limits, the port skew, routing, antennas, DRC,
-LVS, IR drop at the power virus, equivalence, gate simulation and coverage.
-Two checks stand in `signoff/pending`:
-
-- clocks: clock slew at the typical corner on 60 of 11,997 register clock
-  pins (207.5 ps against 150 ps), where a clock-gate copy's cluster joins a
-  few head registers across a pair channel;
-- mutants: 25 of 30 drawn mutants caught against 26, with five survivors
-  that no short run reaches.
-
-The run of `make signoff` ended in SIGNOFF FAIL, because it read the slack
-and electrical rows of the fourth layout (nothing was left under them) and
-compared its figures with the fourth layout's record. A second run on the
-same GDS with the pending list as committed, `signoff run --record`, ended
-in SIGNOFF OPEN (27 passed; open: mutants, clocks) and wrote the new
-figures to `runs/signoff.csv`. Release 1.0 (tag `v1.0`) is still the fourth layout. The table gives each
-target and the run that measured it.
+The current layout is the sixth, on the 1,935.36 um core and 2,642 um die
+of the goal, built by `make signoff` from synthesis in an empty build
+folder with the flow at 4bc1844 and `signoff/pending` empty, at 31a97f2
+(`runs/sixth-route.rst`). It is signed off: the run ended in SIGNOFF PASS
+(30 checks passed; frozen, rebuilt, levels and faults not applicable),
+with setup and hold met in every mode and corner (worst setup +0.107 ns,
+worst hold +0.0496 ns), clock slew and port skew, the electrical limits,
+routing, antennas, DRC, LVS, IR drop and power at the power virus,
+equivalence, gate simulation, coverage and mutants, and every own check
+that `make signoff` runs after it passed with its fault case. The record
+check compared the run's main figures with `runs/signoff.csv`, which holds
+the fifth layout's, and found each within 2%; the file was not recorded
+again. Release 1.0 (tag `v1.0`) is still the fourth layout. The table gives
+each target and the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, sign-off of the fifth layout |
-| Cells | about 31,000 | 43,623 in synthesis with buffers and ties (35,992 logic cells, 11,997 registers); 55,493 on the routed layout, with tree, repair, hold and antenna cells | sign-off of the fifth layout |
-| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | met in func, bist and shift at every corner; worst setup +0.089 ns (func and bist, slow corner; fourth layout -0.270 ns) | sign-off of the fifth layout |
-| Hold | every corner, 0.05 ns uncertainty | met in every mode and corner (worst +0.051 ns, fast corner) | sign-off of the fifth layout |
-| Clock insertion and spread | plan: core_clk mean 2.5 ns, maximum 3.0 ns, spread 1.0 ns at the slow corner; adc_clk 2.5 / 3.0 / 0.5 ns; dl_clk 2.0 / 2.5 / 0.3 ns | core_clk 2.213 / 2.601 / 3.132 ns (min / mean / max), spread 0.919 ns, mean and maximum 0.10 and 0.13 ns over the plan (fourth layout 2.063 / 2.571 / 4.162 ns, 2.100 ns); adc_clk 1.888 / 2.041 / 2.096 ns, 0.208 ns; dl_clk 1.304 / 1.391 / 1.442 ns, 0.138 ns; func at the slow corner, bist the same | `make clock-report` on the sign-off's extraction of the fifth layout, `runs/clock-report.txt` |
-| Clock slew | 150 ps at the typical corner | 207.5 ps, 60 of 11,997 register clock pins over (fourth layout 1,192 ps on 8,555); missed | sign-off of the fifth layout |
-| Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist (chains of 3,000, 2,999, 2,999, 2,999 flip-flops) | sign-off of the fifth layout, `make scan-shift` |
-| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port skew 0.505 ns, met in every mode | sign-off of the fifth layout |
-| Utilization | 53%, square core | 53.7% on the routed layout (cells 1.266 mm2, SRAMs 0.745 mm2) in a 1,935.36 um core; die 2,642 um, 6.98 mm2 against the goal of 6.99 mm2 | `scripts/check_floorplan.tcl` on the fifth layout's final database |
-| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 27.4 core cycles from the ADC frame | bench `+test=latency`, sign-off of the fifth layout |
+| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, sign-off of the sixth layout |
+| Cells | about 31,000 | 43,623 in synthesis with buffers and ties (35,992 logic cells, 11,997 registers); 55,425 standard cells other than fill on the routed layout, with tree, repair, hold and antenna cells (count of the final database's core instances) | sign-off of the sixth layout |
+| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | met in func, bist and shift at every corner; worst setup +0.107 ns (func and bist, slow corner, BIST address; fifth layout +0.089 ns) | sign-off of the sixth layout |
+| Hold | every corner, 0.05 ns uncertainty | met in every mode and corner (worst +0.0496 ns, shift at the fast corner, an ADC input; func +0.051 ns) | sign-off of the sixth layout |
+| Clock insertion and spread | plan: core_clk mean 2.5 ns, maximum 3.0 ns, spread 1.0 ns at the slow corner; adc_clk 2.5 / 3.0 / 0.5 ns; dl_clk 2.0 / 2.5 / 0.3 ns | core_clk 2.255 / 2.609 / 2.978 ns (min / mean / max), spread 0.722 ns: maximum and spread met, mean 0.109 ns over the plan (fifth layout 2.213 / 2.601 / 3.132 ns, 0.919 ns); adc_clk 1.924 / 2.077 / 2.141 ns, 0.217 ns; dl_clk 1.321 / 1.411 / 1.463 ns, 0.143 ns; func at the slow corner, bist the same | `make clock-report` on the sign-off's extraction of the sixth layout, `runs/clock-report.txt` |
+| Clock slew | 150 ps at the typical corner | 109.9 ps, no register clock pin over (fifth layout 207.5 ps on 60 pins) | sign-off of the sixth layout |
+| Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist (chains of 3,000, 2,999, 2,999, 2,999 flip-flops) | sign-off of the sixth layout, `make scan-shift` |
+| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port skew met in every mode (worst 0.374 ns in shift against 1.2 ns, 0.262 ns in func against 0.5 ns) | sign-off of the sixth layout |
+| Utilization | 53%, square core | 53.7% on the routed layout (cells 1.266 mm2, SRAMs 0.745 mm2) in a 1,935.36 um core; die 2,642 um, 6.98 mm2 against the goal of 6.99 mm2 | `make check-floorplan EARLY_STAGE=final` on the sixth layout's final database |
+| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 27.4 core cycles from the ADC frame | bench `+test=latency`, sign-off of the sixth layout |
 | Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist, started and read through downlink packets (BIST_STATUS 0xFF01 within 156.2 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` on the fifth layout |
 | BIST power | below the power virus | 77.50 mW in BIST against 88.50 mW in the workload's window (placement estimate of the wires); against an idle window (62.20 mW) the comparison fails as it should | `make bist-power`, `make bist-power-fault` on the fifth layout |
-| Routing | Metal1 to Metal5 | no short, open or rule violation; no antenna net; no signal wire above Metal5 | sign-off of the fifth layout, `make check-top-layer` |
-| Power | the power virus (`+test=workload`) sets the IR load | 88.66 mW at the typical corner in the virus's peak window (825,085 to 846,441 ns of the workload): clock 38.50, sequential 27.73, combinational 7.07, macros 1.41, pads 13.94 mW | sign-off of the fifth layout, `doc/ir_report.rst` |
-| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 8.12 mV (0.68%) on VDD, 6.06 mV (0.50%) on VSS at the virus window; passes | sign-off of the fifth layout, `doc/ir_report.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
-| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density (767 markers of the kit's bond pads, Pad.fR, inside black boxes are noted, not counted); LVS passes | sign-off of the fifth layout |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); control 95% (19 of 20); survivors under Open items | `signoff run --only mutants` at 3fd4444 |
-| Gate simulation | the bench on the synthesized and the final netlist | passes | sign-off of the fifth layout |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off of the fifth layout, `make ci` |
+| Routing | Metal1 to Metal5 | no short, open or rule violation; no antenna net; no signal wire above Metal5 | sign-off of the sixth layout, `make check-top-layer` |
+| Power | the power virus (`+test=workload`) sets the IR load | 89.26 mW at the typical corner in the virus's peak window (825,085 to 846,441 ns of the workload): clock 39.14, sequential 27.74, combinational 7.03, macros 1.41, pads 13.94 mW | sign-off of the sixth layout, `doc/ir_report.rst` |
+| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 8.05 mV (0.67%) on VDD, 6.05 mV (0.50%) on VSS at the virus window; passes | sign-off of the sixth layout, `doc/ir_report.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
+| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density (767 markers of the kit's bond pads, Pad.fR, inside black boxes are noted, not counted); LVS passes | sign-off of the sixth layout |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); control 95% (19 of 20); survivors under Open items | sign-off of the sixth layout |
+| Gate simulation | the bench on the synthesized and the final netlist | passes | sign-off of the sixth layout |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off of the sixth layout, `make ci` |
 
 ## RTL freeze
 
@@ -93,30 +86,29 @@ signal routing.
 
 ## Open items
 
-- `signoff/pending` lists the two misses of the fifth layout: clocks and
-  mutants.
-- Clock slew: 60 register clock pins see up to 207.5 ps at the typical
-  corner against 150 ps. A few of a bank's head registers stand in the next
-  pair channel, away from the rest of the bank, and the clock-gate copy's
-  cluster there is cut by count, not by distance, so one `sg13g2_buf_4`
-  drives 6 to 8 of them across the channel's width (up to 757 um). The fix
-  is a diameter limit on the gate clusters (the tree builder's own 60 um),
-  or an ECO that splits those nine leaf nets on the routed database; neither
-  was run.
-- core_clk's insertion at the slow corner misses the plan's mean and
-  maximum by 0.10 and 0.13 ns (2.601 and 3.132 ns against 2.5 and 3.0 ns)
-  and meets its spread (0.919 ns against 1.0 ns); the latest sinks are the
-  same head registers. No trunk from the north pad to the core centre was
-  built; the fit of the wire estimate gives Metal2 to Metal5 the same
-  resistance, so clock wires on the upper layers were not pursued.
-- The third global route of the fifth layout read +0.075 ns on the
-  calibrated estimate, short of the +0.15 ns that detailed routing was to
-  wait for; the repair rounds after routing ended at +0.089 ns.
-- Setup after routing is +0.089 ns at the slow corner, a thin margin. The
-  worst path is the BIST compare from `bist_expected` into bank 6's
-  mismatch register, then a bank's read pointer (+0.244 ns) and the BIST
-  address (+0.330 ns), in the sign-off's report of the five worst paths of
-  each group.
+- `signoff/pending` is empty; nothing of the sign-off is open.
+- Clock slew is met with 40 ps to spare (109.9 ps against 150 ps) by two
+  measures: clock-gate clusters cut at 200 um as well as at eight registers,
+  and a last repair round on the routed design (`flow/eco_clock.tcl`) that
+  splits any clock net with a register clock pin over 135 ps at the
+  typical corner. On the sixth layout that round split one net of the tree
+  builder, whose buffer stood 450 to 700 um from its sinks. The cause, the
+  tree builder placing a buffer beside its parent rather than among its
+  sinks, is not fixed in the tree stage itself.
+- core_clk's insertion at the slow corner meets the plan's maximum and
+  spread (2.978 ns against 3.0 ns, 0.722 ns against 1.0 ns) and misses its
+  mean by 0.109 ns (2.609 ns against 2.5 ns). No trunk from the north pad
+  to the core centre was built; the fit of the wire estimate gives Metal2
+  to Metal5 the same resistance, so clock wires on the upper layers were
+  not pursued.
+- The global route of the sixth layout read -0.082 ns on the calibrated
+  estimate (6 endpoints), short of the +0.15 ns that detailed routing was to
+  wait for; detailed routing was started from it, as the fifth layout's
+  repair rounds had closed a similar gap, and the rounds after routing
+  ended at +0.107 ns.
+- Setup after routing is +0.107 ns at the slow corner and hold +0.0496 ns
+  in shift at the fast corner, thin margins. The worst setup path runs from
+  the BIST's `element[2]_reg` to `bist_address[7]_reg`.
 - The stage that estimates wires was calibrated on the third layout only.
 - Cells whose wells reach into the keep-out: the rows end at its edge, and
   the cells' wells and implants reach 0.24 um past their outlines. The
