@@ -198,6 +198,17 @@ within 2% of them, and the file was not recorded again.
      - 25 of 30, one short
      - 26 of 30; control 19 of 20
 
+Own checks
+----------
+
+On the final netlist, after the sign-off in the same ``make signoff``:
+x-check, scan shift (chains of 3,000, 2,999, 2,999 and 2,999 flip-flops,
+12,008 to 12,009 bits each), bist-pass (0xFF01 within 156.2 us),
+bist-fault (0xF701, BIST_FAIL 0x83A6), bist-power (78.10 mW in BIST against
+89.10 mW in the workload's window), check-top-layer, pad-list, views-check
+and ir-report (8.05 / 6.05 mV against 19.2 mV) pass, and each fault case
+fails as intended.
+
 Clock trees
 -----------
 

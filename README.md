@@ -38,8 +38,8 @@ each target and the run that measured it.
 | Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port skew met in every mode (worst 0.374 ns in shift against 1.2 ns, 0.262 ns in func against 0.5 ns) | sign-off of the sixth layout |
 | Utilization | 53%, square core | 53.7% on the routed layout (cells 1.266 mm2, SRAMs 0.745 mm2) in a 1,935.36 um core; die 2,642 um, 6.98 mm2 against the goal of 6.99 mm2 | `make check-floorplan EARLY_STAGE=final` on the sixth layout's final database |
 | Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 27.4 core cycles from the ADC frame | bench `+test=latency`, sign-off of the sixth layout |
-| Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist, started and read through downlink packets (BIST_STATUS 0xFF01 within 156.2 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` on the fifth layout |
-| BIST power | below the power virus | 77.50 mW in BIST against 88.50 mW in the workload's window (placement estimate of the wires); against an idle window (62.20 mW) the comparison fails as it should | `make bist-power`, `make bist-power-fault` on the fifth layout |
+| Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist, started and read through downlink packets (BIST_STATUS 0xFF01 within 156.2 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` on the sixth layout |
+| BIST power | below the power virus | 78.10 mW in BIST against 89.10 mW in the workload's window (placement estimate of the wires); against an idle window (62.80 mW) the comparison fails as it should | `make bist-power`, `make bist-power-fault` on the sixth layout |
 | Routing | Metal1 to Metal5 | no short, open or rule violation; no antenna net; no signal wire above Metal5 | sign-off of the sixth layout, `make check-top-layer` |
 | Power | the power virus (`+test=workload`) sets the IR load | 89.26 mW at the typical corner in the virus's peak window (825,085 to 846,441 ns of the workload): clock 39.14, sequential 27.74, combinational 7.03, macros 1.41, pads 13.94 mW | sign-off of the sixth layout, `doc/ir_report.rst` |
 | IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 8.05 mV (0.67%) on VDD, 6.05 mV (0.50%) on VSS at the virus window; passes | sign-off of the sixth layout, `doc/ir_report.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
