@@ -40,6 +40,7 @@ define stamp
 endef
 
 .PHONY: check-top-layer check-top-layer-fault calibrate-rc clock-report tree-distances tree-distances-fault cell-kinds decap-budget
+.PHONY: release-reports release-compare release-compare-fault layout-picture
 .PHONY: all synth floorplan pdn place cts global_route route eco eco2 eco3 finish views signoff ci-flow check-floorplan check-floorplan-fault \
   report-modes early clean FORCE ci function check-guides-fault eco4 release
 
@@ -286,6 +287,38 @@ cell-kinds:
 	ODB=$(KINDS_ODB) OUTPUT=$(REPORTS)/cell_kinds.txt $(OPENROAD) scripts/cell_kinds.tcl > $(REPORTS)/cell_kinds.log 2>&1 \
 	  || { tail -5 $(REPORTS)/cell_kinds.log; exit 1; }
 	cat $(REPORTS)/cell_kinds.txt
+
+# the reports that a release record compares, on a build that make release
+# has finished: the clock report, the cell kinds and the decap budget
+release-reports:
+	$(MAKE) clock-report cell-kinds decap-budget
+
+# the README's picture of the routed, filled GDS (a small PNG, committed)
+layout-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/final.gds runs/layout.png
+
+# a release record's table of two builds, each a build folder after
+# release-reports, e.g. make release-compare OLD_BUILD=../r1/build OLD_LABEL=1.1 ...
+OLD_LABEL ?= old
+NEW_LABEL ?= new
+COMPARE_OUTPUT ?= build/release-compare.rst
+release-compare:
+	python3 scripts/release_compare.py --build $(OLD_LABEL)=$(OLD_BUILD) --build $(NEW_LABEL)=$(NEW_BUILD) \
+	  --output $(COMPARE_OUTPUT)
+	@echo "written $(COMPARE_OUTPUT)"
+
+# the table must not be written from a build whose cell kinds lack a line
+release-compare-fault:
+	rm -rf build/compare_fault && mkdir -p build/compare_fault/$(DESIGN)/reports build/compare_fault/signoff/$(DESIGN)
+	cp $(NEW_BUILD)/signoff/$(DESIGN)/report.json build/compare_fault/signoff/$(DESIGN)/
+	cp $(NEW_BUILD)/$(DESIGN)/reports/clocks_func.txt $(NEW_BUILD)/$(DESIGN)/reports/decap_budget.txt \
+	  build/compare_fault/$(DESIGN)/reports/
+	grep -v '^decap ' $(NEW_BUILD)/$(DESIGN)/reports/cell_kinds.txt > build/compare_fault/$(DESIGN)/reports/cell_kinds.txt
+	if python3 scripts/release_compare.py --build a=$(NEW_BUILD) --build b=build/compare_fault \
+	  > build/compare_fault/out.rst 2> build/compare_fault/err.txt; then \
+	  echo "release_compare wrote a table without the decap line"; exit 1; fi
+	grep -q "^release-compare FAIL  .*cell_kinds.txt: no line for decap" build/compare_fault/err.txt
+	cat build/compare_fault/err.txt
 
 # charge per core cycle against the capacitance of each region, from the
 # sign-off's power run of the final database

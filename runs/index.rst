@@ -211,3 +211,11 @@ total.
      - 2
      - 0 router violations, no antenna net; SIGNOFF FAIL on the record alone (29 passed)
      - 1.266 mm2 routed, 3.69 nF of decap
+   * - ``seventh-route``, record: ``signoff run --only`` of the eight checks that measure the recorded figures, ``--record``, on the trial folder; ``runs/signoff.csv`` for release 1.2
+     - fbadcca
+     - GDS, partial sign-off
+     - +0.174 ns, extracted
+     - +0.0501 ns
+     -
+     - 0 router violations; SIGNOFF PARTIAL, 8 passed
+     - 1.265 mm2 routed, 3.69 nF of decap

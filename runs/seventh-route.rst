@@ -199,6 +199,36 @@ final netlist passed, and the fault cases of BIST power, top layer, pad list
 and views failed as they must. The IR report, the wrap check's fault case
 and the netlist of synthesis were not run on this folder.
 
+Record for release 1.2
+----------------------
+
+``runs/signoff.csv`` was recorded from this trial folder, so that the fresh
+clone's ``make signoff`` of release 1.2 compares its figures with the
+layout that its flow builds. A clone of the repository with its build
+folder linked to the trial ran ``signoff run --only
+size,bench,placement,routing,power,slack,constrained,exceptions --record``
+(``-j 4``), the checks that measure the 19 recorded figures. All eight
+passed, and the run wrote the 19 figures::
+
+    PASS  bench        17 of 17 items passed, 2883 s
+            note: the runs took 47 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        57 of 57 items passed, 2892 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL troon_roc (not signed off): 8 passed; not applicable: record
+
+Against the fifth layout's file, the changes are cell area 1.26559 to
+1.26483 mm2, excepted endpoints 1,158 to 1,170, hold +0.050527 to +0.050133
+ns, power 88.655 to 89.280 mW, setup +0.088635 to +0.173702 ns, timed
+endpoints 115,456 to 115,594 and wire length 4.138 to 4.141 m. The bench
+took 47 s beside two flow runs on the machine.
+
+Before the record, the tree stage of the repository's head was run again on
+a copy of the trial's ``4_place.odb``: its ``5_1_cts.odb`` and ``5_cts.odb``
+equal the trial's byte for byte, and the stage hashes of global route,
+routing, the four rounds and the finish equal the trial's. A fresh clone of
+fbadcca then built ``4_place.odb`` equal to the sixth layout's and
+``5_cts.odb`` equal to the trial's.
+
 Unchecked
 ---------
 

@@ -238,6 +238,9 @@ tool is the installed `signoff` command, configured in
 | `make cell-kinds` | standard cells of the final database by kind (registers, clock gates, clock buffers, hold cells, other buffers, logic, antenna diodes, decap, fill) with their area |
 | `make tree-distances` | each clock-tree buffer of `5_cts.odb` with its distance to the bounding box of its sinks |
 | `make clock-report` | insertion (min, mean, max) and spread of each clock in each mode on the sign-off's extraction |
+| `make release-reports` | on a finished build: the clock report, the cell kinds and the decap budget that a release record compares |
+| `make release-compare` | the table of two builds after `release-reports` (`OLD_BUILD`, `NEW_BUILD`, `OLD_LABEL`, `NEW_LABEL`); `release-compare-fault` must see it stop on a build whose cell kinds lack a line |
+| `make layout-picture` | `runs/layout.png` from the final GDS |
 | `make calibrate-rc` | the flow's wire and via RC fitted again to the sign-off's extraction of a routed layout (`flow/settings/rc.tcl`), with the correlation |
 | `make check-guides-fault` | the global route's guide check must pass the stored routes and fail once cells have moved |
 
