@@ -203,16 +203,17 @@ signoff:
 	exit $$status
 
 # A release is the sign-off, and on the same build a recording run and a run
-# under the release bars. Both read only the final database and GDS, so they
-# start once the finish is written, beside the sign-off, each in its own folder.
+# under the release bars, each in its own folder. The two follow the sign-off
+# and run beside each other: three sign-off runs of one build beside those of
+# a second build ran out of memory on a machine of 48 GiB (each run's Python
+# process holds up to 7 GB), see the release record.
 release:
 	$(MAKE) finish
 	mkdir -p build/signoff
 	status=0; \
-	$(MAKE) signoff > build/release-signoff.log 2>&1 & signoff_job=$$!; \
+	$(MAKE) signoff > build/release-signoff.log 2>&1 || status=1; \
 	signoff run signoff/$(DESIGN).toml -j 4 --record --out build/signoff/record > build/signoff-record.log 2>&1 & record_job=$$!; \
 	signoff run signoff/$(DESIGN).toml -j 4 --release --out build/signoff/release > build/signoff-release.log 2>&1 & release_job=$$!; \
-	wait $$signoff_job || status=1; \
 	wait $$record_job || status=1; \
 	wait $$release_job || status=1; \
 	tail -n 1 build/signoff-$(DESIGN).log build/signoff-record.log build/signoff-release.log; \
