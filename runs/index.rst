@@ -219,3 +219,11 @@ total.
      -
      - 0 router violations; SIGNOFF PARTIAL, 8 passed
      - 1.265 mm2 routed, 3.69 nF of decap
+   * - ``releases``: release 1.1, ``make release`` in a fresh clone with an empty build folder, then ``make signoff`` twice more on the same build and ``--record``
+     - 2878aed
+     - GDS, whole sign-off, own checks; ``--release`` and ``--record``
+     - +0.107 ns, extracted
+     - met in every mode and corner (worst +0.0496 ns)
+     -
+     - 0 router violations, no antenna net; SIGNOFF PASS, 30 passed (sign-off and ``--release``)
+     - 1.266 mm2 routed

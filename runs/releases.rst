@@ -39,6 +39,65 @@ no date.
      - 87.59 mW
      - 8.01 / 5.96 mV
      - not recorded
+   * - 1.1, sixth layout
+     - 2878aed
+     - 2026-12-22
+     - ``make release`` in a fresh clone, flow from synthesis in an empty
+       folder; its sign-off was killed for memory twice, and the third
+       ``make signoff`` on the same build ended in SIGNOFF PASS (30
+       passed; frozen, rebuilt, levels, faults not applicable) with every
+       own check passing
+     - SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt, levels,
+       faults), with the record compared against the fifth layout's file
+     - 2,642 um
+     - +0.107 ns (+0.107193)
+     - +0.0496 ns (+0.049625)
+     - 89.26 mW
+     - 8.05 / 6.05 mV
+     - ``78ac8692b39558147288b71ba13714b3a4d5422647afb067f1c69c7e79ec5b43``
 
 Release 1.0 is not signed off. Its figures are from ``runs/fourth-route.rst``
 and the recording run of that layout.
+
+Release 1.1
+-----------
+
+The sixth layout with the bench runs across the wraps. A fresh clone of the
+repository at 2878aed, with its build folder empty, ran ``make release
+THREADS=8 ROUTE_THREADS=12`` (the defaults) from 11:21 to 13:42 UTC on
+2026-12-22, beside the same command for release 1.2. The flow from
+synthesis to the GDS took 1 h 37 min; ``final.gds`` has the SHA-256 that the
+sixth layout's earlier builds gave, ``78ac8692...``.
+
+``make release`` then started ``make signoff``, ``--record`` and
+``--release`` beside each other, as that commit's Makefile does. With the
+three runs of release 1.2's build beside them, the machine (48 GiB) ran out
+of memory from 13:04 to 13:13: the kernel killed five Python processes of
+the sign-off, each of 6.5 to 7.1 GB, among them the sign-off run of ``make
+signoff`` and the recording run of this build. The
+release run was not killed and ended in SIGNOFF PASS::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    figures: bench_input_msps=160 bench_dropped_samples=0 bench_peak_start_ns=8.2508e+05 bench_peak_end_ns=8.4644e+05 bench_merge_latency_cycles=27.4 synth_cells=43623 die_area_um2=6.9802e+06 core_area_um2=3.7456e+06 cell_area_um2=1.2657e+06 wire_length_um=4.1315e+06 power_mw=89.264 period_ns=7.407 setup_slack_ns=0.10719 hold_slack_ns=0.049625 timed_endpoints=1.1559e+05 exceptions=17 excepted_endpoints=1158 max_delays_ns=7.407 multicycles=1
+    SIGNOFF PASS troon_roc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make signoff`` was run again on the same build at 14:17. It built nothing
+of the flow again (the stage hashes held) and rewrote the views; its
+sign-off run (7.4 GB) was killed for memory at 14:39, beside release 1.2's
+sign-off run and two sign-off runs started by mistake in the working
+checkout, which had no build and ran only the checks of the RTL (bench,
+coverage, mutants) until they failed at 14:43.
+The recording run, started at 14:43 once that ``make signoff`` had stopped, ended in SIGNOFF PASS (29
+passed; record not applicable) and wrote ``runs/signoff.csv``. A third
+``make signoff`` on the same build, from 15:46, built nothing
+again, rewrote the views with the same checksums as the second, and ended
+with exit status 0 at 17:05: its sign-off run in SIGNOFF PASS (30 passed;
+frozen, rebuilt, levels and faults not applicable) and every own check and
+fault case as intended (x-check, scan shift, BIST pass and stuck bit, BIST
+power and its fault case, top layer, pad list, views read back, IR report,
+wrap check on the RTL and both netlists and its fault case).
+While it ran, a watcher stopped its sign-off run from 15:57 to 16:17, when
+less than 5 GB of memory was free, so that run's times include 19 min of
+pause.

@@ -29,8 +29,10 @@ each within 2%; the file was not recorded again. On the same build,
 A release is named by the commit that a fresh clone builds with `make
 release`, and its records follow in a commit that changes no build input
 (`runs/releases.rst`). Release 1.0 is the fourth layout at 233ba3a, which is
-not signed off. Release 1.1 is to be the sixth layout with the bench runs
-across the wraps, built from 2878aed; that build has not been run yet. The
+not signed off. Release 1.1 is the sixth layout with the bench runs across the
+wraps, built from 2878aed in a fresh clone: its `make signoff` and its
+`--release` run ended in SIGNOFF PASS (30 passed each), and its recording
+run wrote `runs/signoff.csv` (`runs/releases.rst`). The
 flow after 2878aed builds the seventh layout, the candidate for release
 1.2: the tree stage moves the buffers of the last level among their sinks
 (7ccec9f), and the finish puts decap into every free site (4ff9882). The
