@@ -227,3 +227,11 @@ total.
      -
      - 0 router violations, no antenna net; SIGNOFF PASS, 30 passed (sign-off and ``--release``)
      - 1.266 mm2 routed
+   * - ``releases``: release 1.2, ``make release`` in a fresh clone with an empty build folder, then ``make signoff`` again on the same build, ``--record`` and ``--release``
+     - b9b546f
+     - GDS, whole sign-off, own checks; ``--release`` and ``--record``
+     - +0.174 ns, extracted
+     - met in every mode and corner (worst +0.0501 ns)
+     -
+     - 0 router violations, no antenna net; SIGNOFF PASS, 30 passed (sign-off and ``--release``)
+     - 1.265 mm2 routed, 3.69 nF of decap

@@ -55,6 +55,22 @@ no date.
      - 89.26 mW
      - 8.05 / 6.05 mV
      - ``78ac8692b39558147288b71ba13714b3a4d5422647afb067f1c69c7e79ec5b43``
+   * - 1.2, seventh layout
+     - b9b546f
+     - 2026-12-22
+     - ``make release`` in a fresh clone, flow from synthesis in an empty
+       folder; its sign-off was killed for memory, and the second ``make
+       signoff`` on the same build ended in SIGNOFF PASS (30 passed;
+       frozen, rebuilt, levels, faults not applicable) with every own
+       check passing
+     - SIGNOFF PASS (30 passed; not applicable: frozen, rebuilt, levels,
+       faults), with the record compared against the trial build's file
+     - 2,642 um
+     - +0.174 ns (+0.173702)
+     - +0.0501 ns (+0.050133)
+     - 89.28 mW
+     - 8.84 / 5.85 mV
+     - ``7bf9af472aa210a31b9d4d69a82eb903e90f0fe9b38f329f30f4773686f2051c``
 
 Release 1.0 is not signed off. Its figures are from ``runs/fourth-route.rst``
 and the recording run of that layout.
@@ -101,3 +117,51 @@ wrap check on the RTL and both netlists and its fault case).
 While it ran, a watcher stopped its sign-off run from 15:57 to 16:17, when
 less than 5 GB of memory was free, so that run's times include 19 min of
 pause.
+
+Release 1.2
+-----------
+
+The seventh layout: the tree stage places the last level's buffers among
+their sinks, and the finish puts decap into every free site. A fresh clone
+at b9b546f, with its build folder empty, ran ``make release`` (same threads)
+from 11:21; the flow took 1 h 29 min, and ``final.gds`` has the SHA-256 of
+the seventh layout's trial build, ``7bf9af47...``. Its three sign-off runs
+were killed for memory as above. ``make signoff`` was run again on the
+same build from 14:17 and ended with exit status 0 at 15:20: the sign-off
+run in SIGNOFF PASS (30 passed; frozen, rebuilt, levels and faults not
+applicable) and every own check and fault case as intended (x-check, scan
+shift, BIST pass and stuck bit, BIST power and its fault case, top layer,
+pad list, views read back, IR report, wrap check on the RTL and both
+netlists and its fault case). The recording and release runs followed
+beside each other (``-j 4``); the watcher stopped the recording run from
+15:57 to 16:17. The release run ended in SIGNOFF PASS::
+
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    figures: bench_input_msps=160 bench_dropped_samples=0 bench_peak_start_ns=8.2508e+05 bench_peak_end_ns=8.4644e+05 bench_merge_latency_cycles=27.4 synth_cells=43623 die_area_um2=6.9802e+06 core_area_um2=3.7456e+06 cell_area_um2=1.2648e+06 wire_length_um=4.1412e+06 power_mw=89.28 period_ns=7.407 setup_slack_ns=0.1737 hold_slack_ns=0.050133 timed_endpoints=1.1559e+05 exceptions=17 excepted_endpoints=1170 max_delays_ns=7.407 multicycles=1
+    SIGNOFF PASS troon_roc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The recording run ended in SIGNOFF PASS (29 passed; record not applicable)
+and wrote the 19 figures that ``runs/signoff.csv`` already held from the
+seventh layout's trial build: the file did not change.
+
+``runs/release-1.2-compare.rst`` compares the two releases. It was written
+by ``make release-compare`` from the two fresh-clone builds, after ``make
+release-reports`` on each (the clock report on the sign-off's extraction,
+the cell kinds and the decap budget of the final database); release 1.1's
+commit has no ``release-reports`` target, so its three reports were made
+with the same scripts from the working checkout.
+
+``make release`` now runs the recording and release runs after
+``make signoff``, not beside it.
+
+Views
+-----
+
+The views of each release are recorded in ``runs/views.rst`` by
+``make views-check``. The SPEF header carries the commit's date, so the
+SPEF checksums name the built commit. In both release builds a later
+``make signoff`` wrote the views again on the same build (twice for release
+1.1), and ``runs/views.rst`` came out the same byte for byte each time. The
+record committed is release 1.2's.

@@ -238,3 +238,7 @@ build, and the views and the sign-off ran outside ``make``, because the
 trial folder's stage hashes hold its absolute path, so ``make`` in the
 checkout would have built the placement again. Release 1.2 needs the fresh
 clone's ``make release``.
+
+The fresh clone's ``make release`` of b9b546f was then run: its build gave
+the same ``final.odb`` figures and GDS checksum, and its sign-off and
+``--release`` run ended in SIGNOFF PASS (``runs/releases.rst``, release 1.2).

@@ -11,65 +11,57 @@ ring, on a 135 MHz core clock.
 
 ![routed, filled GDS](runs/layout.png)
 
-The signed-off layout is the sixth, on the 1,935.36 um core and 2,642 um
-die of the goal, built by `make signoff` from synthesis in an empty build
-folder with the flow at 4bc1844 and `signoff/pending` empty, at 31a97f2
-(`runs/sixth-route.rst`). The run ended in SIGNOFF PASS (30 checks passed;
-frozen, rebuilt, levels and faults not applicable), with setup and hold met
-in every mode and corner (worst setup +0.107 ns, worst hold +0.0496 ns),
-clock slew and port skew, the electrical limits, routing, antennas, DRC,
-LVS, IR drop and power at the power virus, equivalence, gate simulation,
-coverage and mutants, and every own check that `make signoff` runs after it
-passed with its fault case. The record check compared the run's main
-figures with `runs/signoff.csv`, which holds the fifth layout's, and found
-each within 2%; the file was not recorded again. On the same build,
-`signoff run --release` from a checkout of 4400250 ended in SIGNOFF PASS
-(29 passed; the lock was not applicable outside the project's folder).
+The signed-off layout is the seventh, release 1.2, built from b9b546f on
+the 1,935.36 um core and 2,642 um die of the goal (`runs/releases.rst`,
+`runs/seventh-route.rst`). A fresh clone with an empty build folder built it
+with `make release`: the flow from synthesis, then `make signoff`, whose
+sign-off run ended in SIGNOFF PASS (30 checks passed; frozen, rebuilt,
+levels and faults not applicable) and whose own checks passed with their
+fault cases. On the same build, `signoff run --release` ended in SIGNOFF
+PASS and `signoff run --record` wrote `runs/signoff.csv` (SIGNOFF PASS, 29 passed; the 19 figures equal those that the file held from the trial build).
+Setup and hold are met in every mode and corner (worst setup +0.174 ns,
+worst hold +0.0501 ns); clock slew, port skew, the electrical limits,
+routing, antennas, DRC and LVS with 3.69 nF of decap, IR drop and power at
+the power virus, equivalence, gate simulation, coverage and mutants pass.
+The first sign-off of that build ran out of memory beside the runs of
+release 1.1's build, and `make signoff` was run again on the same build
+(`runs/releases.rst` says how); `make release` now runs the recording and
+release runs after the sign-off.
 
-A release is named by the commit that a fresh clone builds with `make
-release`, and its records follow in a commit that changes no build input
-(`runs/releases.rst`). Release 1.0 is the fourth layout at 233ba3a, which is
-not signed off. Release 1.1 is the sixth layout with the bench runs across the
-wraps, built from 2878aed in a fresh clone: its `make signoff` and its
-`--release` run ended in SIGNOFF PASS (30 passed each), and its recording
-run wrote `runs/signoff.csv` (`runs/releases.rst`). The
-flow after 2878aed builds the seventh layout, the candidate for release
-1.2: the tree stage moves the buffers of the last level among their sinks
-(7ccec9f), and the finish puts decap into every free site (4ff9882). The
-seventh layout was built in a trial folder from the sixth layout's placement
-(`runs/seventh-route.rst`). Its fourth repair round split no clock net,
-setup after the rounds is +0.174 ns and hold +0.050 ns on the flow's
-extraction, core_clk's insertion is 2.247 / 2.592 / 2.869 ns with a spread
-of 0.622 ns. Its sign-off, run outside `make` on the trial folder, passed
-every check of the design (29 checks, DRC and LVS with the decap among
-them; setup +0.174 ns, hold +0.0501 ns, 89.28 mW, IR drop 8.84 / 5.85 mV)
-and ended in SIGNOFF FAIL on the record alone, whose file still holds the
-fifth layout's figures (excepted endpoints 1,170 against 1,158).
+Release 1.1 is the sixth layout with the bench runs across the wraps,
+built from 2878aed the same way: its `make signoff` ended in SIGNOFF PASS (30 passed) on the third try on the same
+build, after two sign-off runs were killed for memory, and
+its `--release` run ended in SIGNOFF PASS (30 passed); setup +0.107 ns,
+hold +0.0496 ns, 89.26 mW, IR drop 8.05 / 6.05 mV. Release 1.0 is the
+fourth layout at 233ba3a, which is not signed off. `runs/release-1.2-compare.rst`
+compares releases 1.1 and 1.2. The tags `v1.1` and `v1.2` mark the built
+commits, but tags are not carried with the branch: the commit named here is
+the reference.
 
-The table gives each target and the run that measured it, on the sixth
-layout.
+The table gives each target and the run that measured it, on release 1.2
+(the seventh layout).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, sign-off of the sixth layout |
-| Cells | about 31,000 | 43,623 in synthesis with buffers and ties (35,992 logic cells, 11,997 registers); 55,425 standard cells other than fill on the routed layout, with tree, repair, hold and antenna cells (count of the final database's core instances) | sign-off of the sixth layout |
-| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | met in func, bist and shift at every corner; worst setup +0.107 ns (func and bist, slow corner, BIST address; fifth layout +0.089 ns) | sign-off of the sixth layout |
-| Hold | every corner, 0.05 ns uncertainty | met in every mode and corner (worst +0.0496 ns, shift at the fast corner, an ADC input; func +0.051 ns) | sign-off of the sixth layout |
-| Clock insertion and spread | plan: core_clk mean 2.5 ns, maximum 3.0 ns, spread 1.0 ns at the slow corner; adc_clk 2.5 / 3.0 / 0.5 ns; dl_clk 2.0 / 2.5 / 0.3 ns | core_clk 2.255 / 2.609 / 2.978 ns (min / mean / max), spread 0.722 ns: maximum and spread met, mean 0.109 ns over the plan (fifth layout 2.213 / 2.601 / 3.132 ns, 0.919 ns); adc_clk 1.924 / 2.077 / 2.141 ns, 0.217 ns; dl_clk 1.321 / 1.411 / 1.463 ns, 0.143 ns; func at the slow corner, bist the same | `make clock-report` on the sign-off's extraction of the sixth layout, `runs/clock-report.txt` |
-| Clock slew | 150 ps at the typical corner | 109.9 ps, no register clock pin over (fifth layout 207.5 ps on 60 pins) | sign-off of the sixth layout |
-| Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist (chains of 3,000, 2,999, 2,999, 2,999 flip-flops) | sign-off of the sixth layout, `make scan-shift` |
-| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port skew met in every mode (worst 0.374 ns in shift against 1.2 ns, 0.262 ns in func against 0.5 ns) | sign-off of the sixth layout |
-| Utilization | 53%, square core | 53.7% on the routed layout (cells 1.266 mm2, SRAMs 0.745 mm2) in a 1,935.36 um core; die 2,642 um, 6.98 mm2 against the goal of 6.99 mm2 | `make check-floorplan EARLY_STAGE=final` on the sixth layout's final database |
-| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 27.4 core cycles from the ADC frame | bench `+test=latency`, sign-off of the sixth layout |
-| Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist, started and read through downlink packets (BIST_STATUS 0xFF01 within 156.2 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` on the sixth layout |
-| BIST power | below the power virus | 78.10 mW in BIST against 89.10 mW in the workload's window (placement estimate of the wires); against an idle window (62.80 mW) the comparison fails as it should | `make bist-power`, `make bist-power-fault` on the sixth layout |
-| Routing | Metal1 to Metal5 | no short, open or rule violation; no antenna net; no signal wire above Metal5 | sign-off of the sixth layout, `make check-top-layer` |
-| Power | the power virus (`+test=workload`) sets the IR load | 89.26 mW at the typical corner in the virus's peak window (825,085 to 846,441 ns of the workload): clock 39.14, sequential 27.74, combinational 7.03, macros 1.41, pads 13.94 mW | sign-off of the sixth layout, `doc/ir_report.rst` |
-| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 8.05 mV (0.67%) on VDD, 6.05 mV (0.50%) on VSS at the virus window; passes | sign-off of the sixth layout, `doc/ir_report.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
-| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density (767 markers of the kit's bond pads, Pad.fR, inside black boxes are noted, not counted); LVS passes | sign-off of the sixth layout |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); control 95% (19 of 20); survivors under Open items | sign-off of the sixth layout |
-| Gate simulation | the bench on the synthesized and the final netlist | passes | sign-off of the sixth layout |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off of the sixth layout, `make ci` |
+| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, sign-off of release 1.2 |
+| Cells | about 31,000 | 43,623 in synthesis with buffers and ties (35,992 logic cells, 11,997 registers); 55,398 standard cells other than fill and decap on the routed layout, with tree, repair, hold and antenna cells (sign-off's count of placed cells; release 1.1 55,425) | sign-off of release 1.2, `make cell-kinds` |
+| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | met in func, bist and shift at every corner; worst setup +0.174 ns (func and bist, slow corner, lane 0 `select_port_reg` to its baseline ring; release 1.1 +0.107 ns) | sign-off of release 1.2 |
+| Hold | every corner, 0.05 ns uncertainty | met in every mode and corner (worst +0.0501 ns, fast corner, the uplink's reply queue to the scan input of its shift register, func, bist and shift; release 1.1 +0.0496 ns) | sign-off of release 1.2 |
+| Clock insertion and spread | plan: core_clk mean 2.5 ns, maximum 3.0 ns, spread 1.0 ns at the slow corner; adc_clk 2.5 / 3.0 / 0.5 ns; dl_clk 2.0 / 2.5 / 0.3 ns | core_clk 2.247 / 2.592 / 2.869 ns (min / mean / max), spread 0.622 ns: maximum and spread met, mean 0.092 ns over the plan (release 1.1 2.255 / 2.609 / 2.978 ns, 0.722 ns); adc_clk 1.862 / 2.004 / 2.130 ns, 0.268 ns; dl_clk 1.274 / 1.366 / 1.419 ns, 0.145 ns; func at the slow corner, bist the same | `make clock-report` on the sign-off's extraction of release 1.2, `runs/clock-report.txt` |
+| Clock slew | 150 ps at the typical corner | 113.7 ps, no register clock pin over (release 1.1 109.9 ps) | sign-off of release 1.2 |
+| Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist (chains of 3,000, 2,999, 2,999, 2,999 flip-flops) | sign-off of release 1.2, `make scan-shift` |
+| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port skew met in every mode (worst 0.447 ns in shift against 1.2 ns, 0.255 ns in func against 0.5 ns) | sign-off of release 1.2 |
+| Utilization | 53%, square core | 53.7% on the routed layout (cells 1.265 mm2, SRAMs 0.745 mm2) in a 1,935.36 um core; die 2,642 um, 6.98 mm2 against the goal of 6.99 mm2 | sign-off of release 1.2 (placement check) |
+| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 27.4 core cycles from the ADC frame | bench `+test=latency`, sign-off of release 1.2 |
+| Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist, started and read through downlink packets (BIST_STATUS 0xFF01 within 156.2 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` in the sign-off of release 1.2 |
+| BIST power | below the power virus | 78.10 mW in BIST against 89.10 mW in the workload's window (placement estimate of the wires); against an idle window (62.80 mW) the comparison fails as it should | `make bist-power`, `make bist-power-fault` in the sign-off of release 1.2 |
+| Routing | Metal1 to Metal5 | no short, open or rule violation; no antenna net; no signal wire above Metal5 (52,283 routed nets) | sign-off of release 1.2, `make check-top-layer` |
+| Power | the power virus (`+test=workload`) sets the IR load | 89.28 mW at the typical corner in the virus's peak window (825,085 to 846,441 ns of the workload): clock 39.11, sequential 27.75, combinational 7.08, macros 1.41, pads 13.94 mW; leakage 0.101 mW with the decap (release 1.1 89.26 mW) | sign-off of release 1.2, `doc/ir_report.rst` |
+| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 8.84 mV (0.74%) on VDD, 5.85 mV (0.49%) on VSS at the virus window; passes (release 1.1 8.05 / 6.05 mV). Static only: no dynamic IR analysis is run; the decap budget is an estimate | sign-off of release 1.2, `doc/ir_report.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png`, `runs/decap-budget.rst` |
+| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density, with 108,580 decap cells (767 markers of the kit's bond pads, Pad.fR, inside black boxes are noted, not counted); LVS passes | sign-off of release 1.2 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); control 95% (19 of 20); survivors under Open items | sign-off of release 1.2 |
+| Gate simulation | the bench on the synthesized and the final netlist | passes | sign-off of release 1.2 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off of release 1.2, `make ci` |
 
 ## RTL freeze
 
@@ -110,18 +102,20 @@ signal routing.
 ## Open items
 
 - `signoff/pending` is empty; nothing of the sign-off is open.
-- Clock slew is met with 40 ps to spare (109.9 ps against 150 ps) on the
-  sixth layout by two measures: clock-gate clusters cut at 200 um as well
+- Clock slew is met with 36 ps to spare (113.7 ps against 150 ps) on
+  release 1.2 (109.9 ps on release 1.1) by two measures: clock-gate clusters cut at 200 um as well
   as at eight registers, and a last repair round on the routed design
   (`flow/eco_clock.tcl`) that splits any clock net with a register clock
   pin over 135 ps at the typical corner. On the sixth layout that round
   split one net of the tree builder, whose buffer stood 450 to 700 um from
   its sinks. The tree stage now moves such buffers among their sinks
-  (`runs/tree-placement.rst`), and on the seventh layout the round split
-  nothing (worst 113.7 ps on the flow's extraction).
+  (`runs/tree-placement.rst`), and on the seventh layout (release 1.2) the
+  round split nothing. No clock net was split in the tree stage to gain
+  more margin.
 - core_clk's insertion at the slow corner meets the plan's maximum and
-  spread (2.978 ns against 3.0 ns, 0.722 ns against 1.0 ns) and misses its
-  mean by 0.109 ns (2.609 ns against 2.5 ns). No trunk from the north pad
+  spread on release 1.2 (2.869 ns against 3.0 ns, 0.622 ns against 1.0 ns)
+  and misses its mean by 0.092 ns (2.592 ns against 2.5 ns; release 1.1
+  2.609 ns). No trunk from the north pad
   to the core centre was built; the fit of the wire estimate gives Metal2
   to Metal5 the same resistance, so clock wires on the upper layers were
   not pursued.
@@ -140,17 +134,26 @@ signal routing.
   and bounds the droop at 102 mV over the core against a target of 120 mV;
   the lanes' own tiles hold 1.15 of the 1.72 nF they need and rely on the
   decap beside them. No dynamic IR analysis is run, and the sign-off judges
-  static drop only. The SRAMs' internal capacitance is not counted.
-- Setup after routing is +0.107 ns at the slow corner and hold +0.0496 ns
-  in shift at the fast corner, thin margins. The worst setup path runs from
-  the BIST's `element[2]_reg` to `bist_address[7]_reg`.
+  static drop only. The SRAMs' internal capacitance is not counted. What
+  the decap cost, release 1.1 against 1.2: no setup or hold margin (decap
+  goes in after the last repair round and is no timed cell, so timing is
+  that of the rounds), leakage 0.019 to 0.101 mW at the typical corner, and the static
+  drop on VDD rose from 8.05 to 8.84 mV; the tree stage changed in the same
+  release, so the rise is not separated between the two.
+- Setup after routing is +0.174 ns at the slow corner and hold +0.0501 ns
+  at the fast corner on release 1.2, thin margins. The worst setup path
+  runs in lane 0 from `select_port_reg` to its baseline ring
+  (`stored_baseline[140]_reg`); the worst hold path from the uplink's reply
+  queue (`entry[18]_reg`) to the scan input of `shift[38]_reg`.
 - The stage that estimates wires was calibrated on the third layout only.
 - Cells whose wells reach into the keep-out: the rows end at its edge, and
   the cells' wells and implants reach 0.24 um past their outlines. The
   finish stage leaves the last micron without fill cells; a logic cell
   there is reported but not moved.
-- Mutants: `signoff run --only mutants` at 3fd4444 caught 26 of the 30
-  drawn mutants, the 26 that the check asks. Until then `scan_en` stuck at
+- Mutants: the sign-off of release 1.2 and the release and recording runs
+  of release 1.1 caught 26 of the 30 drawn mutants, the 26 that the check
+  asks, with the four survivors below, and 19 of 20 in the control draw
+  (first seen with `signoff run --only mutants` at 3fd4444). Until then `scan_en` stuck at
   its pad survived: in the RTL it reaches only the clock gates' test
   inputs. `+test=scan` now pulses `scan_en` for two core cycles in test
   mode after two register writes and reads back a configuration register,
@@ -173,9 +176,11 @@ signal routing.
   copy of a remembered fine time survives (overwritten by the divider's
   result six cycles later, before the channel's next sample). The downlink
   capture register without reset is caught by `+test=scan`. The bench's
-  runs took 55 s together in the bench check at 3fd4444, on a machine that
-  was also placing the layout, over the 40 s that keeps gate simulation and
-  mutants short.
+  runs took 25.8 s together in the sign-off of release 1.2 and 20.9 and
+  23.3 s in the release and recording runs of release 1.1, each beside
+  other sign-off runs, under the 40 s that keeps gate simulation and
+  mutants short; no run was timed on an otherwise idle machine. The wrap
+  runs are not part of that bench.
 - Bench runs across the wraps. Times wrap after 2^23 periods (1.68 s) and
   the 32-bit sample counters after 2^29 frames, beyond any run of the
   sign-off's bench. `make wrap-check` runs the bench under a second top
