@@ -259,3 +259,11 @@ total.
      - 11 before detailed routing
      - 0 violations, opens, shorts and antennas
      - 56,743 cells, 53.60%; lanes 94 mV with 2,023 pF of decap; 78.69 mW
+   * - ``ninth-route``, whole sign-off: ``make signoff`` on the same build at c6bba10, and beside it ``signoff run --only`` of the eight measuring checks with ``--record``; ``runs/signoff.csv`` for release 1.3
+     - c6bba10
+     - GDS, whole sign-off, own checks
+     - +0.022 ns (+0.021616)
+     - +0.0502 ns (+0.050159)
+     -
+     - DRC and LVS pass; SIGNOFF PASS, 29 passed
+     - 1.262 mm2 routed, 3.64 nF of decap

@@ -93,10 +93,46 @@ Decap budget
 Every region is within 120 mV, 97 tiles are over it against 151 in release
 1.2, and the worst lane tile is at 287 mV against 565 mV.
 
+Whole sign-off and record for release 1.3
+-----------------------------------------
+
+On 2026-12-23 the clone of the ninth layout was moved on to c6bba10, whose
+changes since 2931f7b are records only, and ``make signoff`` ran on the same
+build: no flow stage ran again (the stage hashes held), the views were
+written again one corner to a session, and ``signoff run -j 8`` ended in
+SIGNOFF PASS (29 passed; lock not applicable in that folder, which has no
+locked copies beside it; frozen, rebuilt, levels and faults not
+applicable), and the own checks on the final netlist and their fault
+cases all ended as intended (x-check, scan shift, BIST pass and stuck bit,
+BIST power 66.80 mW against the workload's 78.70 mW, top layer, pad list,
+views read back, IR report, the wrap runs on the RTL and both netlists and
+their fault case, and the two bench checks' fault cases); ``make signoff``
+ended at 01:56 UTC with no error. DRC took 3,057 s with 3.64 nF of decap::
+
+    PASS  lvs          25 of 25 items passed, 1445 s
+    PASS  ir           2 of 2 items passed, 1676 s
+    PASS  gatesim      24 of 24 items passed, 1785 s
+    PASS  rtl          6 of 6 items passed, 1845 s
+    PASS  mutants      2 of 2 items passed, 2353 s
+    PASS  drc          3 of 3 items passed, 3057 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS troon_roc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Beside it, ``signoff run --only
+size,bench,placement,routing,power,slack,constrained,exceptions --record -j 4``
+(the eight checks that measure the 19 recorded figures, as for release 1.2)
+wrote ``runs/signoff.csv`` from this build, so that release 1.3's fresh
+clone compares its figures with the layout that its flow builds (SIGNOFF
+PARTIAL, 8 passed, record not applicable). Against release 1.2's file:
+cell area 1.26483 to 1.26217 mm2, excepted endpoints 1,170 to 1,162, hold
++0.050133 to +0.050159 ns, power 89.280 to 78.688 mW, setup +0.173702 to
++0.021616 ns, timed endpoints 115,594 to 116,082 and wire length 4.141 to
+4.728 m.
+
 Unchecked
 ---------
 
-DRC, LVS, equivalence, gate simulation, the constraint checks and the
-project's own checks on the final netlist were not run on the ninth
-layout, and neither was ``make signoff``. Setup is met by 22 ps, on the
-baseline ring's wide select net, which the spread lanes lengthened.
+Before the whole sign-off above, DRC, LVS, equivalence, gate simulation
+and the constraint checks had not been run on this layout. Setup is met by
+22 ps, on the baseline ring's wide select net, which the spread lanes
+lengthened.

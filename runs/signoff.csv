@@ -4,17 +4,17 @@ troon_roc,bench_input_msps,160
 troon_roc,bench_merge_latency_cycles,27.4
 troon_roc,bench_peak_end_ns,846441
 troon_roc,bench_peak_start_ns,825085
-troon_roc,cell_area_um2,1.26483e+06
+troon_roc,cell_area_um2,1.26217e+06
 troon_roc,core_area_um2,3.74562e+06
 troon_roc,die_area_um2,6.98016e+06
-troon_roc,excepted_endpoints,1170
+troon_roc,excepted_endpoints,1162
 troon_roc,exceptions,17
-troon_roc,hold_slack_ns,0.050133
+troon_roc,hold_slack_ns,0.050159
 troon_roc,max_delays_ns,7.407
 troon_roc,multicycles,1
 troon_roc,period_ns,7.407
-troon_roc,power_mw,89.2804
-troon_roc,setup_slack_ns,0.173702
+troon_roc,power_mw,78.6879
+troon_roc,setup_slack_ns,0.021616
 troon_roc,synth_cells,43623
-troon_roc,timed_endpoints,115594
-troon_roc,wire_length_um,4.14124e+06
+troon_roc,timed_endpoints,116082
+troon_roc,wire_length_um,4.72784e+06

@@ -53,9 +53,8 @@ built from 2931f7b with the keep-out's placement blockage 5 um wider, has
 its GDS with the keep-out clear (`runs/ninth-layout.png`,
 `runs/ninth-route.rst`). Its decap budget puts the lanes at 94 mV and
 every region within 120 mV (97 of 334 tiles over 120 mV, worst lane tile
-287 mV), and the sign-off's checks that need no deck pass (11 of them),
-with setup +0.022 ns and hold +0.050 ns. Neither layout has had a whole
-sign-off, and neither is a release.
+287 mV), and its `make signoff` ended in SIGNOFF PASS (29 passed), with
+setup +0.022 ns and hold +0.050 ns. Neither layout is a release.
 
 The table gives each target and the run that measured it, on release 1.2
 (the seventh layout).
@@ -123,10 +122,12 @@ signal routing.
 - `signoff/pending` is empty; nothing of the sign-off is open.
 - Release 1.3 is not built. The eighth layout's flow (29eca9f) failed at
   the stream. The ninth (2931f7b) was routed and streamed in a clone of
-  its own, but DRC, LVS, equivalence, gate simulation, the constraint
-  checks and the own checks have not been run on it. The lanes' decap and
-  the tiles over 120 mV are met by the decap budget, which is an estimate
-  from a charge bound with no dynamic IR analysis.
+  its own; `make signoff` on that build ended in SIGNOFF PASS (29 passed,
+  DRC and LVS among them) with every own check and fault case as
+  intended, and `runs/signoff.csv` was recorded from it
+  (`runs/ninth-route.rst`). The lanes' decap and the tiles over 120 mV are
+  met by the decap budget, which is an estimate from a charge bound with no
+  dynamic IR analysis.
 - The ninth layout's worst setup, +0.022 ns, is below release 1.1's
   +0.107 ns. The spread lanes lengthen lane 1's `select_port_reg` net,
   which fans out to its whole baseline ring, and the wider keep-out
