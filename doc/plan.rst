@@ -454,7 +454,10 @@ tree and the repairs, which the room at placement must allow for.
 On the eighth layout the lanes' 149 tiles hold 2,014 pF against a charge of
 221 pC, a bound of 94 mV, and every region is within 120 mV (run record
 ``runs/eighth-route.rst``). The ninth layout gives 94 mV as well (run
-record ``runs/ninth-route.rst``). The smaller tree made core_clk's and adc_clk's
+record ``runs/ninth-route.rst``); it is release 1.3, whose decap budget
+puts the lanes at 93.8 mV, merge and banks at 63.5 mV and the rest at 95.0
+mV, with 97 of 334 tiles over 120 mV on their own against 151 of 296 in
+release 1.2 (``runs/release-1.3-compare.rst``). The smaller tree made core_clk's and adc_clk's
 insertion about 0.4 ns and 0.9 ns longer, beyond the targets of the section
 Clock trees.
 

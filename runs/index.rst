@@ -267,3 +267,11 @@ total.
      -
      - DRC and LVS pass; SIGNOFF PASS, 29 passed
      - 1.262 mm2 routed, 3.64 nF of decap
+   * - ``releases``: release 1.3, ``make release`` in a fresh clone with an empty build folder on an otherwise idle machine, without interruption; then ``signoff run --only bench`` alone for the idle bench time
+     - f60a033
+     - GDS (SHA-256 equal to the ninth layout's build), whole sign-off, own checks; ``--release`` and ``--record``
+     - +0.022 ns, extracted
+     - met in every mode and corner (worst +0.0502 ns)
+     -
+     - 0 router violations, no antenna net; SIGNOFF PASS, 30 passed (sign-off and ``--release``)
+     - 1.262 mm2 routed; lanes 94 mV, 97 of 334 tiles over 120 mV; bench 22.6 s idle

@@ -107,7 +107,7 @@ cases all ended as intended (x-check, scan shift, BIST pass and stuck bit,
 BIST power 66.80 mW against the workload's 78.70 mW, top layer, pad list,
 views read back, IR report, the wrap runs on the RTL and both netlists and
 their fault case, and the two bench checks' fault cases); ``make signoff``
-ended at 01:56 UTC with no error. DRC took 3,057 s with 3.64 nF of decap::
+ended at 01:50 UTC with no error. DRC took 3,057 s with 3.64 nF of decap::
 
     PASS  lvs          25 of 25 items passed, 1445 s
     PASS  ir           2 of 2 items passed, 1676 s

@@ -11,75 +11,75 @@ ring, on a 135 MHz core clock.
 
 ![routed, filled GDS](runs/layout.png)
 
-The signed-off layout is the seventh, release 1.2, built from b9b546f on
+The signed-off layout is the ninth, release 1.3, built from f60a033 on
 the 1,935.36 um core and 2,642 um die of the goal (`runs/releases.rst`,
-`runs/seventh-route.rst`). A fresh clone with an empty build folder built it
-with `make release`: the flow from synthesis, then `make signoff`, whose
-sign-off run ended in SIGNOFF PASS (30 checks passed; frozen, rebuilt,
-levels and faults not applicable) and whose own checks passed with their
-fault cases. On the same build, `signoff run --release` ended in SIGNOFF
-PASS and `signoff run --record` wrote `runs/signoff.csv` (SIGNOFF PASS, 29 passed; the 19 figures equal those that the file held from the trial build).
-Setup and hold are met in every mode and corner (worst setup +0.174 ns,
-worst hold +0.0501 ns); clock slew, port skew, the electrical limits,
-routing, antennas, DRC and LVS with 3.69 nF of decap, IR drop and power at
+`runs/ninth-route.rst`). A fresh clone with an empty build folder built it
+with `make release` on an otherwise idle machine: the flow from synthesis,
+then `make signoff`, whose sign-off run ended in SIGNOFF PASS (30 checks
+passed; frozen, rebuilt, levels and faults not applicable) and whose own
+checks passed with their fault cases; then, on the same build,
+`signoff run --release` and `signoff run --record`, both in SIGNOFF PASS.
+Setup and hold are met in every mode and corner (worst setup +0.022 ns,
+worst hold +0.0502 ns); clock slew, port skew, the electrical limits,
+routing, antennas, DRC and LVS with 3.64 nF of decap, IR drop and power at
 the power virus, equivalence, gate simulation, coverage and mutants pass.
-The first sign-off of that build ran out of memory beside the runs of
-release 1.1's build, and `make signoff` was run again on the same build
-(`runs/releases.rst` says how); `make release` now runs the recording and
-release runs after the sign-off.
 
+Release 1.3 spreads the lanes, which release 1.2 left short of decap (a
+droop bound of 174 mV against the plan's 120 mV, `runs/lane-charge.rst`).
+A second global placement, resumed from where the cells stand, limits the
+density over the lanes' 100 um tiles and the empty tiles beside them to
+0.62; the clock tree is built from `sg13g2_buf_8` with `sg13g2_buf_4`
+leaves in place of `sg13g2_buf_16` throughout; the keep-out's placement
+blockage is 5 um wider than the keep-out. By release 1.2's method the
+decap budget puts the lanes at 93.8 mV and every region within 120 mV,
+with 97 of 334 tiles over 120 mV against 151 of 296 and the worst lane
+tile at 287 mV against 565 mV (`runs/release-1.3-compare.rst`). Power in
+the virus window fell from 89.28 to 78.69 mW, clock power from 39.11 to
+27.72 mW. The cost is setup margin: +0.022 ns against release 1.2's
++0.174 ns and release 1.1's +0.107 ns (Open items), and the clock
+insertion, whose mean now misses the plan's target by 0.46 ns.
+The eighth layout (29eca9f), the same but for the keep-out blockage,
+failed at the stream (`runs/eighth-route.rst`).
+
+Release 1.2 is the seventh layout, built from b9b546f the same way (its
+sign-off was run again on the same build after runs beside it were killed
+for memory): SIGNOFF PASS (30 passed) in `make signoff` and `--release`;
+setup +0.174 ns, hold +0.0501 ns, 89.28 mW, IR drop 8.84 / 5.85 mV.
 Release 1.1 is the sixth layout with the bench runs across the wraps,
-built from 2878aed the same way: its `make signoff` ended in SIGNOFF PASS (30 passed) on the third try on the same
-build, after two sign-off runs were killed for memory, and
-its `--release` run ended in SIGNOFF PASS (30 passed); setup +0.107 ns,
-hold +0.0496 ns, 89.26 mW, IR drop 8.05 / 6.05 mV. Release 1.0 is the
-fourth layout at 233ba3a, which is not signed off. `runs/release-1.2-compare.rst`
-compares releases 1.1 and 1.2. The tags `v1.1` and `v1.2` mark the built
-commits, but tags are not carried with the branch: the commit named here is
-the reference.
+built from 2878aed the same way: its `make signoff` ended in SIGNOFF PASS
+(30 passed) on the third try on the same build, after two sign-off runs
+were killed for memory, and its `--release` run ended in SIGNOFF PASS (30
+passed); setup +0.107 ns, hold +0.0496 ns, 89.26 mW, IR drop 8.05 / 6.05
+mV. Release 1.0 is the fourth layout at 233ba3a, which is not signed off.
+`runs/release-1.2-compare.rst` compares releases 1.1 and 1.2,
+`runs/release-1.3-compare.rst` releases 1.2 and 1.3. The tags `v1.1`,
+`v1.2` and `v1.3` mark the built commits, but tags are not carried with the branch:
+the commit named here is the reference.
 
-Release 1.2 leaves the lanes short of decap: with decap in every free
-site their droop bound is 174 mV against the plan's 120 mV
-(`runs/lane-charge.rst`). The eighth layout, a trial built from 29eca9f,
-spreads the lanes by a density limit over their tiles in a second global
-placement and builds the clock tree from `sg13g2_buf_8` and `sg13g2_buf_4`
-in place of `sg13g2_buf_16`. Its decap budget puts the lanes at 94 mV and
-every region within 120 mV, with 98 of 333 tiles over 120 mV against 151
-of 296 and the worst lane tile at 248 mV against 565 mV. Its power in the
-virus window is 78.64 mW against 89.28 mW, and setup (+0.168 ns) and hold
-(+0.050 ns) are met in every mode and corner (`runs/eighth-route.rst`).
-Its stream to GDS failed on cells against the keep-out. The ninth layout,
-built from 2931f7b with the keep-out's placement blockage 5 um wider, has
-its GDS with the keep-out clear (`runs/ninth-layout.png`,
-`runs/ninth-route.rst`). Its decap budget puts the lanes at 94 mV and
-every region within 120 mV (97 of 334 tiles over 120 mV, worst lane tile
-287 mV), and its `make signoff` ended in SIGNOFF PASS (29 passed), with
-setup +0.022 ns and hold +0.050 ns. Neither layout is a release.
-
-The table gives each target and the run that measured it, on release 1.2
-(the seventh layout).
+The table gives each target and the run that measured it, on release 1.3
+(the ninth layout).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, sign-off of release 1.2 |
-| Cells | about 31,000 | 43,623 in synthesis with buffers and ties (35,992 logic cells, 11,997 registers); 55,398 standard cells other than fill and decap on the routed layout, with tree, repair, hold and antenna cells (sign-off's count of placed cells; release 1.1 55,425) | sign-off of release 1.2, `make cell-kinds` |
-| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | met in func, bist and shift at every corner; worst setup +0.174 ns (func and bist, slow corner, lane 0 `select_port_reg` to its baseline ring; release 1.1 +0.107 ns) | sign-off of release 1.2 |
-| Hold | every corner, 0.05 ns uncertainty | met in every mode and corner (worst +0.0501 ns, fast corner, the uplink's reply queue to the scan input of its shift register, func, bist and shift; release 1.1 +0.0496 ns) | sign-off of release 1.2 |
-| Clock insertion and spread | plan: core_clk mean 2.5 ns, maximum 3.0 ns, spread 1.0 ns at the slow corner; adc_clk 2.5 / 3.0 / 0.5 ns; dl_clk 2.0 / 2.5 / 0.3 ns | core_clk 2.247 / 2.592 / 2.869 ns (min / mean / max), spread 0.622 ns: maximum and spread met, mean 0.092 ns over the plan (release 1.1 2.255 / 2.609 / 2.978 ns, 0.722 ns); adc_clk 1.862 / 2.004 / 2.130 ns, 0.268 ns; dl_clk 1.274 / 1.366 / 1.419 ns, 0.145 ns; func at the slow corner, bist the same | `make clock-report` on the sign-off's extraction of release 1.2, `runs/clock-report.txt` |
-| Clock slew | 150 ps at the typical corner | 113.7 ps, no register clock pin over (release 1.1 109.9 ps) | sign-off of release 1.2 |
-| Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist (chains of 3,000, 2,999, 2,999, 2,999 flip-flops) | sign-off of release 1.2, `make scan-shift` |
-| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port skew met in every mode (worst 0.447 ns in shift against 1.2 ns, 0.255 ns in func against 0.5 ns) | sign-off of release 1.2 |
-| Utilization | 53%, square core | 53.7% on the routed layout (cells 1.265 mm2, SRAMs 0.745 mm2) in a 1,935.36 um core; die 2,642 um, 6.98 mm2 against the goal of 6.99 mm2 | sign-off of release 1.2 (placement check) |
-| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 27.4 core cycles from the ADC frame | bench `+test=latency`, sign-off of release 1.2 |
-| Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist, started and read through downlink packets (BIST_STATUS 0xFF01 within 156.2 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` in the sign-off of release 1.2 |
-| BIST power | below the power virus | 78.10 mW in BIST against 89.10 mW in the workload's window (placement estimate of the wires); against an idle window (62.80 mW) the comparison fails as it should | `make bist-power`, `make bist-power-fault` in the sign-off of release 1.2 |
-| Routing | Metal1 to Metal5 | no short, open or rule violation; no antenna net; no signal wire above Metal5 (52,283 routed nets) | sign-off of release 1.2, `make check-top-layer` |
-| Power | the power virus (`+test=workload`) sets the IR load | 89.28 mW at the typical corner in the virus's peak window (825,085 to 846,441 ns of the workload): clock 39.11, sequential 27.75, combinational 7.08, macros 1.41, pads 13.94 mW; leakage 0.101 mW with the decap (release 1.1 89.26 mW) | sign-off of release 1.2, `doc/ir_report.rst` |
-| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 8.84 mV (0.74%) on VDD, 5.85 mV (0.49%) on VSS at the virus window; passes (release 1.1 8.05 / 6.05 mV). Static only: no dynamic IR analysis is run; the decap budget is an estimate | sign-off of release 1.2, `doc/ir_report.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png`, `runs/decap-budget.rst` |
-| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density, with 108,580 decap cells (767 markers of the kit's bond pads, Pad.fR, inside black boxes are noted, not counted); LVS passes | sign-off of release 1.2 |
-| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); control 95% (19 of 20); survivors under Open items | sign-off of release 1.2 |
-| Gate simulation | the bench on the synthesized and the final netlist | passes | sign-off of release 1.2 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off of release 1.2, `make ci` |
+| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, sign-off of release 1.3 |
+| Cells | about 31,000 | 43,623 in synthesis with buffers and ties (35,992 logic cells, 11,997 registers); 56,743 standard cells other than fill and decap on the routed layout, with tree, repair, hold and antenna cells (release 1.2 55,398) | sign-off of release 1.3, `make cell-kinds` |
+| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | met in func, bist and shift at every corner; worst setup +0.022 ns (func and bist, slow corner, lane 1 `select_port_reg` to `stored_baseline[134]` of its baseline ring; release 1.2 +0.174 ns, release 1.1 +0.107 ns) | sign-off of release 1.3 |
+| Hold | every corner, 0.05 ns uncertainty | met in every mode and corner (worst +0.0502 ns, fast corner, func, bist and shift, bank 4's `sram_write_data[6]_reg` to the scan input of `sram_write_data[5]_reg` (a scan chain link); release 1.2 +0.0501 ns) | sign-off of release 1.3 |
+| Clock insertion and spread | plan: core_clk mean 2.5 ns, maximum 3.0 ns, spread 1.0 ns at the slow corner; adc_clk 2.5 / 3.0 / 0.5 ns; dl_clk 2.0 / 2.5 / 0.3 ns | core_clk 2.474 / 2.958 / 3.451 ns (min / mean / max), spread 0.977 ns: spread met, mean 0.458 ns and maximum 0.451 ns over the plan (release 1.2 2.247 / 2.592 / 2.869 ns, 0.622 ns); adc_clk 2.558 / 2.799 / 2.934 ns, 0.376 ns: mean 0.299 ns over; dl_clk 1.383 / 1.475 / 1.532 ns, 0.149 ns, met; func at the slow corner, bist the same | `make clock-report` on the sign-off's extraction of release 1.3, `runs/clock-report.txt` |
+| Clock slew | 150 ps at the typical corner | 134.2 ps, no register clock pin over (release 1.2 113.7 ps) | sign-off of release 1.3 |
+| Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist (chains of 3,000, 2,999, 2,999, 2,999 flip-flops) | sign-off of release 1.3, `make scan-shift` |
+| Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port skew met in every mode (worst 0.488 ns in shift against 1.2 ns, 0.249 ns in func against 0.5 ns) | sign-off of release 1.3 |
+| Utilization | 53%, square core | 53.6% on the routed layout (cells 1.262 mm2, SRAMs 0.745 mm2) in a 1,935.36 um core; die 2,642 um, 6.98 mm2 against the goal of 6.99 mm2 | sign-off of release 1.3 (placement check) |
+| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest | 7 cycles worst by the budget in the plan; RTL assertion holds in every run; 27.4 core cycles from the ADC frame | bench `+test=latency`, sign-off of release 1.3 |
+| Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist, started and read through downlink packets (BIST_STATUS 0xFF01 within 156.2 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` in the sign-off of release 1.3 |
+| BIST power | below the power virus | 66.80 mW in BIST against 78.70 mW in the workload's window (placement estimate of the wires); against an idle window (51.40 mW) the comparison fails as it should | `make bist-power`, `make bist-power-fault` in the sign-off of release 1.3 |
+| Routing | Metal1 to Metal5 | no short, open or rule violation; no antenna net; no signal wire above Metal5 (53,442 routed nets) | sign-off of release 1.3, `make check-top-layer` |
+| Power | the power virus (`+test=workload`) sets the IR load | 78.69 mW at the typical corner in the virus's peak window (825,085 to 846,441 ns of the workload): clock 27.72, sequential 27.67, combinational 7.93, macros 1.41, pads 13.95 mW; leakage 0.100 mW with the decap (release 1.2 89.28 mW, clock 39.11 mW) | sign-off of release 1.3, `doc/ir_report.rst` |
+| IR drop | 2% at 1.25 times power-virus power (1.6% at the virus power) | 7.74 mV (0.65%) on VDD, 5.17 mV (0.43%) on VSS at the virus window; passes (release 1.2 8.84 / 5.85 mV). Static only: no dynamic IR analysis is run; the decap budget is an estimate | sign-off of release 1.3, `doc/ir_report.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png`, `runs/release-1.3-compare.rst` |
+| GDS | seal ring and fill, DRC and LVS clean | DRC passes, main and extra rules and density, with 108,933 decap cells (767 markers of the kit's bond pads, Pad.fR, inside black boxes are noted, not counted); LVS passes | sign-off of release 1.3 |
+| Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30); control 95% (19 of 20); survivors under Open items | sign-off of release 1.3 |
+| Gate simulation | the bench on the synthesized and the final netlist | passes | sign-off of release 1.3 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | sign-off of release 1.3, `make ci` |
 
 ## RTL freeze
 
@@ -120,45 +120,47 @@ signal routing.
 ## Open items
 
 - `signoff/pending` is empty; nothing of the sign-off is open.
-- Release 1.3 is not built. The eighth layout's flow (29eca9f) failed at
-  the stream. The ninth (2931f7b) was routed and streamed in a clone of
-  its own; `make signoff` on that build ended in SIGNOFF PASS (29 passed,
-  DRC and LVS among them) with every own check and fault case as
-  intended, and `runs/signoff.csv` was recorded from it
-  (`runs/ninth-route.rst`). The lanes' decap and the tiles over 120 mV are
-  met by the decap budget, which is an estimate from a charge bound with no
-  dynamic IR analysis.
-- The ninth layout's worst setup, +0.022 ns, is below release 1.1's
-  +0.107 ns. The spread lanes lengthen lane 1's `select_port_reg` net,
-  which fans out to its whole baseline ring, and the wider keep-out
-  blockage moved lane 1's cells enough that global route read -0.254 ns
-  there (the eighth layout -0.010 ns on the BIST's expected word). The
-  four repair rounds did not gain setup beyond +0.022 ns.
-- On the eighth layout the smaller tree buffers miss the plan's insertion
-  targets at the slow corner: core_clk 2.983 ns mean and 3.525 ns maximum,
-  adc_clk 2.965 ns and 3.069 ns, against 2.5 and 3.0 ns (spreads 0.967 and
-  0.356 ns are met). The sign-off's clock and port skew checks pass.
-  With `sg13g2_buf_16` between the levels and `sg13g2_buf_4` leaves, a
-  tree stage on the same placement put core_clk's gated mean at 2.602 ns
-  against 2.788 ns, at an unmeasured cost in clock power
-  (`runs/eighth-route.rst`).
-- Clock slew is met with 36 ps to spare (113.7 ps against 150 ps) on
-  release 1.2 (109.9 ps on release 1.1) by two measures: clock-gate clusters cut at 200 um as well
-  as at eight registers, and a last repair round on the routed design
+- Release 1.3 meets the plan's 120 mV decap budget in the lanes and every
+  region only by the decap budget, an estimate from a charge bound with no
+  dynamic IR analysis; 97 of the 334 tiles that draw charge, 50 of them lane
+  tiles, are still over 120 mV on their own, the worst a lane tile at 287
+  mV, and rely on the decap of the tiles beside them.
+- Release 1.3's worst setup, +0.022 ns, is below release 1.1's +0.107 ns
+  (release 1.2 +0.174 ns). What the spreading cost: lane 1's
+  `select_port_reg` fans out to the whole of its baseline ring, and with the
+  lanes spread over more tiles that net is longer; the wider keep-out
+  blockage moved lane 1's cells enough that global route read -0.254 ns on
+  that path (the eighth layout -0.010 ns on the BIST's expected word to bank
+  5, at +0.168 ns after routing). Detailed routing started from -0.254 ns
+  with 11 gcells of overflow, short of the +0.15 ns and no overflow that it
+  was to wait for, since the repair rounds after routing had closed such
+  gaps on the sixth and seventh layouts; routing ended with no violation,
+  and the four repair rounds left setup at +0.022 ns. No further attempt
+  to regain the margin (a copy of the select per ring, or a tighter density
+  limit around the select's driver) was built.
+- The tree of `sg13g2_buf_8` with `sg13g2_buf_4` leaves misses the plan's
+  insertion targets at the slow corner on release 1.3: core_clk 2.958 ns
+  mean and 3.451 ns maximum against 2.5 and 3.0 ns, adc_clk 2.799 ns mean
+  against 2.5 ns (its maximum, 2.934 ns, and both spreads, 0.977 and 0.376
+  ns, are met; dl_clk meets all three). Release 1.2, with `sg13g2_buf_16`
+  throughout, met the maximum and spread and missed the mean by 0.092 ns.
+  The sign-off's clocks and port skew checks pass. With `sg13g2_buf_16`
+  between the levels and `sg13g2_buf_4` leaves, a tree stage on the same
+  placement put core_clk's gated mean at 2.602 ns against 2.788 ns, at an
+  unmeasured cost in clock power (`runs/eighth-route.rst`); it was not
+  built into a layout. No trunk from the north pad to the core centre was
+  built; the fit of the wire estimate gives Metal2 to Metal5 the same
+  resistance, so clock wires on the upper layers were not pursued.
+- Clock slew is met with 15.8 ps to spare on release 1.3 (134.2 ps against
+  150 ps; release 1.2 113.7 ps), with the smaller tree buffers, by two
+  measures: clock-gate clusters cut at 200 um as well as at eight
+  registers, and a last repair round on the routed design
   (`flow/eco_clock.tcl`) that splits any clock net with a register clock
   pin over 135 ps at the typical corner. On the sixth layout that round
   split one net of the tree builder, whose buffer stood 450 to 700 um from
   its sinks. The tree stage now moves such buffers among their sinks
-  (`runs/tree-placement.rst`), and on the seventh layout (release 1.2) the
-  round split nothing. No clock net was split in the tree stage to gain
-  more margin.
-- core_clk's insertion at the slow corner meets the plan's maximum and
-  spread on release 1.2 (2.869 ns against 3.0 ns, 0.622 ns against 1.0 ns)
-  and misses its mean by 0.092 ns (2.592 ns against 2.5 ns; release 1.1
-  2.609 ns). No trunk from the north pad
-  to the core centre was built; the fit of the wire estimate gives Metal2
-  to Metal5 the same resistance, so clock wires on the upper layers were
-  not pursued.
+  (`runs/tree-placement.rst`), and on releases 1.2 and 1.3 the round split
+  nothing (release 1.3: worst 134.2 ps, 0 of 12,005 pins over 135 ps).
 - The global route of the sixth layout read -0.082 ns on the calibrated
   estimate (6 endpoints), short of the +0.15 ns that detailed routing was to
   wait for; detailed routing was started from it, as the fifth layout's
@@ -168,30 +170,32 @@ signal routing.
   overflow on Metal5 at channel mouths; detailed routing was started from
   it, resolved both gcells with no violation, and the repair rounds ended
   at +0.174 ns setup and +0.050 ns hold on the flow's extraction.
-- Decap (seventh layout on): 3.69 nF in every free site, placed after the
-  last repair round. Its budget (`runs/decap-budget.rst`) is an estimate
-  that takes a whole core cycle's charge from the local capacitance alone
-  and bounds the droop at 102 mV over the core against a target of 120 mV;
-  the lanes' own tiles hold 1.15 of the 1.72 nF they need and rely on the
-  decap beside them. No dynamic IR analysis is run, and the sign-off judges
+- Decap (seventh layout on): every free site after the last repair round,
+  3.69 nF on release 1.2 and 3.64 nF on release 1.3. Its budget
+  (`runs/decap-budget.rst`, `runs/release-1.3-compare.rst`) is an estimate
+  that takes a whole core cycle's charge from the local capacitance alone;
+  on release 1.3 it bounds the droop at 87.6 mV over the core, 93.8 mV in
+  the lanes, 63.5 mV in merge and banks and 95.0 mV in the rest, against a
+  target of 120 mV. No dynamic IR analysis is run, and the sign-off judges
   static drop only. The SRAMs' internal capacitance is not counted. What
   the decap cost, release 1.1 against 1.2: no setup or hold margin (decap
   goes in after the last repair round and is no timed cell, so timing is
-  that of the rounds), leakage 0.019 to 0.101 mW at the typical corner, and the static
-  drop on VDD rose from 8.05 to 8.84 mV; the tree stage changed in the same
-  release, so the rise is not separated between the two.
-- Setup after routing is +0.174 ns at the slow corner and hold +0.0501 ns
-  at the fast corner on release 1.2, thin margins. The worst setup path
-  runs in lane 0 from `select_port_reg` to its baseline ring
-  (`stored_baseline[140]_reg`); the worst hold path from the uplink's reply
-  queue (`entry[18]_reg`) to the scan input of `shift[38]_reg`.
+  that of the rounds), leakage 0.019 to 0.101 mW at the typical corner, and
+  the static drop on VDD rose from 8.05 to 8.84 mV; the tree stage changed
+  in the same release, so the rise is not separated between the two.
+- Setup after routing is +0.022 ns at the slow corner and hold +0.0502 ns
+  at the fast corner on release 1.3, thin margins. The worst setup path
+  runs in lane 1 from `select_port_reg` to its baseline ring
+  (`stored_baseline[134]_reg` of ring 1); the worst hold path is a scan
+  link in bank 4, `sram_write_data[6]_reg` to the scan input of
+  `sram_write_data[5]_reg`.
 - The stage that estimates wires was calibrated on the third layout only.
 - Cells whose wells reach into the keep-out: the rows end at its edge, and
   the cells' wells and implants reach 0.24 um past their outlines. The
   finish stage leaves the last micron without fill cells; a logic cell
   there is reported but not moved.
-- Mutants: the sign-off of release 1.2 and the release and recording runs
-  of release 1.1 caught 26 of the 30 drawn mutants, the 26 that the check
+- Mutants: the sign-offs of releases 1.3 and 1.2 and the release and
+  recording runs of release 1.1 caught 26 of the 30 drawn mutants, the 26 that the check
   asks, with the four survivors below, and 19 of 20 in the control draw
   (first seen with `signoff run --only mutants` at 3fd4444). Until then `scan_en` stuck at
   its pad survived: in the RTL it reaches only the clock gates' test
@@ -216,10 +220,10 @@ signal routing.
   copy of a remembered fine time survives (overwritten by the divider's
   result six cycles later, before the channel's next sample). The downlink
   capture register without reset is caught by `+test=scan`. The bench's
-  runs took 25.8 s together in the sign-off of release 1.2 and 20.9 and
-  23.3 s in the release and recording runs of release 1.1, each beside
-  other sign-off runs, under the 40 s that keeps gate simulation and
-  mutants short; no run was timed on an otherwise idle machine. The wrap
+  runs took 22.6 s together on an otherwise idle machine (release 1.3's
+  build, `signoff run --only bench`, `runs/releases.rst`), 22.0 s in the
+  sign-off run of release 1.3's `make signoff` and 25.8 s in that of
+  release 1.2, under the 40 s that keeps gate simulation and mutants short. The wrap
   runs are not part of that bench.
 - Bench runs across the wraps. Times wrap after 2^23 periods (1.68 s) and
   the 32-bit sample counters after 2^29 frames, beyond any run of the
