@@ -354,6 +354,16 @@ the original's state; the sign-off's equivalence check proves the copies as
 cloned registers. The RTL is unchanged, and the worst-path report of release
 1.3 is the reason (run record ``runs/cause-study.rst``).
 
+The BIST's next address and data are computed once and registered by each
+pair in its own channel, so copies of the element register do nothing for
+them: the logic between it and the pair registers is what runs far. The
+placer put the BIST's state at the column's north-west corner, about 1.5 mm
+from pair 0's channel. After global placement the registers that feed the
+pair registers are held beside the column's edge, 60 um out, at the mean
+height of the four pair channels, for the lane density pass, and freed
+after it (``flow/place.tcl``), so that the farthest pair channel is about
+1.0 mm from the state (run record ``runs/sixteenth-route.rst``).
+
 The south-east corner of the core, 300 um square, holds no cells, no routing
 and no grid below TopMetal2. It is kept for the process monitor of the analog
 group.
@@ -550,6 +560,21 @@ sink, one buffer deeper than a free leaf, so after the tree buffers ahead of
 each free branch's root bring its registers' mean arrival to that of the
 gated registers, and buffers ahead of each clock multiplexer's test input
 bring the ADC and downlink trees to core_clk's mean in test mode.
+
+Three rules of the tree stage came from the thirteenth layout (run record
+``runs/sixteenth-route.rst``). The SRAMs hang on the gates' branch without a
+gate behind them and so arrive earliest; a chain of ``sg13g2_buf_4`` ahead
+of each SRAM's clock pin brings it to no more than 0.35 ns before the gated
+registers' mean at the balance step, since four SRAMs set core_clk's spread
+to 1.037 ns on that layout and the SRAM read paths had 1.3 ns of setup to
+spare. A clock-gate leaf whose placement-estimate slew at the slow corner
+is over 0.185 ns at any of its sinks takes a ``sg13g2_buf_8`` in place of
+its ``sg13g2_buf_4``, before the branches are balanced: that estimate
+ranked the one net that the fourth repair round had to split second of
+1,417, where the cluster's span did not rank it. The tree builder adds no
+dummy loads (``-dont_use_dummy_load``): the 692 that it added on the
+thirteenth layout's placement drove nothing and cost 4.13 mW of the virus's
+clock power at the global route.
 
 The targets at the slow corner, on the sign-off's extraction of the routed
 design and measured by ``make clock-report``, are:

@@ -78,7 +78,11 @@ if {[llength $test_inputs] != 2} {
 
 # Liberty's fanout limit of 8 holds on clock nets too, so a leaf cluster
 # takes at most eight sinks.
-clock_tree_synthesis \
+set dummy_load_option {}
+if {!$settings(cts_dummy_loads)} {
+  set dummy_load_option -dont_use_dummy_load
+}
+clock_tree_synthesis {*}$dummy_load_option \
   -clk_nets $settings(cts_root_nets) \
   -root_buf $settings(cts_root_buffer) \
   -buf_list $settings(cts_buffers) \

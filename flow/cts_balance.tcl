@@ -117,6 +117,48 @@ set balance_file [open $report_dir/cts_balance.txt w]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
+# leaf buffers of the clock gates against the clock slew
+
+# The leaf buffer behind a clock gate drives a cluster of at most eight
+# registers within 200 um in x and in y, but the wire among them can still be
+# long: on the thirteenth layout bank 7's lost counter, a cluster of 178 by
+# 170 um, took 558 um of wire and 142 ps of slew at the typical corner after
+# routing, and the fourth repair round had to split it. The placement
+# estimate ranks these nets well (that net second of 1,417), so every leaf
+# buffer whose estimated slew at the slow corner exceeds gate_leaf_slew at
+# any of its sinks takes the larger buffer, before the branches are balanced.
+set wide_leaf [[ord::get_db] findMaster $settings(gate_wide_leaf_buffer)]
+set wide_leaves 0
+set leaf_count 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_gate_* [$inst getName]]} {
+    continue
+  }
+  incr leaf_count
+  set worst 0.0
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set slew [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max]
+    if {![string is double -strict $slew]} {
+      utl::error FLW 146 "no slew at [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set worst [expr {max($worst, $slew)}]
+  }
+  if {$worst > $settings(gate_leaf_slew)} {
+    $inst swapMaster $wide_leaf
+    incr wide_leaves
+    puts $balance_file [format "leaf      %-40s %.3f ns  %s" [$inst getName] $worst $settings(gate_wide_leaf_buffer)]
+  }
+}
+if {$leaf_count == 0} {
+  utl::error FLW 147 "no clock-gate leaf buffers"
+}
+utl::info FLW 148 "$wide_leaves of $leaf_count clock-gate leaf buffers over $settings(gate_leaf_slew) ns of estimated slew take $settings(gate_wide_leaf_buffer)"
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 # free branches against the gated registers of their tree
 set balance_root(core_clk) [[$pad_buffer findITerm X] getNet]
 set balance_root(adc_clk) [[$mux_buffer(u_core.u_reset_ctrl.u_adc_clock_mux.u_cell) findITerm X] getNet]
@@ -140,6 +182,7 @@ foreach clock {core_clk adc_clk dl_clk} {
     utl::error FLW 92 "$clock: [llength $gated] gated registers and [expr {[llength $branches] / 2}] free branches at its root"
   }
   set ::balance_target [balance_mean $gated $clock]
+  set balance_gated_mean($clock) $::balance_target
   foreach {pin free} $branches {
     set ::balance_free $free
     set ::balance_clock $clock
@@ -151,6 +194,30 @@ foreach clock {core_clk adc_clk dl_clk} {
     puts $balance_file $line
     utl::info FLW 93 $line
   }
+}
+
+# SRAMs against the gated registers
+
+# The tree builder counts an SRAM's clock pin as a sink of the gates'
+# branch, without a gate behind it, so the SRAMs arrive earliest. On the
+# thirteenth layout four of them at 1.73 to 1.83 ns set core_clk's spread to
+# 1.037 ns against the plan's 1.0 ns, the next sink being at 1.87 ns. A chain
+# ahead of an SRAM's clock pin brings it to no more than sram_clock_lead
+# before the gated mean.
+set sram_target [expr {$balance_gated_mean(core_clk) - $settings(sram_clock_lead)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set ::balance_sram_pin [$inst findITerm A_CLK]
+  set ::balance_sram_target $sram_target
+  set before [balance_arrival $::balance_sram_pin core_clk]
+  lassign [balance_chain $::balance_sram_pin balance_sram_[regsub -all {[^0-9]} [$inst getName] {}] \
+    {sta::worst_slack_cmd max; expr {$::balance_sram_target - [balance_arrival $::balance_sram_pin core_clk]}}] count gap
+  set line [format "core_clk  %-40s %.3f ns -> %.3f ns  target %.3f ns  %d buffers" \
+    [$inst getName] $before [expr {$sram_target - $gap}] $sram_target $count]
+  puts $balance_file $line
+  utl::info FLW 145 $line
 }
 
 # In test mode the muxes pass core_clk: each mux's test input is delayed so

@@ -20,6 +20,80 @@ set_dont_use $settings(repair_dont_use)
 # 0.19). repair_design follows the placement.
 global_placement -timing_driven -density $settings(place_density) -keep_resize_below_overflow 0
 
+# BIST state beside the column's middle
+
+# The BIST computes each access's address and data once and each pair of
+# banks registers them in its own channel. The placer put that state (the
+# march element, the address counter) at the column's north-west corner,
+# beside pair 3, so the next address ran up to 1.6 mm to pair 0's channel:
+# on the fourteenth to sixteenth layouts element[1] to pair 0's and 1's
+# address and data registers read -0.03 to -0.08 ns at the global route,
+# through 20 gates and 2.3 ns of buffered wire. The registers that feed the
+# pair registers are held beside the column's edge, at the mean height of
+# the four pair channels, for the placement pass that follows, so that the
+# logic between them settles there too; they are free again afterwards.
+set pair_pins {}
+set pair_names [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[tcl::mathfunc::max 0 {*}[lmap pattern [regexp -all -inline {\S+} $settings(bist_pair_registers)] {string match $pattern $name}]]} {
+    lappend pair_pins [get_pins [$inst getName]/D]
+    dict set pair_names [$inst getName] 1
+  }
+}
+if {[llength $pair_pins] == 0} {
+  utl::error FLW 152 "no BIST pair registers match $settings(bist_pair_registers)"
+}
+set state {}
+foreach cell [get_fanin -to $pair_pins -startpoints_only -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isSequential] && ![dict exists $pair_names [$inst getName]]} {
+    lappend state $inst
+  }
+}
+if {[llength $state] == 0} {
+  utl::error FLW 153 "no registers feed the BIST pair registers"
+}
+set dbu [$block getDbUnitsPerMicron]
+set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} \
+  [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]]
+if {[llength $srams] != 8} {
+  utl::error FLW 154 "[llength $srams] SRAMs, expected 8"
+}
+set channel_sum 0
+for {set pair 0} {$pair < 4} {incr pair} {
+  set channel_sum [expr {$channel_sum + [[[lindex $srams [expr {2 * $pair}]] getBBox] yMax] \
+    + [[[lindex $srams [expr {2 * $pair + 1}]] getBBox] yMin]}]
+}
+set anchor_y [expr {$channel_sum / 8}]
+set column_x1 [[[lindex $srams 0] getBBox] xMin]
+set column_x2 [[[lindex $srams 0] getBBox] xMax]
+set state_x [expr {[tcl::mathop::+ {*}[lmap inst $state {lindex [$inst getLocation] 0}]] / [llength $state]}]
+set state_y [expr {[tcl::mathop::+ {*}[lmap inst $state {lindex [$inst getLocation] 1}]] / [llength $state]}]
+# the column's side where the placer put the state
+set offset [expr {round($settings(bist_anchor_offset) * $dbu)}]
+if {$state_x < ($column_x1 + $column_x2) / 2} {
+  set anchor_x [expr {$column_x1 - $offset}]
+} else {
+  set anchor_x [expr {$column_x2 + $offset}]
+}
+# rows of two registers, centred on the anchor
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set width [tcl::mathfunc::max {*}[lmap inst $state {[$inst getMaster] getWidth}]]
+set rows [expr {([llength $state] + 1) / 2}]
+set index 0
+foreach inst $state {
+  set x [expr {$anchor_x + ($index % 2 == 0 ? -$width : 0)}]
+  set y [expr {$anchor_y + ($index / 2 - $rows / 2) * $row_height}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+  incr index
+}
+utl::info FLW 155 [format "%d BIST state registers held at (%.1f, %.1f) um, placed at (%.1f, %.1f) um" \
+  [llength $state] [expr {double($anchor_x) / $dbu}] [expr {double($anchor_y) / $dbu}] \
+  [expr {double($state_x) / $dbu}] [expr {double($state_y) / $dbu}]]
+
 # lane density
 
 # At the place density the lanes filled their tiles to 63% once routed, and
@@ -93,6 +167,9 @@ for {set pass 1} {$pass <= $settings(lane_passes)} {incr pass} {
   }
   utl::info FLW 136 "lane density pass $pass: $added tiles limited, [dict size $limited] in all"
   global_placement -skip_initial_place -timing_driven -density $settings(place_density) -keep_resize_below_overflow 0
+}
+foreach inst $state {
+  $inst setPlacementStatus PLACED
 }
 
 # The channel density limits serve global placement only, and the detailed

@@ -347,3 +347,51 @@ total.
      - 0
      -
      -
+   * - ``sixteenth-route``: sixteenth layout, gate leaves by estimated slew (23 ``sg13g2_buf_8``) and SRAM clock chains, from the thirteenth's placement
+     - 722f9c4 with the changes of its section (not committed as such)
+     - ``6_0_global``, gate failed
+     - +0.043 ns on the refitted estimate
+     - -0.148 ns before the rounds after routing
+     - 0
+     -
+     - 31.23 mW of clock power at the global route
+   * - ``sixteenth-route``: seventeenth layout, the sixteenth without dummy loads
+     - 722f9c4 with the changes of its section (not committed as such)
+     - ``6_0_global``, gate failed
+     - -0.038 ns on the refitted estimate
+     - -0.148 ns before the rounds after routing
+     - 0
+     -
+     - 27.10 mW of clock power at the global route
+   * - ``sixteenth-route``: nineteenth layout, BIST state held beside the column's middle, new placement
+     - 722f9c4 with the changes of its section (not committed as such)
+     - ``6_0_global``, gate failed on overflow
+     - +0.153 ns on the refitted estimate
+     - -0.231 ns before the rounds after routing
+     - 4
+     -
+     -
+   * - ``sixteenth-route``: twentieth layout, the nineteenth with channel-register copies
+     - 722f9c4 with the changes of its section (not committed as such)
+     - ``6_0_global``, gate failed
+     - -0.135 ns on the refitted estimate
+     - -0.318 ns before the rounds after routing
+     - 3
+     -
+     -
+   * - ``sixteenth-route``: nineteenth layout's global route with 60 congestion iterations
+     - 722f9c4 with the changes of its section (not committed as such)
+     - ``6_0_global``, gate failed
+     - -0.245 ns on the refitted estimate
+     - -0.471 ns before the rounds after routing
+     - 4
+     -
+     -
+   * - ``sixteenth-route``: nineteenth layout's global route with Metal3 0.45 and Metal5 0.10; gate passed, detailed routing started
+     - the commit of this record's flow
+     - ``6_0_global``, gate passed
+     - +0.200 ns on the refitted estimate
+     - -0.157 ns before the rounds after routing
+     - 0
+     -
+     -

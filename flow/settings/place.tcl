@@ -38,3 +38,12 @@ set settings(copy_registers) {
 }
 set settings(copy_distance) 100.0
 set settings(copy_span) 300.0
+
+# BIST pair registers, whose feeding registers are held beside the column's
+# middle for the lane density pass, and their distance from the column's edge
+# in um (flow/place.tcl)
+set settings(bist_pair_registers) {
+  u_core.bist_address\[*\]_reg
+  u_core.bist_write_data\[*\]_reg
+}
+set settings(bist_anchor_offset) 60.0

@@ -1,7 +1,11 @@
 # Metal2 carries the pin access and keeps a large derating. Every north-south
 # wire within the column's width runs in the strips beside it, so Metal4 is
-# derated by only 5%.
-set settings(routing_adjustment) {Metal2 0.5 Metal3 0.5 Metal4 0.05 Metal5 0.15}
+# derated by only 5%. The nineteenth layout's global route ended with 4
+# gcells of overflow, one or two over capacity on Metal3 and Metal5 in
+# horizontal gcells at pair channel 2's mouths; 60 congestion iterations in
+# place of 30 left 4 there too (and -0.245 ns), while 0.45 on Metal3 and 0.10
+# on Metal5 left none, at +0.200 ns (run record runs/sixteenth-route.rst).
+set settings(routing_adjustment) {Metal2 0.5 Metal3 0.45 Metal4 0.05 Metal5 0.10}
 # Ten iterations left the tenth layout's global route with 8 gcells of
 # overflow at pair channel 2's east mouth (one or two over a capacity of 20),
 # and the last iterations of a run of 30 cleared them (extra iteration 15,

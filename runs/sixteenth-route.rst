@@ -1,0 +1,204 @@
+Sixteenth to twentieth layouts: the BIST's state, gate leaves, SRAM clocks, dummy loads
+=======================================================================================
+
+The thirteenth layout (``runs/tenth-route.rst``) met setup and most bars of
+release 1.4 and missed three: core_clk's spread (1.037 ns against 1.0 ns,
+the SRAMs of banks 2 to 5 earliest), the fourth repair round's split of one
+clock net (bank 7's lost counter, 142 ps at the typical corner) and the
+worst lane tile of the decap budget (332 mV against 330 mV). The layouts
+below were built with ``make global_route THREADS=8 ROUTE_THREADS=12`` in
+clones of their own, and judged by the route gate
+(``scripts/route_gate.py``) on the refitted estimate. Worst paths were read
+with the flow's own reports and with ``report_checks`` on each
+``6_0_global.odb`` (calibrated global-route estimate, func at the slow
+corner).
+
+What the fourteenth layout lost
+-------------------------------
+
+The fourteenth layout's worst path at the global route, lane 1's
+``shape_channel[0]_reg`` to ``u_cfd.middle_trigger_reg``, read +0.42 ns on
+the thirteenth layout's global route and -0.03 ns on the fourteenth's. Its
+clock term is nearly the same on both (launch 2.56 / 2.51 ns, capture
+2.37 / 2.24 ns, both free registers of the same tree); the data path took
+0.31 ns more, through a different buffering by the global route's repair
+(``_37699_`` and three ``wire`` buffers where the thirteenth had
+``_37673_``, an inverter and a ``rebuffer``), and the capture clock's first
+level took 0.13 ns less wire delay. The SRAM chains and wide gate leaves do
+not touch these registers; the gate's reading moves by that much between
+layouts whose tree changes elsewhere.
+
+Gate leaves by estimated slew
+-----------------------------
+
+The slew of each clock-gate leaf net at the slow corner on the placement
+estimate of the thirteenth layout's ``5_cts.odb`` was read against the
+routed slew at the typical corner before its fourth round
+(``flow/clock_slew.tcl`` at 100 ps, 103 nets over it). The estimate ranks
+the routed nets well: bank 7's lost counter (``clkbuf_gate_232_net``,
+142 ps routed) is second of 1,417 at 0.218 ns, and the next routed nets
+(129, 123, 120 ps) are 8th, 1st and 4th. Cluster span alone does not rank
+them: spans of 388 um routed below 135 ps while that one, 348 um, did not.
+The tree stage now gives ``sg13g2_buf_8`` to every gate leaf whose
+estimated slew is over 0.185 ns (``gate_leaf_slew``), before the branches
+are balanced: 23 of 1,417 on the sixteenth layout, where the fourteenth's
+span rule took 215.
+
+SRAM clock chains
+-----------------
+
+The fourteenth layout's chain ahead of each SRAM's clock pin, to no more
+than 0.35 ns before the gated mean at the balance step, is kept. The SRAM
+read paths have room for it: at the thirteenth layout's global route the
+worst path from an SRAM clock pin had +1.30 ns and the worst path into an
+SRAM input +4.34 ns.
+
+Sixteenth and seventeenth layouts
+---------------------------------
+
+Both start from the thirteenth layout's placement. The sixteenth adds the
+gate leaves by slew and the SRAM chains; the seventeenth adds to that the
+tree builder's ``-dont_use_dummy_load`` (setting ``cts_dummy_loads``). The
+thirteenth layout carried 692 dummy loads (147 ``sg13g2_inv_1``, 157
+``inv_2``, 130 ``inv_4``, 32 ``inv_8``, 36 ``sg13g2_buf_4``, 131 ``buf_8``
+and 59 ``buf_16``), cells that drive nothing and switch every cycle. Clock
+power is ``scripts/clock_power.tcl`` on each ``6_0_global.odb`` with the
+power virus's activity from the thirteenth layout's sign-off run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, global route
+     - Thirteenth
+     - Sixteenth
+     - Seventeenth
+   * - worst setup, refitted estimate
+     - +0.167 ns
+     - +0.043 ns
+     - -0.038 ns
+   * - worst path
+     - lane 0 divider
+     - ``u_bist.element[1]`` to ``bist_address[3]``
+     - ``u_bist.element[1]`` to ``bist_write_data[0]``
+   * - worst hold, func / shift, before the rounds after routing
+     - -0.181 / -0.245 ns
+     - -0.148 / -0.148 ns
+     - -0.148 / -0.165 ns
+   * - overflow
+     - 0
+     - 0
+     - 0
+   * - dummy loads
+     - 692
+     - 692
+     - 0
+   * - clock power / total, virus activity
+     -
+     - 31.23 / 82.92 mW
+     - 27.10 / 78.81 mW
+
+The gate held both back. Without the dummy loads the clock network drew
+4.13 mW less, on 164.5 against 158.2 pF of clock nets, and the balance step
+read the gated means nearly unchanged (core_clk 2.172 and 2.159 ns).
+
+The BIST's state
+----------------
+
+The worst class on the fifteenth to seventeenth layouts is the BIST's next
+address and data: the BIST computes them once, through about 20 gates from
+the march element and the address counter, and each pair of banks
+registers them in its own channel (the RTL keeps a copy of the access
+registers for each pair). The placer put the BIST's state at the column's
+north-west corner, beside pair 3 (its registers' centroid at 916, 1767 um),
+so the way to pair 0's channel was about 1.5 mm: on the sixteenth layout
+``element[1]`` to ``bist_address[3]`` took 3.3 ns of logic and 2.3 ns of
+buffered wire. The placement now holds the registers that feed the pair
+registers (20 of them: the element, address counter, data bits and the
+march's state) beside the column's edge at the mean height of the four pair
+channels (878, 1178 um) for the lane density pass, and frees them after it,
+so that the logic between them settles there too. The farthest pair channel
+is then about 1.0 mm away.
+
+Nineteenth and twentieth layouts
+--------------------------------
+
+Both rerun the placement from release 1.3's floorplan with the BIST's state
+held (the placement's log: ``20 BIST state registers held at (877.9,
+1178.0) um, placed at (894.6, 1900.9) um``), and build the tree with the
+gate leaves by slew, the SRAM chains and no dummy loads. The twentieth adds
+the fifteenth's copies of the lanes' ``select_channel`` and
+``shape_channel`` registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, global route
+     - Nineteenth
+     - Twentieth
+   * - worst setup, refitted estimate
+     - +0.153 ns
+     - -0.135 ns
+   * - worst path
+     - ``u_bist.element[1]`` to ``bist_write_data[1]`` (launch 2.82 ns,
+       capture 1.69 ns)
+     - lane 0's ``divisor[2]`` to ``doubled[19]`` (launch 2.94 ns, capture
+       2.01 ns)
+   * - worst hold, func / shift, before the rounds after routing
+     - -0.231 / -0.231 ns
+     - -0.318 / -0.318 ns
+   * - overflow
+     - 4 (pair channel 2's mouths, Metal3 and Metal5, horizontal)
+     - 3
+   * - gate leaves with ``sg13g2_buf_8``
+     - 22 of 1,405
+     -
+
+The gate held both back. On the nineteenth the BIST path is now within the
+setup floor, and its clock term (1.13 ns between the free element register
+and the gated pair register) is most of what is left of it. On the
+twentieth both registers of the worst path are free registers of lane 0's
+divider; the launch reaches them through two buffer copies that the
+channel step made for sinks in pair channels 2 and 3 (0.33 and 0.62 ns).
+The nineteenth's overflow is one or two over capacity in six gcells at the
+west and east mouths of pair channel 2, where the tenth layout's overflow
+also stood.
+
+Nineteenth layout's global route again
+--------------------------------------
+
+Two global routes ran from the nineteenth layout's ``5_cts.odb``: one with
+60 congestion iterations in place of 30, and one with the global router's
+adjustment on Metal3 lowered from 0.5 to 0.45 and on Metal5 from 0.15 to
+0.10, which gives the router 10% more Metal3 and 6% more Metal5 where the
+overflow stood.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, global route
+     - 30 iterations (nineteenth)
+     - 60 iterations
+     - Metal3 0.45, Metal5 0.10
+   * - worst setup, refitted estimate
+     - +0.153 ns
+     - -0.245 ns
+     - +0.200 ns
+   * - worst hold, func / shift, before the rounds after routing
+     - -0.231 / -0.231 ns
+     - -0.471 / -0.471 ns
+     - -0.157 / -0.176 ns
+   * - overflow
+     - 4
+     - 4
+     - 0
+
+The lowered adjustments passed the gate, and detailed routing started from
+it::
+
+    route-gate PASS  setup +0.200 ns against +0.107 ns, overflow 0
+
+Its worst endpoint at the global route is the merge's ``release_time[22]``
+from lane array ``pair_time[1]``, at +0.200 ns; the BIST class is above it.
+The flow now carries the lowered adjustments (``flow/settings/route.tcl``),
+with the placement's BIST hold, the gate leaves by slew, the SRAM chains and
+no dummy loads; this layout, built in its clone, is that flow's.

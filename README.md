@@ -142,9 +142,20 @@ signal routing.
   net) and the worst lane tile of the decap budget (332 mV against 330
   mV); the fourteenth and fifteenth, which address those, stopped at the
   route gate on the BIST's far address and data paths (-0.030 and -0.080 ns).
-  The committed flow is the thirteenth layout's. Release 1.3 stays the
-  release until release 1.4 is built, and `runs/signoff.csv` holds its
-  figures.
+  The sixteenth to nineteenth layouts (`runs/sixteenth-route.rst`) hold the
+  BIST's state beside the column's middle during placement, give a
+  `sg13g2_buf_8` to the 22 or 23 gate leaves whose estimated slew is
+  highest, delay the earliest SRAMs' clocks, build the tree without dummy
+  loads (4.13 mW less clock power at the global route) and lower the global
+  router's adjustment on Metal3 and Metal5. The nineteenth layout passed the
+  route gate at +0.200 ns with no overflow and is the committed flow's; its
+  detailed route and sign-off in its clone were still running when this
+  was written, so whether it meets core_clk's spread, the fourth round's
+  rule and the worst lane tile is not known here. The twentieth (channel
+  register copies as well) stopped at the gate at -0.135 ns on lane 0's
+  divider, whose launch clock runs through buffer copies for two pair
+  channels. Release 1.3 stays the release until release 1.4 is built, and
+  `runs/signoff.csv` holds its figures.
 - The tree of `sg13g2_buf_8` with `sg13g2_buf_4` leaves misses the plan's
   insertion targets at the slow corner on release 1.3: core_clk 2.958 ns
   mean and 3.451 ns maximum against 2.5 and 3.0 ns, adc_clk 2.799 ns mean
