@@ -388,10 +388,18 @@ total.
      -
      -
    * - ``sixteenth-route``: nineteenth layout's global route with Metal3 0.45 and Metal5 0.10; gate passed, detailed routing started
-     - the commit of this record's flow
+     - abdadf6
      - ``6_0_global``, gate passed
      - +0.200 ns on the refitted estimate
      - -0.157 ns before the rounds after routing
+     - 0
+     -
+     -
+   * - ``sixteenth-route``: twenty-first layout, one chain ahead of an early gate cluster, from the nineteenth's placement
+     - this record's commit with the change of its section (not committed)
+     - ``6_0_global``, gate failed
+     - -0.124 ns on the refitted estimate
+     - -0.454 ns before the rounds after routing
      - 0
      -
      -

@@ -202,3 +202,33 @@ from lane array ``pair_time[1]``, at +0.200 ns; the BIST class is above it.
 The flow now carries the lowered adjustments (``flow/settings/route.tcl``),
 with the placement's BIST hold, the gate leaves by slew, the SRAM chains and
 no dummy loads; this layout, built in its clone, is that flow's.
+
+Twenty-first layout: early gate clusters
+----------------------------------------
+
+The nineteenth layout's flow extraction after its fourth repair round
+(``scripts/clock_report.tcl`` on ``6_4_eco.odb``, func at the slow corner)
+reads core_clk at 1.734 / 2.449 / 2.863 ns, a spread of 1.130 ns: the
+earliest registers are bank 5's gated write-data and head registers, the
+latest lane 1's gated baseline registers. On the placement estimate of its
+``5_cts.odb`` the same clock read 1.660 / 2.218 / 2.463 ns (spread 0.803
+ns): routing moved the late end by 0.40 ns and the early end by 0.07 ns.
+
+The twenty-first layout, from the nineteenth's placement, adds a chain ahead
+of the clock pin of each core_clk gate whose cluster arrives more than 0.55
+ns before the gated mean at the balance step. One cluster was (bank 2's
+``clkbuf_gate_185``, 1.644 ns against a target of 1.684 ns, one buffer), so
+its tree differs from the nineteenth's by one ``sg13g2_buf_4``; its global
+route read -0.124 ns with no overflow, and the gate held it back::
+
+    route-gate FAIL  setup -0.124 ns against +0.107 ns, overflow 0
+
+The worst path is lane 0's ``hit_time[1]`` to ``bank_word[57]``, launched at
+3.21 ns and captured at 1.77 ns. The change is not in the committed flow.
+Two things follow from it. The gate's reading moved by 0.32 ns for one
+buffer, as it moved by 0.31 ns between the thirteenth and fourteenth
+layouts on a path that neither change touched. And the worst paths of the
+twentieth and twenty-first layouts, like the late end of the nineteenth's
+spread, are late lane registers (2.94 and 3.21 ns at the global route), so
+the late end of core_clk's lane trees is the cause to take next, for the
+spread and for the setup margin alike.
