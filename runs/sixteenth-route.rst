@@ -203,6 +203,48 @@ The flow now carries the lowered adjustments (``flow/settings/route.tcl``),
 with the placement's BIST hold, the gate leaves by slew, the SRAM chains and
 no dummy loads; this layout, built in its clone, is that flow's.
 
+Nineteenth layout, routed
+-------------------------
+
+Detailed routing took 590 s and the four repair rounds after it 719, 534,
+356 and 304 s (``ROUTE_THREADS=12``). Setup and hold on the flow's slow and
+fast extractions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - setup before
+     - hold before
+     - setup after
+     - hold after
+   * - first
+     - +0.101 ns
+     - -0.144 ns
+     - +0.148 ns
+     - +0.025 ns
+   * - second
+     - +0.148 ns
+     - -0.133 ns
+     - +0.189 ns
+     - +0.050 ns
+   * - third
+     - +0.189 ns
+     - +0.050 ns
+     - +0.189 ns
+     - +0.050 ns
+   * - fourth (clock slew)
+     - +0.189 ns
+     - +0.050 ns
+     - +0.189 ns
+     - +0.050 ns
+
+The fourth round split nothing: before it the worst register clock pin read
+116.2 ps at the typical corner, none of 12,057 over 135 ps
+(``eco4_before_clock_slew.txt``: ``worst 0.1162 ns, 12057 register clock
+pins, 0 over 0.1350 ns``). Its sign-off run in the clone had not ended when
+this record was written.
+
 Twenty-first layout: early gate clusters
 ----------------------------------------
 
