@@ -403,3 +403,11 @@ total.
      - 0
      -
      -
+   * - ``sixteenth-route``: nineteenth layout routed, ``make signoff`` in its clone and a recording run beside it
+     - abdadf6
+     - GDS, whole sign-off (own checks not read)
+     - +0.1887 ns, extracted
+     - +0.0496 ns
+     - 0
+     - DRC and LVS pass; SIGNOFF PASS, 29 passed
+     - 77.63 mW; core_clk spread 1.130 ns; lanes 92.5 mV, worst lane tile 249 mV; 1,802 hold buffers

@@ -242,8 +242,100 @@ fast extractions:
 The fourth round split nothing: before it the worst register clock pin read
 116.2 ps at the typical corner, none of 12,057 over 135 ps
 (``eco4_before_clock_slew.txt``: ``worst 0.1162 ns, 12057 register clock
-pins, 0 over 0.1350 ns``). Its sign-off run in the clone had not ended when
-this record was written.
+pins, 0 over 0.1350 ns``).
+
+Nineteenth layout, signed off
+-----------------------------
+
+``make signoff`` in its clone (outside the project folder) ran the whole
+sign-off, ``signoff run -j 8``, from 17:43 to 18:47 UTC, and ended in
+SIGNOFF PASS (29 passed; lock, frozen, rebuilt, levels and faults not
+applicable); the project's own checks that follow it in ``make signoff``
+were still running when this record was written, and their result is not
+read here. Beside it a recording run of the eight measuring checks
+(``--record -j 4``) ended in SIGNOFF PARTIAL with those 8 passed, as it
+should, and wrote that clone's ``runs/signoff.csv``, which is not committed.
+``make clock-report``, ``make decap-budget`` and ``make cell-kinds`` ran on
+the build afterwards.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, sign-off extraction
+     - Release 1.3
+     - Thirteenth layout
+     - Nineteenth layout
+     - Bar of release 1.4
+   * - worst setup, slow corner
+     - +0.0216 ns
+     - +0.1621 ns
+     - +0.1887 ns
+     - at least +0.107 ns: met
+   * - worst hold
+     - +0.0502 ns
+     - +0.0508 ns
+     - +0.0496 ns
+     - met
+   * - core_clk min / mean / max, spread
+     - 2.474 / 2.958 / 3.451 ns, 0.977 ns
+     - 1.732 / 2.437 / 2.769 ns, 1.037 ns
+     - 1.734 / 2.449 / 2.863 ns, 1.130 ns
+     - 2.5 / 3.0 / 1.0 ns: spread missed by 0.130 ns
+   * - adc_clk min / mean / max, spread
+     - 2.558 / 2.799 / 2.934 ns, 0.376 ns
+     - 1.768 / 2.026 / 2.124 ns, 0.356 ns
+     - 1.768 / 2.022 / 2.147 ns, 0.379 ns
+     - met
+   * - dl_clk min / mean / max, spread
+     - 1.383 / 1.475 / 1.532 ns, 0.149 ns
+     - 1.262 / 1.272 / 1.286 ns, 0.024 ns
+     - 1.327 / 1.339 / 1.346 ns, 0.019 ns
+     - met
+   * - clock slew, typical corner; fourth round
+     - 134.2 ps; nothing split
+     - 129.4 ps; one net split
+     - 116.2 ps; nothing split
+     - met
+   * - power / clock power in the virus window
+     - 78.69 / 27.72 mW
+     - 81.26 mW /
+     - 77.63 / 26.39 mW
+     - beside release 1.3
+   * - hold buffers
+     - 1,554
+     - 1,253
+     - 1,802
+     - no more than 1,554: missed by 248
+   * - static IR drop, VDD / VSS
+     - 7.74 / 5.17 mV
+     -
+     - 9.49 / 4.80 mV
+     - within the 1.6% limit: met
+   * - decap budget: lanes, tiles over 120 mV, worst lane tile
+     - 93.8 mV, 97 of 334, 287 mV
+     - 98.9 mV, 103 of 335, 332 mV
+     - 92.5 mV, 101 of 333, 249 mV
+     - 120 mV, 110, 330 mV: met
+   * - mutants, control
+     - 26 of 30, 19 of 20
+     -
+     - 26 of 30, 19 of 20
+     - at the bar
+
+Every region's droop bound is within 120 mV on the nineteenth layout
+(merge and banks 67.2, rest 89.3, core 85.9 mV); the lanes' clock charge
+fell from the thirteenth's 97.9 to 80.9 pC per cycle. The VDD drop's worst
+point is core_clk's first tree buffer, ``clkbuf_0_core_clk_pad``, at the
+column's east side beside pair channel 2.
+
+It misses two bars. core_clk's spread is 1.130 ns: the earliest registers
+are bank 5's gated write-data and head registers (1.734 ns), as early as the
+thirteenth layout's SRAMs were, so the SRAM chains moved the minimum by
+nothing, and the latest are lane 1's gated baseline registers (2.863 ns).
+The hold buffers are 1,802, against the thirteenth's 1,253. Counted by where
+each chain of hold buffers ends (a script on each ``final.odb``), 881 end at
+SRAM data inputs against 641 on the thirteenth, the cost of the SRAM chains'
+later clock, and 845 at other cells against 560.
 
 Twenty-first layout: early gate clusters
 ----------------------------------------

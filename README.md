@@ -148,10 +148,15 @@ signal routing.
   highest, delay the earliest SRAMs' clocks, build the tree without dummy
   loads (4.13 mW less clock power at the global route) and lower the global
   router's adjustment on Metal3 and Metal5. The nineteenth layout passed the
-  route gate at +0.200 ns with no overflow and is the committed flow's; its
-  detailed route and sign-off in its clone were still running when this
-  was written, so whether it meets core_clk's spread, the fourth round's
-  rule and the worst lane tile is not known here. The twentieth (channel
+  route gate at +0.200 ns with no overflow and is the committed flow's.
+  Routed and signed off in its clone (SIGNOFF PASS, 29 passed) it meets
+  setup at +0.189 ns, hold, the insertion means and maxima, the clock slew
+  (116.2 ps, nothing split in the fourth round), the decap budget (lanes
+  92.5 mV, 101 tiles over 120 mV, worst lane tile 249 mV) at 77.63 mW with
+  26.39 mW of clock power, and misses core_clk's spread (1.130 ns: bank 5's
+  gated registers at 1.734 ns, lane 1's at 2.863 ns) and the hold buffer
+  count (1,802 against release 1.3's 1,554; the SRAM chains' later clock
+  costs 240 of them at SRAM data inputs). The twentieth (channel
   register copies as well) stopped at the gate at -0.135 ns on lane 0's
   divider, whose launch clock runs through buffer copies for two pair
   channels. Release 1.3 stays the release until release 1.4 is built, and
