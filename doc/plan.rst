@@ -575,6 +575,13 @@ ranked the one net that the fourth repair round had to split second of
 dummy loads (``-dont_use_dummy_load``): the 692 that it added on the
 thirteenth layout's placement drove nothing and cost 4.13 mW of the virus's
 clock power at the global route.
+On the nineteenth layout, signed off in its clone, the SRAM chains moved
+core_clk's minimum by nothing, since bank 5's gated registers arrived as
+early (1.734 ns), and their later clock cost 240 hold buffers at SRAM data
+inputs (1,802 in all against release 1.3's 1,554); the spread, 1.130 ns, is
+set by those early clusters and by lane 1's gated registers at 2.863 ns, and
+the late end of the lane trees is the cause to take next. The chains stay in
+the flow until a layout without them is measured.
 
 The targets at the slow corner, on the sign-off's extraction of the routed
 design and measured by ``make clock-report``, are:
