@@ -159,7 +159,9 @@ its entry.
 Configuration used by a channel: ``enable`` and threshold ``thr`` (10 bits) of
 its CHANNEL register, baseline shift ``k`` (BASELINE), constant-fraction
 factor ``F`` and delay ``d`` (CFD), and the freeze limit ``M`` (FREEZE).
-Changes take effect from the next sample processed.
+Changes take effect from the next sample processed. Each sample is processed
+under one configuration: every rule below, ``a[n-1] <= thr`` included, uses
+the settings that the sample takes.
 
 Baseline
 ~~~~~~~~
@@ -195,8 +197,9 @@ Each loaded channel keeps the last four values of ``a`` (``a[n-1]`` to
 
 with ``d`` from 1 to 4 and ``F`` from 0 to 15, so that the fraction is
 ``F / 16``. A crossing occurs at sample ``n`` when ``cfd[n-1] <= 0`` and
-``cfd[n] > 0``. Its coarse time is the time of sample ``n - 1`` and its fine
-time is
+``cfd[n] > 0``. Its coarse time is ``t(n) - 1``, where ``t(n)`` is the time of
+sample ``n``; that is the time of sample ``n - 1`` unless a pause (below) lies
+between the two samples. Its fine time is
 
 ``fine = floor(64 * (-cfd[n-1]) / (cfd[n] - cfd[n-1]))``
 
@@ -206,23 +209,37 @@ loaded, enabled channel, whether or not a hit is open.
 Trigger and hit time
 ~~~~~~~~~~~~~~~~~~~~
 
+A channel's samples pause when an entry of its port holds no frame or
+entries of the port are lost to a full FIFO, for any number of periods. A
+pause lies between samples ``m`` and ``n`` when ``t(n) - t(m)`` is larger than
+``n - m``.
+
 A channel triggers at sample ``n`` when ``a[n] > thr`` and ``a[n-1] <= thr``.
 A trigger while no hit is open opens a hit. The hit's time is taken from a
 crossing as follows, in this order:
 
 1. a crossing at the trigger sample ``n``;
-2. otherwise the later of any crossings at samples ``n - 1`` and ``n - 2``;
-3. otherwise the first crossing at samples ``n + 1`` to ``n + 7``;
-4. otherwise, at sample ``n + 7``, the hit takes coarse time ``t(n) - 1``,
-   fine time 0, and its fallback flag is set.
+2. otherwise the later of any crossings at samples ``n - 1`` and ``n - 2``
+   with no pause between them and sample ``n``;
+3. otherwise the first crossing at a later sample with a time of at most
+   ``t(n) + 7``;
+4. otherwise, at the channel's slot of the first entry with a time of
+   ``t(n) + 7`` or later, the hit takes coarse time ``t(n) - 1``, fine time 0,
+   and its fallback flag is set. Without a pause that entry holds sample
+   ``n + 7``; it can be an empty entry.
+
+A crossing before a pause thus never times a hit after it. Every hit has its
+coarse time ``tc`` by its channel's slot of the first entry with a time of
+``tc + 8`` or later, with ``tc`` between ``t(n) - 3`` and ``t(n) + 6``.
 
 Closing and measurement
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 A hit with coarse time ``tc`` closes when its channel's slot of the first
-entry with a time of ``tc + 16`` or later is processed. Entries follow each
-other period by period, so that is the entry with time ``tc + 16`` unless
-entries were lost to a full FIFO. After such a loss the hits of one bank can
+entry with a time of ``tc + 16`` or later is processed, an empty entry
+included. A hit that takes its fallback time in that slot (entries lost to a
+full FIFO) closes in it. Entries follow each other period by period, so that
+is the entry with time ``tc + 16`` unless entries were lost to a full FIFO. After such a loss the hits of one bank can
 leave out of time order by up to the spacing of the entries that were taken. Its hit word is then passed to the
 channel's bank. Because every hit closes exactly 16 periods after its coarse
 time, each lane passes its hits in time order, and hits of one period in
@@ -381,9 +398,13 @@ Packets
 A start code is recognised only after at least 4 idle symbols, or as the first
 symbols accepted after ``rst_n``. A packet is accepted when its CRC matches. A
 packet with a bad CRC is dropped and CRC_ERRORS increases. A packet whose
-symbols stop arriving (``dl_clk`` stopped) for 64 core cycles, counted from
-its start code on, is dropped and TIMEOUTS increases. A shorter pause is no
-drop. A packet cut short on a running ``dl_clk`` is completed by the idle
+symbols stop arriving (``dl_clk`` stopped) is dropped and TIMEOUTS increases
+when 64 core cycles pass with no symbol, counted from the cycle in which the
+downlink logic takes the last symbol of its start code, or its latest symbol
+after that. A shorter pause is no drop. A symbol reaches the downlink logic
+2 to 4 core cycles (a bound) after the rising edge of ``dl_clk`` that samples
+it, with no further edge of ``dl_clk``, so a packet whose last symbol has been
+sampled is never dropped by a stop of ``dl_clk`` after it. A packet cut short on a running ``dl_clk`` is completed by the idle
 symbols that follow and so fails its CRC. After a drop or a completed packet
 the downlink again waits for 4 idle symbols and a start code.
 
@@ -398,8 +419,7 @@ Execution timing
 The cycles of a packet are counted on ``core_clk`` from cycle 0, in which the
 downlink logic takes the packet's last CRC symbol. Symbols cross into the core
 domain through a synchronizer, so cycle 0 starts 2 to 4 core cycles (a bound)
-after the second rising edge of ``dl_clk`` that follows the edge sampling that
-symbol.
+after the rising edge of ``dl_clk`` that samples that symbol.
 
 .. list-table::
    :header-rows: 1
