@@ -290,7 +290,8 @@ stores.
 
 A head is eligible for release when every lane whose port is out of reset has
 finished the entry with time ``tc + 16``, where ``tc`` is the head's coarse
-time. While the ADC domain is held in reset, every head is eligible once the
+time; the entries that a lane finished before an ADC domain reset count after
+its release. While the ADC domain is held in reset, every head is eligible once the
 lanes have drained. Times are compared modulo 2^23: ``a`` is older than ``b``
 when ``(a - b) mod 2^23 >= 2^22``. Among eligible heads the oldest is sent
 first, and equal times go to the lower bank. A bank whose head register is
