@@ -165,7 +165,7 @@ Data path
      - word and idle scheduler, CRC-16, serializer, reply queue, ``up_clk``
    * - downlink (``troon_dl_rx``, ``troon_downlink``)
      - 1
-     - symbol capture, FIFO, packet parser, CRC-16, time-out
+     - symbol FIFO, packet parser, CRC-16, time-out
    * - registers (``troon_regs``)
      - 1
      - configuration, counters, replies
@@ -247,6 +247,21 @@ merge. The register file, the uplink with its reply queue, the downlink and
 the time base are reset by ``rst_n`` only. Each port FIFO is reset as a whole
 when either of its sides is reset. In test mode every domain's reset comes
 straight from ``rst_n``.
+
+A hold bit clears its logic through the asynchronous set of a synchronizer,
+part way through the core cycle after the bit's edge, and static timing
+follows no path through a clear arc. The logic that keeps running through a
+hold therefore takes the held logic's outputs behind the hold bits
+themselves: the uplink takes ``hit_valid`` and the accepted-sample counters
+take the lanes' counts only while no datapath hold or BIST run is set, and
+the lanes take the port FIFOs' entries only while the ADC hold is clear.
+These gates act at the same edge as the bit, on timed core paths.
+
+The downlink FIFO writes each symbol at the ``dl_clk`` edge that samples it,
+so that a stopped ``dl_clk`` holds back no symbol. Its write side opens two
+edges after ``dl_rst_n`` without a second synchronizer, because the core
+reset is asserted only together with ``dl_rst_n``, so the first symbol
+written is that of the fourth edge after ``rst_n`` rises.
 
 Memories
 --------

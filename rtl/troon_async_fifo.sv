@@ -1,6 +1,7 @@
 module troon_async_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH_LOG2 = 2
+  parameter int DEPTH_LOG2 = 2,
+  parameter bit WRITE_HOLD_SYNC = 1'b1
 ) (
   input  logic             test_mode,
   input  logic             scan_en,
@@ -44,13 +45,19 @@ module troon_async_fifo #(
   logic [DEPTH-1:0]            entry_clk;
 
   // Each side is held while the other side is in reset, so the FIFO empties as a whole.
-  troon_reset_sync u_write_reset (
-    .clk      (wr_clk),
-    .rst_n    (rd_rst_n),
-    .hold_n   (wr_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(write_rst_n)
-  );
+  // A write side whose reset is asserted with the read side's every time can leave
+  // the second synchronizer out, which opens it two write edges earlier.
+  if (WRITE_HOLD_SYNC) begin : gen_write_hold
+    troon_reset_sync u_write_reset (
+      .clk      (wr_clk),
+      .rst_n    (rd_rst_n),
+      .hold_n   (wr_rst_n),
+      .test_mode(test_mode),
+      .rst_n_out(write_rst_n)
+    );
+  end else begin : gen_write_direct
+    assign write_rst_n = wr_rst_n;
+  end
 
   troon_reset_sync u_read_reset (
     .clk      (rd_clk),

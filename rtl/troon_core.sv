@@ -27,6 +27,8 @@ module troon_core
   logic adc_rst_n;
   logic adc_tb_rst_n;
   logic dl_rst_n;
+  logic adc_live;
+  logic datapath_live;
 
   // time base
   logic [22:0] period;
@@ -39,6 +41,9 @@ module troon_core
   logic [3:0][79:0] entry_samples;
   logic [3:0]       entry_take;
   logic [3:0]       port_in_reset;
+  logic [3:0]       lane_entry_valid;
+  logic [3:0]       lane_entry_frame;
+  logic [3:0]       lane_port_in_reset;
 
   // lanes to banks and merge
   logic [7:0]       bank_write;
@@ -116,7 +121,9 @@ module troon_core
     .dp_rst_n     (dp_rst_n),
     .adc_rst_n    (adc_rst_n),
     .adc_tb_rst_n (adc_tb_rst_n),
-    .dl_rst_n     (dl_rst_n)
+    .dl_rst_n     (dl_rst_n),
+    .adc_live     (adc_live),
+    .datapath_live(datapath_live)
   );
 
   // adc ports
@@ -152,18 +159,22 @@ module troon_core
   end
 
   // pickoff lanes
+  assign lane_entry_valid = entry_valid & {4{adc_live}};
+  assign lane_entry_frame = entry_frame & {4{adc_live}};
+  assign lane_port_in_reset = port_in_reset | {4{~adc_live}};
+
   troon_lane_array #(
     .LANES(LANES)
   ) u_lane_array (
     .core_clk         (core_clk),
     .dp_rst_n         (dp_rst_n),
     .scan_en          (scan_en),
-    .entry_valid      (entry_valid),
-    .entry_frame      (entry_frame),
+    .entry_valid      (lane_entry_valid),
+    .entry_frame      (lane_entry_frame),
     .entry_time       (entry_time),
     .entry_samples    (entry_samples),
     .entry_take       (entry_take),
-    .port_in_reset    (port_in_reset),
+    .port_in_reset    (lane_port_in_reset),
     .channel_enable   (channel_enable),
     .channel_threshold(channel_threshold),
     .baseline_shift   (baseline_shift),
@@ -228,7 +239,7 @@ module troon_core
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
     .scan_en    (scan_en),
-    .hit_valid  (hit_valid),
+    .hit_valid  (hit_valid & datapath_live),
     .hit_word   (hit_word),
     .hit_take   (hit_take),
     .reply_push (reply_push),
@@ -294,7 +305,7 @@ module troon_core
     .bist_fail_bank   (bist_fail_bank),
     .bist_fail_address(bist_fail_address),
     .lost_count       (lost_count),
-    .accepted_frame   (accepted_frame),
+    .accepted_frame   (accepted_frame & {4{datapath_live}}),
     .dropped_count    (dropped_count)
   );
 

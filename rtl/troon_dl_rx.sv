@@ -10,37 +10,27 @@ module troon_dl_rx (
   output logic [1:0] symbol
 );
 
-  logic [1:0] captured;
-  logic [1:0] aligned;
   logic       fifo_empty;
   logic       unused_full;
   logic       unused_wr_ready;
   logic       unused_rd_ready;
 
-  // the FIFO write side opens at the sixth dl_clk edge after reset, and two stages
-  // make the symbol of the fourth edge the first one written
-  always_ff @(posedge dl_clk or negedge dl_rst_n) begin
-    if (!dl_rst_n) begin
-      captured <= 2'b00;
-      aligned <= 2'b00;
-    end else begin
-      captured <= dl_data;
-      aligned <= captured;
-    end
-  end
-
-  // the parser takes every symbol in the cycle it appears, and the read side pops
-  // whenever the FIFO holds one
+  // Each symbol is written at the edge that samples it, so a stopped dl_clk never
+  // holds back the end of a packet. The core reset is asserted only with dl_rst_n,
+  // so the write side opens two edges after dl_rst_n and takes the symbol of the
+  // fourth edge after reset first. The parser takes every symbol in the cycle it
+  // appears, and the read side pops whenever the FIFO holds one.
   troon_async_fifo #(
-    .WIDTH     (2),
-    .DEPTH_LOG2(3)
+    .WIDTH          (2),
+    .DEPTH_LOG2     (3),
+    .WRITE_HOLD_SYNC(1'b0)
   ) u_fifo (
     .test_mode(test_mode),
     .scan_en  (scan_en),
     .wr_clk   (dl_clk),
     .wr_rst_n (dl_rst_n),
     .wr_en    (1'b1),
-    .wr_data  (aligned),
+    .wr_data  (dl_data),
     .wr_full  (unused_full),
     .wr_ready (unused_wr_ready),
     .rd_clk   (core_clk),
