@@ -641,7 +641,9 @@ Test mode
 
 With ``test_mode`` at 1 every domain's reset follows ``rst_n`` directly, past
 the synchronizers and the soft-reset bits, and the ADC and downlink logic is
-clocked by ``core_clk``. The SRAMs are not accessed.
+clocked by ``core_clk``. The first downlink symbol that can be accepted is
+then sampled at the second rising edge of ``core_clk`` after ``rst_n`` rises.
+The SRAMs are not accessed.
 
 Memory BIST
 -----------
