@@ -252,7 +252,8 @@ trigger occurs while the hit is open (after its trigger sample and before its
 close sample). The close sample is processed as an ordinary sample of a
 channel with no open hit, so it can open the next hit.
 
-An open hit is discarded when its channel is disabled or its lane is reset.
+An open hit is discarded at its channel's next slot after the channel is
+disabled, in an empty entry too, and when its lane is reset.
 
 Hit word
 ~~~~~~~~
@@ -462,8 +463,8 @@ Reply word
    * - 47:40
      - address
    * - 39:24
-     - data: the packet's data for a write, the value read, or the packet's
-       data on error
+     - data: the packet's data for a write, the value read, 0 for a read of
+       an unmapped address, or the packet's data on any other error
    * - 23:0
      - 0
 
@@ -617,11 +618,11 @@ Core datapath reset
 ~~~~~~~~~~~~~~~~~~~
 
 Setting CONTROL bit 1 holds the lanes, the banks and the merge in reset. Stored
-hits are discarded without being counted as lost, the LOST counters are
-cleared, and the port FIFOs are cleared. The ports discard frames and the
-sample counters do not move. The register file, the uplink, its reply queue
-and the downlink keep running, so every packet is still answered. A word
-already started on the uplink is completed.
+hits are discarded without being counted as lost, the LOST counters and any
+pending loss flag are cleared, and the port FIFOs are cleared. The ports
+discard frames and the sample counters do not move. The register file, the
+uplink, its reply queue and the downlink keep running, so every packet is
+still answered. A word already started on the uplink is completed.
 
 Clearing the bit releases the datapath. The first frame that can be accepted
 is one whose bit time 0 is sampled at least 4 ``adc_clk`` cycles after the
@@ -650,8 +651,9 @@ A write of 1 to BIST_CONTROL bit 0 starts a run. The run holds the lanes, the
 banks' pointers and the merge in reset, tests the eight banks two at a time
 (banks 0 and 1 first), and then releases them with every bank empty. Stored
 hits and open hits are discarded, and the ports discard frames during the run
-as in a core datapath reset. The run takes about 20,600 core cycles
-(0.15 ms).
+as in a core datapath reset. The run clears the LOST counters and any pending
+loss flag too, as a core datapath reset does. The run takes about 20,600 core
+cycles (0.15 ms).
 
 Each pair is tested by March C- twice, first with solid data and then with
 checkerboard data. The elements are: write 0 in any order; ascending read 0
