@@ -146,7 +146,10 @@ Lanes and channels
 The chip is built with ``LANES`` = 2. Lane ``L`` processes the entries of
 ports ``2L`` and ``2L + 1``, one entry at a time, taking one sample per core
 cycle in channel order within the entry. When entries of both ports wait, the
-lane alternates between them.
+lane alternates between them. With ``LANES`` = 4 lane ``L`` takes port ``L``,
+and with ``LANES`` = 8 lanes ``2p`` and ``2p + 1`` take channels ``8p`` to
+``8p + 3`` and ``8p + 4`` to ``8p + 7`` of port ``p``. The behaviour at the
+ports is the same.
 Every channel is processed independently of the others, with the rules below,
 once per entry. In an empty entry a channel's sample is absent: the channel
 keeps its state, except that a hit that is due to close in that entry is
@@ -626,7 +629,8 @@ still answered. A word already started on the uplink is completed.
 
 Clearing the bit releases the datapath. The first frame that can be accepted
 is one whose bit time 0 is sampled at least 4 ``adc_clk`` cycles after the
-reply to the clearing write has started on the uplink.
+reply to the clearing write has started on the uplink; a frame that starts
+earlier may or may not be accepted.
 
 Timing of CONTROL writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -667,8 +671,9 @@ BIST_STATUS bit 1 is high during a run, bit 0 is cleared at the start and set
 at the end, and the pass bits read 0 during a run. The first frame that can be
 accepted after a run is one whose bit time 0 is sampled at least 4
 ``adc_clk`` cycles after a reply that shows the run done has started on the
-uplink. A bank passes when every read returned the expected value. The
-first failing read in test order is recorded in BIST_FAIL, the lower bank first
-when both banks of a pair fail on the same read. Results are cleared at the
-start of a run and are reset by ``rst_n`` only, so a core datapath reset held
-before or during a run does not change them.
+uplink; a frame that starts earlier may or may not be accepted. A bank passes
+when every read returned the expected value. The first failing read in test
+order is recorded in BIST_FAIL, the lower bank first when both banks of a pair
+fail on the same read. Results are cleared at the start of a run and are reset
+by ``rst_n`` only, so a core datapath reset held before or during a run does
+not change them.
