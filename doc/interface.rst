@@ -118,7 +118,11 @@ and of the core datapath do not move it.
 Each port passes one entry per period to its pickoff lane: the frame that
 completed in that period, or an empty entry when no frame completed in it. At
 most one frame can complete in a period. A lane therefore advances in time
-even when its ADC is silent or its frame line is stuck.
+even when its ADC is silent or its frame line is stuck. A frame is passed at
+the ``adc_clk`` edge after the one that samples its bit time 19. An empty
+entry is passed at the end of its period, that is at the first edge of the
+next period (E23 for period 0), together with a frame whose bit time 19 is
+sampled on the period's last edge.
 
 Port FIFO and sample counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,9 +137,12 @@ synchronizer and changes there at the second or third rising edge of
 ``core_clk`` after that edge.
 
 Every entry with a frame that the lane takes adds 8 to the port's
-accepted-sample counter. A lane takes an entry within 16 core cycles, and a
-port delivers one entry per 27 core cycles, so no entry is lost while both
-clocks run at their nominal frequencies.
+accepted-sample counter. A lane takes an entry, that is removes it from its
+FIFO, when it has processed it. A port passes one entry per period, 27 core
+cycles on average and at most three in any 40 ``adc_clk`` cycles. While both
+clocks run at their nominal frequencies, a lane takes every entry at most 39
+core cycles (a bound) after the port passed it, so the FIFO never holds more
+than three entries and no entry is lost.
 
 Pickoff lane
 ------------

@@ -2,7 +2,7 @@ Troon-ROC implementation plan
 =============================
 
 Troon-ROC reads 32 strips of a GEM tracking chamber. Four ADC ports deliver
-10-bit samples at 5 MS/s per channel, 160 MS/s in all. Four pickoff lanes
+10-bit samples at 5 MS/s per channel, 160 MS/s in all. Two pickoff lanes
 subtract each channel's baseline, trigger on pulses and time them by digital
 constant fraction. Hit words are buffered in eight single-port SRAM banks, and
 a merge drains them oldest-first to an 8-lane uplink. Configuration arrives on
@@ -177,9 +177,9 @@ Rates
 ~~~~~
 
 Each port delivers 8 samples per 20 ``adc_clk`` cycles, one entry every 200 ns
-or 27 core cycles. A lane takes one sample per core cycle and serves two
-ports, so at ``LANES`` = 2 it is busy 16 of every 27 cycles (59%), and the
-4-entry FIFO never fills while both clocks run.
+or 27 core cycles. A lane takes one sample per core cycle. An entry holds it
+for 8 cycles and the next entry starts a cycle later, so at ``LANES`` = 2 a
+lane that serves two ports is occupied 18 of every 27 cycles (67%).
 
 ``LANES`` was set from the first synthesis to the count nearest the planned
 31,000 cells: 34,300 cells without buffers and ties at ``LANES`` = 2, 40,437
@@ -188,6 +188,55 @@ excess over the plan is per-channel state that the specification requires. The u
 8.31 million words per second. Back-to-back pulses on all 32 channels produce
 one hit per channel every 16 to 17 samples, 9.4 to 10 million hits per
 second, so the banks fill and drop in the power-virus workload, as intended.
+
+Port FIFO
+~~~~~~~~~
+
+The specification bounds the time from a port passing an entry to its lane
+taking it at 39 core cycles while both clocks run at their nominal
+frequencies. At ``LANES`` = 2, counted from the ``adc_clk`` edge that writes
+the entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles, at most
+   * - first core edge after the write
+     - 1
+   * - two synchronizer stages and the registered empty flag, one edge more
+       when the first stage resolves late, then the start of an idle lane
+     - 4
+   * - each entry that the lane starts ahead of it
+     - 9
+   * - from its start to the edge after ``entry_take``, which is registered
+       at count 6
+     - 8
+
+Entries of one port are passed at least 20 ``adc_clk`` cycles apart, except
+that a frame can follow the empty entry of the period before by one cycle,
+which happens when a port starts sending frames (after an ADC domain reset,
+for example). A port therefore passes at most two entries in any 20
+``adc_clk`` cycles and at most three in any 40. With entries 20 cycles apart
+at most one entry of the other port goes ahead, and a lane takes an entry at
+most 1 + 4 + 9 + 8 = 22 core cycles after its write. The worst case is both
+ports of a lane passing an empty entry and then a frame one ``adc_clk`` cycle
+later. The lane is idle then, because the entries before were passed at least
+20 ``adc_clk`` cycles earlier, and the four entries start 9 cycles apart. The
+last one is taken at most 1 + 4 + 27 + 8 = 40 core cycles after the first
+write, and so at most 38.65 after its own, which is 10 ns (1.35 core cycles)
+later.
+
+The read side of a FIFO leaves reset two core edges after the ADC domain and
+reads at the third, at most 4 core cycles (29.6 ns) after it, while the
+write side accepts its first entry at the fourth ``adc_clk`` edge (40 ns).
+The release of an ADC domain reset therefore adds no wait.
+
+The write side sees a removal through its own synchronizer at most 5
+``adc_clk`` cycles later, so an entry keeps its place for at most
+39 x 7.407 + 50 = 339 ns, 34 ``adc_clk`` cycles. Four entries of a port span
+at least 41 ``adc_clk`` cycles, so the FIFO never holds more than three and
+one of its four places is spare.
 
 Order of hits
 ~~~~~~~~~~~~~
