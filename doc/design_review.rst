@@ -176,8 +176,9 @@ cases failed.
      - Each port's finished time, its valid bit and whether it takes part
        are registered before the pairs compare them. The release then sees
        a finished entry two cycles after the banks hold its hits instead of
-       one, which can only hold a head longer. The worst latency from the
-       ADC frame rises from 26.5 to 27.4 core cycles, against 64.
+       one, which can only hold a head longer. The cycle is part of the
+       bound that the plan derives from the last bit of the latest frame with
+       time ``tc + 16`` (Merge latency), 54 core cycles against 64.
      - ``latency``, ``order``, ``adc_reset``, sign-off timing of the fifth
        layout
 

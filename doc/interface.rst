@@ -365,12 +365,16 @@ Merge latency
 ~~~~~~~~~~~~~
 
 The first bit time of a hit starts at most 10 core cycles after its head
-becomes the oldest eligible head, unless a word is being sent at that time or
-a reply is queued before the hit's word starts. A CRC in progress is part of
-the 10 cycles. A full bank that has just handed its head to the merge reads
-its next head before it takes the next write, so that its capacity stays 257. From outside,
-an isolated hit's word starts at most 64 core cycles after the last bit of
-the latest frame with time ``tc + 16`` among the four ports.
+becomes the oldest eligible head, unless a reply is queued before the hit's
+word starts. When a word is being sent at that time, or a hit already taken
+waits for the uplink, the 10 cycles count from the end of the last of those
+words, because the merge takes the next head while a word is on the uplink.
+A CRC in progress is part of the 10 cycles. A full bank that has just handed
+its head to the merge reads its next head before it takes the next write, so
+that its capacity stays 257. From outside, an isolated hit's word starts at
+most 64 core cycles after the last bit of the latest frame with time
+``tc + 16`` among the four ports. For a port with no frame in that period,
+the bound counts from the end of the period.
 
 Downlink
 --------

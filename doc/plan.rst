@@ -282,9 +282,46 @@ A CRC starts only at the first free bit time after a word, so when the head
 becomes eligible at or after the end of a word the CRC overlaps edges 1 to 3
 and the word still starts at edge 4 or 5. The worst case, with an early CRC
 starting just before, is 7 cycles. An assertion in ``troon_merge`` checks the
-bound in every simulation, and the testbench run ``latency`` measures the
-whole path from the ADC frame (27.4 core cycles at most, against the
-specification's 64).
+bound in every simulation.
+
+From outside, the specification bounds an isolated hit at 64 core cycles from
+the last bit of the latest frame with time ``tc + 16`` among the four ports,
+or from the end of the period for a port with no frame in it (the reference
+edge below). Edge ``S`` is the core edge at which a lane starts the last of
+its entries with that time, at ``LANES`` = 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Action
+   * - ``S``
+     - the lane starts the entry (count 0)
+   * - ``S`` + 8
+     - last slot (count 7) leaves the sequencer, entry taken from the FIFO
+   * - ``S`` + 12
+     - last slot's hit word and the port's finished time registered
+   * - ``S`` + 13
+     - hit in its bank's head register, port view registered
+   * - ``S`` + 14
+     - pair compare registered
+   * - ``S`` + 15
+     - release time registered, edge 0 of the table above
+   * - ``S`` + 22
+     - latest first bit time of the word, a CRC included
+
+A frame's entry is written 10 ns (1.35 core cycles) after the reference edge,
+and an empty entry at it. By the steps of the section Port FIFO, ``S`` lies
+at most 1 + 4 + 9 = 14 core cycles after that write when the entry of the
+lane's other port goes first, so the word starts at most 1.35 + 14 + 22 =
+37.35 core cycles after the reference edge. The worst case is both ports of
+a lane passing an empty entry with time ``tc + 15``, at the start of period
+``tc + 16`` and so no later than the reference edge, and a frame with time
+``tc + 16`` one ``adc_clk`` cycle later. The last of the four entries then
+starts at most 1 + 4 + 27 = 32 core cycles after the reference edge, and the
+word at most 32 + 22 = 54 core cycles after it. That bound is 57 with the
+specification's 10 cycles in place of 7, and both lie within 64. At
+``LANES`` = 4 and 8 a lane serves one port, and the bound is lower.
 
 Resets
 ------
