@@ -321,7 +321,11 @@ a lane passing an empty entry with time ``tc + 15``, at the start of period
 starts at most 1 + 4 + 27 = 32 core cycles after the reference edge, and the
 word at most 32 + 22 = 54 core cycles after it. That bound is 57 with the
 specification's 10 cycles in place of 7, and both lie within 64. At
-``LANES`` = 4 and 8 a lane serves one port, and the bound is lower.
+``LANES`` = 4 and 8 a lane serves one port, and the bound is lower. The
+testbench run ``latency`` checks every isolated hit against 64 cycles from
+the reference edge. Its worst of 21 hits was 27.4 core cycles
+(``signoff run signoff/troon_roc.toml --only bench`` on fe274f7), in a run
+whose two ports of a lane end their frames 5 or 15 ``adc_clk`` cycles apart.
 
 Resets
 ------

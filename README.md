@@ -70,7 +70,7 @@ The table gives each target and the run that measured it, on release 1.3
 | Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist (chains of 3,000, 2,999, 2,999, 2,999 flip-flops) | sign-off of release 1.3, `make scan-shift` |
 | Port budgets | ADC 4.5/1.0 ns, uplink 6.0 ns, downlink 11 ns, scan 20 ns at the pins | constraints pass (sdc 34 items); port skew met in every mode (worst 0.488 ns in shift against 1.2 ns, 0.249 ns in func against 0.5 ns) | sign-off of release 1.3 |
 | Utilization | 53%, square core | 53.6% on the routed layout (cells 1.262 mm2, SRAMs 0.745 mm2) in a 1,935.36 um core; die 2,642 um, 6.98 mm2 against the goal of 6.99 mm2 | sign-off of release 1.3 (placement check) |
-| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest, and an isolated hit within 64 core cycles of the last bit of the latest frame with time tc + 16 | 7 cycles worst by the budget in the plan; RTL assertion holds in every run, and the latency run checks every isolated hit against 64 cycles; at most 54 core cycles from the last bit of the latest frame with time tc + 16, a bound derived in the plan (Merge latency), not measured | bench `+test=latency` (assertion), sign-off of release 1.3; Troon-ROC implementation plan, Merge latency |
+| Merge latency | a hit leaves within 10 core cycles of its head becoming oldest, and an isolated hit within 64 core cycles of the last bit of the latest frame with time tc + 16 | 7 cycles worst by the budget in the plan; RTL assertion holds in every run, and the latency run checks every isolated hit against 64 cycles; at most 54 core cycles from the last bit of the latest frame with time tc + 16, a bound derived in the plan (Merge latency), not measured; the latency run's worst of 21 isolated hits was 27.4 core cycles from that edge (`signoff run signoff/troon_roc.toml --only bench` on fe274f7) | bench `+test=latency`, sign-off of release 1.3 and the bench run named; Troon-ROC implementation plan, Merge latency |
 | Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist, started and read through downlink packets (BIST_STATUS 0xFF01 within 156.2 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` in the sign-off of release 1.3 |
 | BIST power | below the power virus | 66.80 mW in BIST against 78.70 mW in the workload's window (placement estimate of the wires); against an idle window (51.40 mW) the comparison fails as it should | `make bist-power`, `make bist-power-fault` in the sign-off of release 1.3 |
 | Routing | Metal1 to Metal5 | no short, open or rule violation; no antenna net; no signal wire above Metal5 (53,442 routed nets) | sign-off of release 1.3, `make check-top-layer` |
