@@ -118,7 +118,11 @@ and of the core datapath do not move it.
 Each port passes one entry per period to its pickoff lane: the frame that
 completed in that period, or an empty entry when no frame completed in it. At
 most one frame can complete in a period. A lane therefore advances in time
-even when its ADC is silent or its frame line is stuck.
+even when its ADC is silent or its frame line is stuck. A frame is passed at
+the ``adc_clk`` edge after the one that samples its bit time 19. An empty
+entry is passed at the end of its period, that is at the first edge of the
+next period (E23 for period 0), together with a frame whose bit time 19 is
+sampled on the period's last edge.
 
 Port FIFO and sample counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -133,9 +137,12 @@ synchronizer and changes there at the second or third rising edge of
 ``core_clk`` after that edge.
 
 Every entry with a frame that the lane takes adds 8 to the port's
-accepted-sample counter. A lane takes an entry within 16 core cycles, and a
-port delivers one entry per 27 core cycles, so no entry is lost while both
-clocks run at their nominal frequencies.
+accepted-sample counter. A lane takes an entry, that is removes it from its
+FIFO, when it has processed it. A port passes one entry per period, 27 core
+cycles on average and at most three in any 40 ``adc_clk`` cycles. While both
+clocks run at their nominal frequencies, a lane takes every entry at most 39
+core cycles (a bound) after the port passed it, so the FIFO never holds more
+than three entries and no entry is lost.
 
 Pickoff lane
 ------------
@@ -146,7 +153,10 @@ Lanes and channels
 The chip is built with ``LANES`` = 2. Lane ``L`` processes the entries of
 ports ``2L`` and ``2L + 1``, one entry at a time, taking one sample per core
 cycle in channel order within the entry. When entries of both ports wait, the
-lane alternates between them.
+lane alternates between them. With ``LANES`` = 4 lane ``L`` takes port ``L``,
+and with ``LANES`` = 8 lanes ``2p`` and ``2p + 1`` take channels ``8p`` to
+``8p + 3`` and ``8p + 4`` to ``8p + 7`` of port ``p``. The behaviour at the
+ports is the same.
 Every channel is processed independently of the others, with the rules below,
 once per entry. In an empty entry a channel's sample is absent: the channel
 keeps its state, except that a hit that is due to close in that entry is
@@ -252,7 +262,8 @@ trigger occurs while the hit is open (after its trigger sample and before its
 close sample). The close sample is processed as an ordinary sample of a
 channel with no open hit, so it can open the next hit.
 
-An open hit is discarded when its channel is disabled or its lane is reset.
+An open hit is discarded at its channel's next slot after the channel is
+disabled, in an empty entry too, and when its lane is reset.
 
 Hit word
 ~~~~~~~~
@@ -354,12 +365,16 @@ Merge latency
 ~~~~~~~~~~~~~
 
 The first bit time of a hit starts at most 10 core cycles after its head
-becomes the oldest eligible head, unless a word is being sent at that time or
-a reply is queued before the hit's word starts. A CRC in progress is part of
-the 10 cycles. A full bank that has just handed its head to the merge reads
-its next head before it takes the next write, so that its capacity stays 257. From outside,
-an isolated hit's word starts at most 64 core cycles after the last bit of
-the latest frame with time ``tc + 16`` among the four ports.
+becomes the oldest eligible head, unless a reply is queued before the hit's
+word starts. When a word is being sent at that time, or a hit already taken
+waits for the uplink, the 10 cycles count from the end of the last of those
+words, because the merge takes the next head while a word is on the uplink.
+A CRC in progress is part of the 10 cycles. A full bank that has just handed
+its head to the merge reads its next head before it takes the next write, so
+that its capacity stays 257. From outside, an isolated hit's word starts at
+most 64 core cycles after the last bit of the latest frame with time
+``tc + 16`` among the four ports. For a port with no frame in that period,
+the bound counts from the end of the period.
 
 Downlink
 --------
@@ -462,8 +477,8 @@ Reply word
    * - 47:40
      - address
    * - 39:24
-     - data: the packet's data for a write, the value read, or the packet's
-       data on error
+     - data: the packet's data for a write, the value read, 0 for a read of
+       an unmapped address, or the packet's data on any other error
    * - 23:0
      - 0
 
@@ -617,15 +632,16 @@ Core datapath reset
 ~~~~~~~~~~~~~~~~~~~
 
 Setting CONTROL bit 1 holds the lanes, the banks and the merge in reset. Stored
-hits are discarded without being counted as lost, the LOST counters are
-cleared, and the port FIFOs are cleared. The ports discard frames and the
-sample counters do not move. The register file, the uplink, its reply queue
-and the downlink keep running, so every packet is still answered. A word
-already started on the uplink is completed.
+hits are discarded without being counted as lost, the LOST counters and any
+pending loss flag are cleared, and the port FIFOs are cleared. The ports
+discard frames and the sample counters do not move. The register file, the
+uplink, its reply queue and the downlink keep running, so every packet is
+still answered. A word already started on the uplink is completed.
 
 Clearing the bit releases the datapath. The first frame that can be accepted
 is one whose bit time 0 is sampled at least 4 ``adc_clk`` cycles after the
-reply to the clearing write has started on the uplink.
+reply to the clearing write has started on the uplink; a frame that starts
+earlier may or may not be accepted.
 
 Timing of CONTROL writes
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -652,8 +668,9 @@ A write of 1 to BIST_CONTROL bit 0 starts a run. The run holds the lanes, the
 banks' pointers and the merge in reset, tests the eight banks two at a time
 (banks 0 and 1 first), and then releases them with every bank empty. Stored
 hits and open hits are discarded, and the ports discard frames during the run
-as in a core datapath reset. The run takes about 20,600 core cycles
-(0.15 ms).
+as in a core datapath reset. The run clears the LOST counters and any pending
+loss flag too, as a core datapath reset does. The run takes about 20,600 core
+cycles (0.15 ms).
 
 Each pair is tested by March C- twice, first with solid data and then with
 checkerboard data. The elements are: write 0 in any order; ascending read 0
@@ -667,8 +684,9 @@ BIST_STATUS bit 1 is high during a run, bit 0 is cleared at the start and set
 at the end, and the pass bits read 0 during a run. The first frame that can be
 accepted after a run is one whose bit time 0 is sampled at least 4
 ``adc_clk`` cycles after a reply that shows the run done has started on the
-uplink. A bank passes when every read returned the expected value. The
-first failing read in test order is recorded in BIST_FAIL, the lower bank first
-when both banks of a pair fail on the same read. Results are cleared at the
-start of a run and are reset by ``rst_n`` only, so a core datapath reset held
-before or during a run does not change them.
+uplink; a frame that starts earlier may or may not be accepted. A bank passes
+when every read returned the expected value. The first failing read in test
+order is recorded in BIST_FAIL, the lower bank first when both banks of a pair
+fail on the same read. Results are cleared at the start of a run and are reset
+by ``rst_n`` only, so a core datapath reset held before or during a run does
+not change them.
