@@ -52,6 +52,7 @@ module troon_lane #(
   logic                    shape_discard;
   logic [10:0]             shape_difference;
   logic                    shape_above;
+  logic [9:0]              shape_threshold;
 
   logic                    middle_valid;
   logic [CHANNEL_BITS-1:0] middle_channel;
@@ -146,7 +147,8 @@ module troon_lane #(
     .next_sample      (shape_sample),
     .next_discard     (shape_discard),
     .next_difference  (shape_difference),
-    .next_above       (shape_above)
+    .next_above       (shape_above),
+    .next_threshold   (shape_threshold)
   );
 
   troon_lane_cfd #(
@@ -155,7 +157,6 @@ module troon_lane #(
     .core_clk         (core_clk),
     .dp_rst_n         (dp_rst_n),
     .scan_en          (scan_en),
-    .channel_threshold(channel_threshold),
     .cfd_fraction     (fraction_setting),
     .cfd_delay        (delay_setting),
     .slot_valid       (shape_valid),
@@ -169,6 +170,7 @@ module troon_lane #(
     .slot_discard     (shape_discard),
     .slot_difference  (shape_difference),
     .slot_above       (shape_above),
+    .slot_threshold   (shape_threshold),
     .middle_valid     (middle_valid),
     .middle_channel   (middle_channel),
     .middle_time_low  (middle_time),

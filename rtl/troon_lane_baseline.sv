@@ -27,7 +27,8 @@ module troon_lane_baseline #(
   output logic                              next_sample,
   output logic                              next_discard,
   output logic [10:0]                       next_difference,
-  output logic                              next_above
+  output logic                              next_above,
+  output logic [9:0]                        next_threshold
 );
 
   localparam int SLOTS = CHANNELS / PORTS;
@@ -175,7 +176,8 @@ module troon_lane_baseline #(
     end
   end
 
-  // slot into the constant-fraction stage
+  // slot into the constant-fraction stage, with the threshold this sample was compared with,
+  // so that a CHANNEL write between the two stages cannot split the trigger test
   always_ff @(posedge core_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       next_valid <= 1'b0;
@@ -189,6 +191,7 @@ module troon_lane_baseline #(
       next_discard <= 1'b0;
       next_difference <= '0;
       next_above <= 1'b0;
+      next_threshold <= '0;
     end else begin
       next_valid <= slot_valid;
       next_channel <= slot_channel;
@@ -201,6 +204,7 @@ module troon_lane_baseline #(
       next_discard <= discard;
       next_difference <= difference;
       next_above <= above & sample;
+      next_threshold <= threshold;
     end
   end
 

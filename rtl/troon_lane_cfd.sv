@@ -4,7 +4,6 @@ module troon_lane_cfd #(
   input  logic                        core_clk,
   input  logic                        dp_rst_n,
   input  logic                        scan_en,
-  input  logic [CHANNELS-1:0][9:0]    channel_threshold,
   input  logic [3:0]                  cfd_fraction,
   input  logic [1:0]                  cfd_delay,
   input  logic                        slot_valid,
@@ -18,6 +17,7 @@ module troon_lane_cfd #(
   input  logic                        slot_discard,
   input  logic [10:0]                 slot_difference,
   input  logic                        slot_above,
+  input  logic [9:0]                  slot_threshold,
   output logic                        middle_valid,
   output logic [$clog2(CHANNELS)-1:0] middle_channel,
   output logic [7:0]                  middle_time_low,
@@ -45,7 +45,6 @@ module troon_lane_cfd #(
   logic [3:0][10:0] line_now;
   logic [3:0][10:0] line_next;
   logic [10:0]      delayed;
-  logic [9:0]       threshold;
   logic             previous_above;
   logic             trigger;
   logic [14:0]      product;
@@ -67,8 +66,7 @@ module troon_lane_cfd #(
   // delay line stage
   assign line_now = delay_line[slot_channel];
   assign delayed = line_now[cfd_delay];
-  assign threshold = channel_threshold[slot_channel];
-  assign previous_above = $signed(line_now[0]) > $signed({1'b0, threshold});
+  assign previous_above = $signed(line_now[0]) > $signed({1'b0, slot_threshold});
   assign trigger = slot_above & ~previous_above;
   assign product = $signed({1'b0, cfd_fraction}) * $signed(slot_difference);
 
