@@ -123,7 +123,8 @@ module troon_lane_array #(
   end
 
   // A port whose lane still has slots in flight takes part even in reset. A port taking part
-  // with no finished entry yet holds every release.
+  // with no finished entry since the datapath reset holds every release. The finished time
+  // of a port is kept through an ADC domain reset.
   logic [3:0]       taking_part;
   logic [3:0]       candidate;
   logic [3:0]       holding;

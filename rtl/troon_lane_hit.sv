@@ -329,6 +329,11 @@ module troon_lane_hit #(
   end
 
   // frame history and finished entries
+  // The finished time is kept through an ADC domain reset, because the entries finished
+  // before it still count for release. That cannot release a head early, even after a hold
+  // long enough to wrap the time. The hold resets every port together and the banks drain
+  // while it lasts, and after it each port's first four entries follow period by period, so
+  // every port finishes a new entry before any new hit can close.
   for (genvar p = 0; p < PORTS; p++) begin : gen_port_history
     logic            port_last;
     logic [2:0][7:0] port_history;
@@ -349,9 +354,7 @@ module troon_lane_hit #(
             port_history <= {port_history[1:0], slot_time[7:0]};
           end
         end
-        if (port_in_reset[p]) begin
-          port_finished_valid <= 1'b0;
-        end else if (port_last) begin
+        if (port_last) begin
           port_finished_valid <= 1'b1;
         end
       end
