@@ -45,7 +45,6 @@ module troon_lane #(
   logic [CHANNEL_BITS-1:0] shape_channel;
   logic                    shape_port;
   logic                    shape_last;
-  logic                    shape_frame;
   logic [22:0]             shape_time;
   logic                    shape_load;
   logic                    shape_sample;
@@ -56,13 +55,13 @@ module troon_lane #(
 
   logic                    middle_valid;
   logic [CHANNEL_BITS-1:0] middle_channel;
-  logic [7:0]              middle_time;
+  logic                    middle_port;
+  logic [22:0]             middle_time;
 
   logic                    hit_valid;
   logic [CHANNEL_BITS-1:0] hit_channel;
   logic                    hit_port;
   logic                    hit_last;
-  logic                    hit_frame;
   logic [22:0]             hit_time;
   logic                    hit_sample;
   logic                    hit_discard;
@@ -141,7 +140,6 @@ module troon_lane #(
     .next_channel     (shape_channel),
     .next_port        (shape_port),
     .next_last        (shape_last),
-    .next_frame       (shape_frame),
     .next_time        (shape_time),
     .next_load        (shape_load),
     .next_sample      (shape_sample),
@@ -163,7 +161,6 @@ module troon_lane #(
     .slot_channel     (shape_channel),
     .slot_port        (shape_port),
     .slot_last        (shape_last),
-    .slot_frame       (shape_frame),
     .slot_time        (shape_time),
     .slot_load        (shape_load),
     .slot_sample      (shape_sample),
@@ -173,12 +170,12 @@ module troon_lane #(
     .slot_threshold   (shape_threshold),
     .middle_valid     (middle_valid),
     .middle_channel   (middle_channel),
-    .middle_time_low  (middle_time),
+    .middle_port      (middle_port),
+    .middle_time      (middle_time),
     .next_valid       (hit_valid),
     .next_channel     (hit_channel),
     .next_port        (hit_port),
     .next_last        (hit_last),
-    .next_frame       (hit_frame),
     .next_time        (hit_time),
     .next_sample      (hit_sample),
     .next_discard     (hit_discard),
@@ -196,14 +193,13 @@ module troon_lane #(
     .core_clk          (core_clk),
     .dp_rst_n          (dp_rst_n),
     .scan_en           (scan_en),
-    .port_in_reset     (port_in_reset),
     .middle_channel    (middle_channel),
+    .middle_port       (middle_port),
     .middle_time       (middle_time),
     .slot_valid        (hit_valid),
     .slot_channel      (hit_channel),
     .slot_port         (hit_port),
     .slot_last         (hit_last),
-    .slot_frame        (hit_frame),
     .slot_time         (hit_time),
     .slot_sample       (hit_sample),
     .slot_discard      (hit_discard),

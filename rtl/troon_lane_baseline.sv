@@ -21,7 +21,6 @@ module troon_lane_baseline #(
   output logic [$clog2(CHANNELS)-1:0]       next_channel,
   output logic                              next_port,
   output logic                              next_last,
-  output logic                              next_frame,
   output logic [22:0]                       next_time,
   output logic                              next_load,
   output logic                              next_sample,
@@ -184,7 +183,6 @@ module troon_lane_baseline #(
       next_channel <= '0;
       next_port <= 1'b0;
       next_last <= 1'b0;
-      next_frame <= 1'b0;
       next_time <= '0;
       next_load <= 1'b0;
       next_sample <= 1'b0;
@@ -197,7 +195,6 @@ module troon_lane_baseline #(
       next_channel <= slot_channel;
       next_port <= slot_port;
       next_last <= slot_last;
-      next_frame <= slot_frame;
       next_time <= slot_time;
       next_load <= load;
       next_sample <= sample;

@@ -10,7 +10,6 @@ module troon_lane_cfd #(
   input  logic [$clog2(CHANNELS)-1:0] slot_channel,
   input  logic                        slot_port,
   input  logic                        slot_last,
-  input  logic                        slot_frame,
   input  logic [22:0]                 slot_time,
   input  logic                        slot_load,
   input  logic                        slot_sample,
@@ -20,12 +19,12 @@ module troon_lane_cfd #(
   input  logic [9:0]                  slot_threshold,
   output logic                        middle_valid,
   output logic [$clog2(CHANNELS)-1:0] middle_channel,
-  output logic [7:0]                  middle_time_low,
+  output logic                        middle_port,
+  output logic [22:0]                 middle_time,
   output logic                        next_valid,
   output logic [$clog2(CHANNELS)-1:0] next_channel,
   output logic                        next_port,
   output logic                        next_last,
-  output logic                        next_frame,
   output logic [22:0]                 next_time,
   output logic                        next_sample,
   output logic                        next_discard,
@@ -49,10 +48,7 @@ module troon_lane_cfd #(
   logic             trigger;
   logic [14:0]      product;
 
-  logic [22:0] middle_time;
-  logic        middle_port;
   logic        middle_last;
-  logic        middle_frame;
   logic        middle_load;
   logic        middle_sample;
   logic        middle_discard;
@@ -107,7 +103,6 @@ module troon_lane_cfd #(
       middle_channel <= '0;
       middle_port <= 1'b0;
       middle_last <= 1'b0;
-      middle_frame <= 1'b0;
       middle_time <= '0;
       middle_load <= 1'b0;
       middle_sample <= 1'b0;
@@ -121,7 +116,6 @@ module troon_lane_cfd #(
       middle_channel <= slot_channel;
       middle_port <= slot_port;
       middle_last <= slot_last;
-      middle_frame <= slot_frame;
       middle_time <= slot_time;
       middle_load <= slot_load;
       middle_sample <= slot_sample;
@@ -132,8 +126,6 @@ module troon_lane_cfd #(
       middle_product <= product;
     end
   end
-
-  assign middle_time_low = middle_time[7:0];
 
   // constant-fraction stage
   assign cfd = {middle_delayed[10], middle_delayed, 4'd0} - {middle_product[14], middle_product};
@@ -168,7 +160,6 @@ module troon_lane_cfd #(
       next_channel <= '0;
       next_port <= 1'b0;
       next_last <= 1'b0;
-      next_frame <= 1'b0;
       next_time <= '0;
       next_sample <= 1'b0;
       next_discard <= 1'b0;
@@ -181,7 +172,6 @@ module troon_lane_cfd #(
       next_channel <= middle_channel;
       next_port <= middle_port;
       next_last <= middle_last;
-      next_frame <= middle_frame;
       next_time <= middle_time;
       next_sample <= middle_sample;
       next_discard <= middle_discard;

@@ -6,14 +6,13 @@ module troon_lane_hit #(
   input  logic                              core_clk,
   input  logic                              dp_rst_n,
   input  logic                              scan_en,
-  input  logic [PORTS-1:0]                  port_in_reset,
   input  logic [$clog2(CHANNELS)-1:0]       middle_channel,
-  input  logic [7:0]                        middle_time,
+  input  logic                              middle_port,
+  input  logic [22:0]                       middle_time,
   input  logic                              slot_valid,
   input  logic [$clog2(CHANNELS)-1:0]       slot_channel,
   input  logic                              slot_port,
   input  logic                              slot_last,
-  input  logic                              slot_frame,
   input  logic [22:0]                       slot_time,
   input  logic                              slot_sample,
   input  logic                              slot_discard,
@@ -40,13 +39,12 @@ module troon_lane_hit #(
   // hit state
   logic [CHANNELS-1:0]       open;
   logic [CHANNELS-1:0]       timed;
-  logic [CHANNELS-1:0][2:0]  search;
   logic [CHANNELS-1:0]       fallback;
   logic [CHANNELS-1:0]       pileup;
   logic [CHANNELS-1:0][1:0]  recent;
   logic [CHANNELS-1:0][9:0]  amplitude;
   logic [CHANNELS-1:0][15:0] charge;
-  logic [CHANNELS-1:0][7:0]  coarse;
+  logic [CHANNELS-1:0][3:0]  coarse;
   logic [CHANNELS-1:0][5:0]  hit_fine;
   logic [CHANNELS-1:0]       state_write;
   logic [CHANNELS-1:0]       state_clk;
@@ -56,25 +54,29 @@ module troon_lane_hit #(
   logic [CHANNELS-1:0]       fine_write;
   logic [CHANNELS-1:0]       fine_clk;
 
-  // low bits of the frame times of the last three frames of each port
-  logic [PORTS-1:0][2:0][7:0] history;
-
-  logic [7:0]  coarse_ahead;
-  logic [7:0]  elapsed;
-  logic [7:0]  slot_coarse;
-  logic [7:0]  slot_age;
+  logic [3:0]  coarse_ahead;
+  logic [22:0] reference;
+  logic [22:0] gap;
+  logic        long_gap;
+  logic [3:0]  age;
+  logic [4:0]  elapsed;
+  logic        wrapped;
+  logic [3:0]  slot_coarse;
+  logic [22:0] slot_coarse_time;
+  logic        slot_pause;
   logic        close_due;
+  logic        search_over;
+  logic        search_window;
 
   logic        open_now;
   logic        timed_now;
-  logic [2:0]  search_now;
   logic        fallback_now;
   logic        pileup_now;
   logic [1:0]  recent_now;
   logic [9:0]  amplitude_now;
   logic [15:0] charge_now;
   logic [5:0]  fine_now;
-  logic [2:0][7:0] frames;
+  logic [1:0]  recent_usable;
 
   logic        crossing;
   logic        closing;
@@ -82,7 +84,6 @@ module troon_lane_hit #(
   logic        opening;
   logic        continuing;
   logic        searching;
-  logic [2:0]  search_step;
   logic        found_late;
   logic        gave_up;
   logic [9:0]  positive;
@@ -92,59 +93,71 @@ module troon_lane_hit #(
 
   logic        open_next;
   logic        timed_next;
-  logic [2:0]  search_next;
   logic        fallback_next;
   logic        pileup_next;
   logic [1:0]  recent_next;
   logic [9:0]  amplitude_next;
   logic [15:0] charge_next;
-  logic [7:0]  coarse_next;
-  logic [7:0]  time_before;
+  logic [3:0]  coarse_next;
   logic        copy_fine;
 
-  // Only the low 8 bits of a coarse time are kept, and the word gets the entry time less the
-  // age. A port delivers an entry every period, so an open hit never ages past 255.
-  // The close test reads the coarse time one stage early, which is safe because a channel
-  // comes round no sooner than nine cycles later.
+  // Only the low 4 bits of a coarse time are kept. An open hit's coarse time lies 1 to 15
+  // periods before the time of its port's previous entry (finished_time), so that time
+  // restores it exactly after any gap. A gap of 16 or more, or of a whole 2^23 wrap, makes
+  // every open hit of the port due.
+  // The coarse time is read one cycle early, which is safe because a channel comes round no
+  // sooner than nine cycles later. The first slot of an entry reaches this stage one cycle
+  // after the last slot of the port's previous entry has set finished_time.
   assign coarse_ahead = coarse[middle_channel];
-  assign elapsed = middle_time - coarse_ahead;
+  assign reference = finished_time[middle_port];
+  assign gap = middle_time - reference;
+  assign long_gap = (|gap[22:4]) | ~(|gap[3:0]);
+  assign age = reference[3:0] - coarse_ahead;
+  assign elapsed = {1'b0, gap[3:0]} + {1'b0, age};
+  assign wrapped = coarse_ahead >= reference[3:0];
 
   always_ff @(posedge core_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       slot_coarse <= '0;
-      slot_age <= '0;
+      slot_coarse_time <= '0;
+      slot_pause <= 1'b0;
       close_due <= 1'b0;
+      search_over <= 1'b0;
+      search_window <= 1'b0;
     end else begin
       slot_coarse <= coarse_ahead;
-      slot_age <= elapsed;
-      close_due <= elapsed >= 8'(troon_pkg::WINDOW);
+      slot_coarse_time <= {reference[22:4] - {18'd0, wrapped}, coarse_ahead};
+      slot_pause <= gap != 23'd1;
+      close_due <= long_gap | (elapsed >= 5'(troon_pkg::WINDOW));
+      search_over <= long_gap | (elapsed >= 5'd8);
+      search_window <= ~long_gap & (elapsed <= 5'd8);
     end
   end
 
   // state read
   assign open_now = open[slot_channel];
   assign timed_now = timed[slot_channel];
-  assign search_now = search[slot_channel];
   assign fallback_now = fallback[slot_channel];
   assign pileup_now = pileup[slot_channel];
   assign recent_now = recent[slot_channel];
   assign amplitude_now = amplitude[slot_channel];
   assign charge_now = charge[slot_channel];
   assign fine_now = hit_fine[slot_channel];
-  assign frames = history[slot_port];
+
+  // a crossing before a pause never times a hit after it
+  assign recent_usable = slot_pause ? 2'd0 : recent_now;
 
   // crossing, close and trigger
+  // An untimed hit that is due takes its fallback time and closes in the same slot, which
+  // happens after entries were lost to a full FIFO.
   assign crossing = slot_sample & ($signed(slot_cfd_previous) <= 0) & ($signed(slot_cfd) > 0);
-  assign closing = slot_valid & ~slot_discard & open_now & timed_now & close_due;
+  assign closing = slot_valid & ~slot_discard & open_now & close_due;
   assign remains_open = open_now & ~closing;
   assign opening = slot_sample & slot_trigger & ~remains_open;
   assign continuing = slot_sample & remains_open;
-  assign searching = continuing & ~timed_now;
-  assign search_step = search_now + 3'd1;
-  assign found_late = searching & crossing;
-  assign gave_up = searching & ~crossing & (search_step == 3'd7);
-
-  assign time_before = slot_time[7:0] - 8'd1;
+  assign searching = slot_valid & ~slot_discard & remains_open & ~timed_now;
+  assign found_late = searching & crossing & search_window;
+  assign gave_up = searching & ~found_late & search_over;
 
   // measurement
   assign positive = slot_difference[10] ? 10'd0 : slot_difference[9:0];
@@ -165,7 +178,6 @@ module troon_lane_hit #(
   always_comb begin
     open_next = remains_open | opening;
     timed_next = timed_now;
-    search_next = search_now;
     fallback_next = fallback_now;
     pileup_next = pileup_now;
     amplitude_next = amplitude_now;
@@ -174,34 +186,32 @@ module troon_lane_hit #(
     recent_next = recent_now;
     copy_fine = 1'b0;
 
-    if (slot_sample) begin
-      if (crossing) begin
-        recent_next = 2'd1;
-      end else if (recent_now == 2'd1) begin
-        recent_next = 2'd2;
-      end else begin
-        recent_next = 2'd0;
-      end
+    // an empty entry is a pause too
+    if (!slot_sample) begin
+      recent_next = 2'd0;
+    end else if (crossing) begin
+      recent_next = 2'd1;
+    end else if (recent_usable == 2'd1) begin
+      recent_next = 2'd2;
+    end else begin
+      recent_next = 2'd0;
     end
 
-    // hit time by precedence
+    // hit time by precedence, an untimed hit keeping t(n) - 1 for its fallback
     if (opening) begin
-      search_next = 3'd0;
       fallback_next = 1'b0;
       pileup_next = 1'b0;
       amplitude_next = slot_difference[9:0];
       charge_next = {6'd0, positive};
-      timed_next = crossing | (recent_now != 2'd0);
-      if (crossing) begin
-        coarse_next = frames[0];
-      end else if (recent_now == 2'd1) begin
-        coarse_next = frames[1];
+      timed_next = crossing | (recent_usable != 2'd0);
+      if (!crossing && recent_usable == 2'd1) begin
+        coarse_next = slot_time[3:0] - 4'd2;
         copy_fine = 1'b1;
-      end else if (recent_now == 2'd2) begin
-        coarse_next = frames[2];
+      end else if (!crossing && recent_usable == 2'd2) begin
+        coarse_next = slot_time[3:0] - 4'd3;
         copy_fine = 1'b1;
       end else begin
-        coarse_next = time_before;
+        coarse_next = slot_time[3:0] - 4'd1;
       end
     end else if (continuing) begin
       charge_next = charge_added;
@@ -211,17 +221,16 @@ module troon_lane_hit #(
       if (slot_trigger) begin
         pileup_next = 1'b1;
       end
-      if (searching) begin
-        search_next = search_step;
-      end
-      if (found_late) begin
-        timed_next = 1'b1;
-        coarse_next = frames[0];
-      end
-      if (gave_up) begin
-        timed_next = 1'b1;
-        fallback_next = 1'b1;
-      end
+    end
+
+    // the search and the fallback count periods, in empty entries as well
+    if (found_late) begin
+      timed_next = 1'b1;
+      coarse_next = slot_time[3:0] - 4'd1;
+    end
+    if (gave_up) begin
+      timed_next = 1'b1;
+      fallback_next = 1'b1;
     end
 
     if (slot_discard) begin
@@ -266,13 +275,12 @@ module troon_lane_hit #(
 
     logic        stored_open;
     logic        stored_timed;
-    logic [2:0]  stored_search;
     logic        stored_fallback;
     logic        stored_pileup;
     logic [1:0]  stored_recent;
     logic [9:0]  stored_amplitude;
     logic [15:0] stored_charge;
-    logic [7:0]  stored_coarse;
+    logic [3:0]  stored_coarse;
     logic [5:0]  stored_recent_fine;
     logic [5:0]  stored_hit_fine;
 
@@ -280,7 +288,6 @@ module troon_lane_hit #(
       if (!dp_rst_n) begin
         stored_open <= 1'b0;
         stored_timed <= 1'b0;
-        stored_search <= '0;
         stored_fallback <= 1'b0;
         stored_pileup <= 1'b0;
         stored_recent <= '0;
@@ -290,7 +297,6 @@ module troon_lane_hit #(
       end else begin
         stored_open <= open_next;
         stored_timed <= timed_next;
-        stored_search <= search_next;
         stored_fallback <= fallback_next;
         stored_pileup <= pileup_next;
         stored_recent <= recent_next;
@@ -318,7 +324,6 @@ module troon_lane_hit #(
 
     assign open[c] = stored_open;
     assign timed[c] = stored_timed;
-    assign search[c] = stored_search;
     assign fallback[c] = stored_fallback;
     assign pileup[c] = stored_pileup;
     assign recent[c] = stored_recent;
@@ -328,45 +333,38 @@ module troon_lane_hit #(
     assign hit_fine[c] = stored_hit_fine;
   end
 
-  // frame history and finished entries
+  // finished entries
   // The finished time is kept through an ADC domain reset, because the entries finished
   // before it still count for release. That cannot release a head early, even after a hold
   // long enough to wrap the time. The hold resets every port together and the banks drain
   // while it lasts, and after it each port's first four entries follow period by period, so
   // every port finishes a new entry before any new hit can close.
-  for (genvar p = 0; p < PORTS; p++) begin : gen_port_history
-    logic            port_last;
-    logic [2:0][7:0] port_history;
-    logic            port_finished_valid;
-    logic [22:0]     port_finished_time;
+  for (genvar p = 0; p < PORTS; p++) begin : gen_port_finished
+    logic        port_last;
+    logic        port_finished_valid;
+    logic [22:0] port_finished_time;
 
     assign port_last = slot_valid && slot_last && int'(slot_port) == p;
 
     always_ff @(posedge core_clk or negedge dp_rst_n) begin
       if (!dp_rst_n) begin
-        port_history <= '0;
         port_finished_valid <= 1'b0;
         port_finished_time <= '0;
-      end else begin
-        if (port_last) begin
-          port_finished_time <= slot_time;
-          if (slot_frame) begin
-            port_history <= {port_history[1:0], slot_time[7:0]};
-          end
-        end
-        if (port_last) begin
-          port_finished_valid <= 1'b1;
-        end
+      end else if (port_last) begin
+        port_finished_valid <= 1'b1;
+        port_finished_time <= slot_time;
       end
     end
 
-    assign history[p] = port_history;
     assign finished_valid[p] = port_finished_valid;
     assign finished_time[p] = port_finished_time;
   end
 
   // hit word to the bank
   logic word_clk;
+  logic word_fallback;
+
+  assign word_fallback = fallback_now | ~timed_now;
 
   troon_clock_gate u_word_gate (
     .clk        (core_clk),
@@ -379,8 +377,8 @@ module troon_lane_hit #(
     if (!dp_rst_n) begin
       bank_word <= '0;
     end else begin
-      bank_word <= {1'b0, 5'(FIRST_CHANNEL + int'(slot_channel)), slot_time - {15'd0, slot_age}, fallback_now ? 6'd0 : fine_now,
-                    amplitude_now, charge_now, fallback_now, pileup_now, 1'b0};
+      bank_word <= {1'b0, 5'(FIRST_CHANNEL + int'(slot_channel)), slot_coarse_time, word_fallback ? 6'd0 : fine_now,
+                    amplitude_now, charge_now, word_fallback, pileup_now, 1'b0};
     end
   end
 
