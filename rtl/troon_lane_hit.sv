@@ -62,7 +62,8 @@ module troon_lane_hit #(
   logic [4:0]  elapsed;
   logic        wrapped;
   logic [3:0]  slot_coarse;
-  logic [22:0] slot_coarse_time;
+  logic [22:0] slot_reference;
+  logic        slot_wrapped;
   logic        slot_pause;
   logic        close_due;
   logic        search_over;
@@ -119,14 +120,16 @@ module troon_lane_hit #(
   always_ff @(posedge core_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       slot_coarse <= '0;
-      slot_coarse_time <= '0;
+      slot_reference <= '0;
+      slot_wrapped <= 1'b0;
       slot_pause <= 1'b0;
       close_due <= 1'b0;
       search_over <= 1'b0;
       search_window <= 1'b0;
     end else begin
       slot_coarse <= coarse_ahead;
-      slot_coarse_time <= {reference[22:4] - {18'd0, wrapped}, coarse_ahead};
+      slot_reference <= reference;
+      slot_wrapped <= wrapped;
       slot_pause <= gap != 23'd1;
       close_due <= long_gap | (elapsed >= 5'(troon_pkg::WINDOW));
       search_over <= long_gap | (elapsed >= 5'd8);
@@ -363,8 +366,10 @@ module troon_lane_hit #(
   // hit word to the bank
   logic word_clk;
   logic word_fallback;
+  logic [22:0] word_coarse;
 
   assign word_fallback = fallback_now | ~timed_now;
+  assign word_coarse = {slot_reference[22:4] - {18'd0, slot_wrapped}, slot_coarse};
 
   troon_clock_gate u_word_gate (
     .clk        (core_clk),
@@ -377,7 +382,7 @@ module troon_lane_hit #(
     if (!dp_rst_n) begin
       bank_word <= '0;
     end else begin
-      bank_word <= {1'b0, 5'(FIRST_CHANNEL + int'(slot_channel)), slot_coarse_time, word_fallback ? 6'd0 : fine_now,
+      bank_word <= {1'b0, 5'(FIRST_CHANNEL + int'(slot_channel)), word_coarse, word_fallback ? 6'd0 : fine_now,
                     amplitude_now, charge_now, word_fallback, pileup_now, 1'b0};
     end
   end
