@@ -12,7 +12,7 @@ package troon_pkg;
   // sample counters count frames, 8 samples each, so their bits 2:0 are not stored
   localparam int COUNT_BITS = 29;
 
-  // hit closes this many samples after its coarse time
+  // hit closes this many periods after its coarse time
   localparam int WINDOW = 16;
 
   // hit word fields
