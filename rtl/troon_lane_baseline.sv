@@ -21,13 +21,13 @@ module troon_lane_baseline #(
   output logic [$clog2(CHANNELS)-1:0]       next_channel,
   output logic                              next_port,
   output logic                              next_last,
-  output logic                              next_frame,
   output logic [22:0]                       next_time,
   output logic                              next_load,
   output logic                              next_sample,
   output logic                              next_discard,
   output logic [10:0]                       next_difference,
-  output logic                              next_above
+  output logic                              next_above,
+  output logic [9:0]                        next_threshold
 );
 
   localparam int SLOTS = CHANNELS / PORTS;
@@ -175,32 +175,33 @@ module troon_lane_baseline #(
     end
   end
 
-  // slot into the constant-fraction stage
+  // slot into the constant-fraction stage, with the threshold this sample was compared with,
+  // so that a CHANNEL write between the two stages cannot split the trigger test
   always_ff @(posedge core_clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       next_valid <= 1'b0;
       next_channel <= '0;
       next_port <= 1'b0;
       next_last <= 1'b0;
-      next_frame <= 1'b0;
       next_time <= '0;
       next_load <= 1'b0;
       next_sample <= 1'b0;
       next_discard <= 1'b0;
       next_difference <= '0;
       next_above <= 1'b0;
+      next_threshold <= '0;
     end else begin
       next_valid <= slot_valid;
       next_channel <= slot_channel;
       next_port <= slot_port;
       next_last <= slot_last;
-      next_frame <= slot_frame;
       next_time <= slot_time;
       next_load <= load;
       next_sample <= sample;
       next_discard <= discard;
       next_difference <= difference;
       next_above <= above & sample;
+      next_threshold <= threshold;
     end
   end
 
