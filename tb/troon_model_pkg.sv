@@ -121,6 +121,11 @@ package troon_model_pkg;
                      hit.fine, hit.amplitude, hit.charge, hit.fallback, hit.pileup, hit.loss);
   endfunction
 
+  // time a is at or after time b
+  function automatic bit time_reached(int a, int b);
+    return !time_older(a, b);
+  endfunction
+
   class channel_model;
     int number;
 
@@ -129,14 +134,12 @@ package troon_model_pkg;
     int freeze_count;
     int history[4];
     int cfd_previous;
-    int previous_time;
+    int sample_time[2];
     bit cross_valid[2];
-    int cross_time[2];
     int cross_fine[2];
 
     bit open;
     bit timed;
-    int look;
     int trigger_time;
     hit_t hit;
 
@@ -148,6 +151,17 @@ package troon_model_pkg;
     function void unload();
       loaded = 0;
       open = 0;
+    endfunction
+
+    function void take_fallback();
+      hit.coarse = time_add(trigger_time, -1);
+      hit.fine = 0;
+      hit.fallback = 1;
+      timed = 1;
+    endfunction
+
+    function bit close_due(int entry_time);
+      return open && timed && time_reached(entry_time, time_add(hit.coarse, WINDOW));
     endfunction
 
     // one entry, returning 1 with a closed hit
@@ -167,13 +181,22 @@ package troon_model_pkg;
       result = 0;
       closed = '{default: 0};
 
-      if (open && timed && entry_time == time_add(hit.coarse, WINDOW)) begin
+      // An entry past the look-ahead, after entries were lost, gives the fallback before its
+      // sample, so that the hit can close in the same slot.
+      if (open && !timed && time_older(time_add(trigger_time, LOOK_AHEAD), entry_time)) begin
+        take_fallback();
+      end
+
+      if (close_due(entry_time)) begin
         closed = hit;
         open = 0;
         result = 1;
       end
 
       if (!present) begin
+        if (open && !timed && time_reached(entry_time, time_add(trigger_time, LOOK_AHEAD))) begin
+          take_fallback();
+        end
         return result;
       end
 
@@ -189,7 +212,7 @@ package troon_model_pkg;
         history = '{default: 0};
         cfd_previous = 0;
         cross_valid = '{default: 0};
-        previous_time = entry_time;
+        sample_time = '{default: 0};
         loaded = 1;
         return result;
       end
@@ -225,36 +248,32 @@ package troon_model_pkg;
         if (trigger) begin
           hit.pileup = 1;
         end
-        if (!timed) begin
-          look++;
-          if (crossing) begin
-            hit.coarse = previous_time;
-            hit.fine = fine;
-            timed = 1;
-          end else if (look == LOOK_AHEAD) begin
-            hit.coarse = time_add(trigger_time, -1);
-            hit.fine = 0;
-            hit.fallback = 1;
-            timed = 1;
-          end
+        if (!timed && crossing
+            && !time_older(time_add(trigger_time, LOOK_AHEAD), entry_time)) begin
+          hit.coarse = time_add(entry_time, -1);
+          hit.fine = fine;
+          timed = 1;
+        end else if (!timed && time_reached(entry_time, time_add(trigger_time, LOOK_AHEAD))) begin
+          take_fallback();
         end
       end else if (trigger) begin
         open = 1;
-        look = 0;
         trigger_time = entry_time;
         hit = '{default: 0};
         hit.channel = number;
         hit.amplitude = a;
         hit.charge = a;
         timed = 1;
+
+        // crossings before a pause never time the hit
         if (crossing) begin
-          hit.coarse = previous_time;
+          hit.coarse = time_add(entry_time, -1);
           hit.fine = fine;
-        end else if (cross_valid[0]) begin
-          hit.coarse = cross_time[0];
+        end else if (cross_valid[0] && sample_time[0] == time_add(entry_time, -1)) begin
+          hit.coarse = time_add(sample_time[0], -1);
           hit.fine = cross_fine[0];
-        end else if (cross_valid[1]) begin
-          hit.coarse = cross_time[1];
+        end else if (cross_valid[1] && sample_time[1] == time_add(entry_time, -2)) begin
+          hit.coarse = time_add(sample_time[1], -1);
           hit.fine = cross_fine[1];
         end else begin
           timed = 0;
@@ -268,12 +287,11 @@ package troon_model_pkg;
       history[0] = a;
       cfd_previous = cfd;
       cross_valid[1] = cross_valid[0];
-      cross_time[1] = cross_time[0];
       cross_fine[1] = cross_fine[0];
+      sample_time[1] = sample_time[0];
       cross_valid[0] = crossing;
-      cross_time[0] = previous_time;
       cross_fine[0] = fine;
-      previous_time = entry_time;
+      sample_time[0] = entry_time;
       return result;
     endfunction
   endclass
