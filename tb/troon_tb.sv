@@ -46,6 +46,8 @@ module troon_tb;
   int    time_start = 0;
   int    errors = 0;
   bit    dl_run = 1;
+  bit    core_stop;
+  real   dl_skew;
 
   // clocks with unrelated start phases
   initial begin
@@ -63,7 +65,7 @@ module troon_tb;
     #0.37;
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (!core_stop || core_clk) core_clk = ~core_clk;
     end
   end
 
@@ -75,10 +77,13 @@ module troon_tb;
     end
   end
 
+  // dl_skew delays every later edge once
   initial begin
     #2.71;
     forever begin
-      #(DL_PERIOD / 2.0);
+      real half = DL_PERIOD / 2.0 + dl_skew;
+      dl_skew = 0.0;
+      #(half);
       if (dl_run || dl_clk) dl_clk = ~dl_clk;
     end
   end
@@ -101,6 +106,8 @@ module troon_tb;
   int last_entry[PORTS];
   real frame_end[int];
   int model_hits;
+  int lost_from = -1;
+  int lost_to = -1;
 
   function automatic void model_hold(bit core);
     lanes.reset_all();
@@ -129,6 +136,7 @@ module troon_tb;
   function automatic void model_entry(int port, int period, bit present, int samples[8]);
     hit_t hits[$];
     if (!rst_n || model_adc_hold || model_core_hold || hits_unknown) return;
+    if (period >= lost_from && period < lost_to) return;
     lanes.entry(port, time_of_period(period), present, samples, registers, hits);
     last_entry[port] = period;
     foreach (hits[i]) begin
@@ -222,6 +230,22 @@ module troon_tb;
   int  frame_samples[PORTS][8];
   int  frames_sent[PORTS];
   int  restart_period;
+  int  quiet_from[PORTS][$];
+  int  quiet_to[PORTS][$];
+
+  // frame line low from period `from` on, for `count` periods
+  function automatic void quiet_port(int port, int from, int count);
+    quiet_from[port].push_back(from);
+    quiet_to[port].push_back(from + count);
+  endfunction
+
+  function automatic bit port_quiet(int port);
+    if (port_silent[port]) return 1;
+    foreach (quiet_from[port][i]) begin
+      if (frame_period[port] >= quiet_from[port][i] && frame_period[port] < quiet_to[port][i]) return 1;
+    end
+    return 0;
+  endfunction
 
   always @(posedge rst_n) adc_edge = 0;
 
@@ -230,17 +254,19 @@ module troon_tb;
     for (int p = 0; p < PORTS; p++) begin
       automatic logic       frame_bit = 0;
       automatic logic [3:0] data = '0;
-      if (frame_run[p] && !port_silent[p] && edge_index >= frame_start[p]) begin
+      if (frame_run[p] && edge_index >= frame_start[p]) begin
         automatic int bit_time = edge_index - frame_start[p];
         if (bit_time == 0) begin
           frame_period[p] = (edge_index + 16) / 20;
           for (int i = 0; i < 8; i++) frame_samples[p][i] = wave_value(8 * p + i, frame_period[p]);
         end
-        frame_bit = bit_time < 10;
-        for (int j = 0; j < 4; j++) begin
-          automatic int sample = bit_time < 10 ? frame_samples[p][2*j] : frame_samples[p][2*j+1];
-          automatic int position = bit_time < 10 ? 9 - bit_time : 19 - bit_time;
-          data[j] = sample[position];
+        if (!port_quiet(p)) begin
+          frame_bit = bit_time < 10;
+          for (int j = 0; j < 4; j++) begin
+            automatic int sample = bit_time < 10 ? frame_samples[p][2*j] : frame_samples[p][2*j+1];
+            automatic int position = bit_time < 10 ? 9 - bit_time : 19 - bit_time;
+            data[j] = sample[position];
+          end
         end
       end
       adc_frame[p] = frame_bit;
@@ -253,7 +279,7 @@ module troon_tb;
     if (adc_edge == 3) edge3_time = $realtime;
     for (int p = 0; p < PORTS; p++) begin
       if (frame_run[p] && adc_edge == frame_start[p] + 19) begin
-        if (!port_silent[p]) begin
+        if (!port_quiet(p)) begin
           frames_sent[p]++;
           if (!(model_adc_hold || model_core_hold)) begin
             automatic int frame_time = time_of_period(frame_period[p]);
@@ -392,7 +418,7 @@ module troon_tb;
   request_t    pending_requests[$];
   logic [63:0] reply_word_of[int];
   real         reply_time_of[int];
-  real         second_edge_of[int];
+  real         sample_edge_of[int];
   bit          reply_timing;
   int          replies_timed;
   int          next_sequence;
@@ -409,12 +435,7 @@ module troon_tb;
                                  id: packet_id});
     dl_push(packet_bits(command, address, data), 28, gap, last_time);
     dl_lock = 0;
-    fork
-      begin
-        repeat (2) @(posedge dl_clk);
-        second_edge_of[packet_id] = $realtime;
-      end
-    join_none
+    sample_edge_of[packet_id] = last_time;
   endtask
 
   task automatic wait_reply(int packet_id, output logic [15:0] value);
@@ -479,18 +500,24 @@ module troon_tb;
   endfunction
 
   // On a free uplink the reply starts at the end of cycle 4 or 5 of its packet, where cycle 0
-  // starts 2 to 4 core cycles after the second dl_clk edge behind the last CRC symbol.
+  // starts 2 to 4 core cycles after the dl_clk edge that samples the last CRC symbol.
+  int replies_late;
+
   function automatic void check_reply_time(int packet_id, real start_time);
     real earliest;
     real latest;
-    if (!second_edge_of.exists(packet_id)) return;
-    earliest = second_edge_of[packet_id] + 7 * core_period - 0.5;
-    latest = second_edge_of[packet_id] + 10 * core_period + 0.5;
+    if (!sample_edge_of.exists(packet_id)) return;
+    earliest = sample_edge_of[packet_id] + 7 * core_period - 0.5;
+    latest = sample_edge_of[packet_id] + 10 * core_period + 0.5;
     if (last_word_before > earliest - core_period || last_crc_end > earliest - core_period) return;
     replies_timed++;
     if (start_time < earliest || start_time > latest) begin
-      fail($sformatf("reply to packet %0d started %0.1f core cycles after the second dl_clk edge",
-                     packet_id, (start_time - second_edge_of[packet_id]) / core_period));
+      // the first few are shown, and the count is checked at the end of the run
+      replies_late++;
+      if (replies_late <= 4) begin
+        fail($sformatf("reply to packet %0d started %0.1f core cycles after the dl_clk edge sampling its last CRC symbol, expected 7 to 10",
+                       packet_id, (start_time - sample_edge_of[packet_id]) / core_period));
+      end
     end
   endfunction
 
@@ -556,6 +583,9 @@ module troon_tb;
   int          crc_groups;
   int          hits_received;
   bit          saturation_check;
+  bit          merge_check;
+  int          merge_idle;
+  int          merge_groups;
   bit          latency_check;
   real         latency_max;
   int          latency_count;
@@ -656,6 +686,10 @@ module troon_tb;
             if (saturation_check) begin
               fail("idle bit time while hits wait");
             end
+            if (merge_check) begin
+              merge_idle++;
+              if (merge_idle <= 4) fail("merge: idle bit time while the banks hold eligible hits");
+            end
           end
         end
         RX_PENDING: begin
@@ -668,6 +702,13 @@ module troon_tb;
             end
             if (saturation_check && group_words != 16) begin
               fail($sformatf("group of %0d words while hits wait", group_words));
+            end
+            if (merge_check && group_words != 16) begin
+              merge_groups++;
+              if (merge_groups <= 4) begin
+                fail($sformatf("merge: CRC after %0d words while the banks hold eligible hits",
+                               group_words));
+              end
             end
             crc_groups++;
             group_words = 0;
@@ -1273,6 +1314,7 @@ module troon_tb;
     stop_flood();
     wait_periods(20);
     saturation_check = 0;
+    merge_after_adc_reset();
     drain(5000.0, 400000.0);
     lost_accounting(1);
 
@@ -1280,6 +1322,36 @@ module troon_tb;
     control_set(2, 1);
     for (int b = 0; b < BANKS; b++) expect_reg(REG_LOST + b, 0);
     control_clear(0, 1);
+  endtask
+
+  // With about 2,000 hits stored and no pulses, CONTROL is set to 1 and cleared 4 periods
+  // later, four times, and the uplink must stay busy with groups of 16 words throughout.
+  task automatic merge_after_adc_reset();
+    logic [15:0] value;
+    int          first_hits;
+    real         limit;
+    merge_idle = 0;
+    merge_groups = 0;
+    merge_check = 1;
+    for (int i = 0; i < 4; i++) begin
+      int set_id = new_sequence();
+      int clear_id = new_sequence();
+      send_packet(CMD_WRITE, REG_CONTROL, 1, 4, set_id);
+      send_packet(CMD_WRITE, REG_CONTROL, 0, 4 + i, clear_id);
+      wait_reply(clear_id, value);
+      model_hold(0);
+      model_release(0);
+    end
+    first_hits = hits_received;
+    limit = $realtime + 50000.0;
+    while (hits_received < first_hits + 200 && $realtime < limit) @(posedge core_clk);
+    merge_check = 0;
+    $display("merge after ADC domain resets: %0d idle bit times, %0d short groups, %0d hits still expected",
+             merge_idle, merge_groups, scoreboard.pending());
+    if (merge_idle > 4 || merge_groups > 4) begin
+      fail($sformatf("merge: %0d idle bit times and %0d short groups in all", merge_idle,
+                     merge_groups));
+    end
   endtask
 
   task automatic run_single();
@@ -1376,6 +1448,94 @@ module troon_tb;
       end
       wait_period(step + 125);
     end
+    threshold_writes();
+  endtask
+
+  // A write whose last CRC symbol is sampled at `last_edge`, found by shifting the phase of
+  // dl_clk while the downlink is idle. The previous packet must have ended 125 ns before.
+  task automatic write_at(int address, int data, real last_edge);
+    int  packet_id = new_sequence();
+    real push_edge = last_edge - 28 * DL_PERIOD;
+    real last_time;
+    dl_acquire();
+    @(posedge dl_clk);
+    if (push_edge < $realtime + 2 * DL_PERIOD) begin
+      fail($sformatf("write to 0x%02x due at %0.1f ns cannot be placed", address, last_edge));
+    end
+    dl_skew = push_edge - $realtime - DL_PERIOD * $floor((push_edge - $realtime) / DL_PERIOD);
+    while ($realtime < push_edge - 1.0) @(posedge dl_clk);
+    pending_requests.push_back('{command: CMD_WRITE, address: address, data: data,
+                                 id: packet_id});
+    for (int i = 0; i < 28; i++) dl_queue.push_back(packet_bits(CMD_WRITE, address, data)[55-2*i-:2]);
+    wait (dl_queue.size() == 0);
+    @(posedge dl_clk);
+    last_time = $realtime;
+    sample_edge_of[packet_id] = last_time;
+    dl_lock = 0;
+  endtask
+
+  // Channels at 200 with the baseline frozen on a plateau (FREEZE 255) and a shift of 15, which
+  // keeps the baseline's integer part at 200 whichever configuration a sample takes. Each write
+  // lands on a flat plateau of 600, at a phase swept over the period, and must never trigger.
+  localparam int SWEEP_WRITES = 224;
+  localparam int SWEEP_PHASES = 112;
+
+  task automatic threshold_writes();
+    int  first;
+    int  step;
+    int  plateau[$];
+    int  dip[$];
+    real last_write;
+    real write_time[CHANNELS];
+    for (int c = 0; c < CHANNELS; c++) begin
+      pedestal_level[c].delete();
+      pedestal_from[c].delete();
+      set_pedestal(c, 0, 200);
+    end
+    begin_run(0);
+    write_reg(REG_FREEZE, 'hFF);
+    write_reg(REG_BASELINE, 15);
+    plateau = '{30{600}};
+
+    // Channel k % 32 steps 22 periods before write k. Rounds of 32 writes alternate between a
+    // threshold of 700 to 999 set on a plateau that opened a hit, and 40 set on a plateau that
+    // did not trigger.
+    first = current_period() + 30;
+    for (int k = 0; k < SWEEP_WRITES; k++) begin
+      int write_period = first + 4 * k + k / SWEEP_PHASES;
+      add_pulse(k % CHANNELS, write_period - 22, plateau);
+    end
+    for (int k = 0; k < SWEEP_WRITES; k++) begin
+      int  write_period = first + 4 * k + k / SWEEP_PHASES;
+      real phase = (k % SWEEP_PHASES) * FRAME_NS / SWEEP_PHASES;
+      int  threshold = (k / CHANNELS) % 2 == 0 ? 700 + (k * 37) % 300 : 40;
+      write_at(REG_CHANNEL + k % CHANNELS, 'h8000 | threshold,
+               period_end_time(write_period - 1) + phase);
+    end
+    wait_period(first + 4 * SWEEP_WRITES + 30);
+
+    // the threshold raised to 700 or 1000 in an open hit, before a dip and a rise to 300
+    // The lane takes a port's channels one per cycle and alternates between its ports. Each
+    // write is placed against its channel's slot, 70 to 30 ns ahead of it in steps of 1.25 ns,
+    // which is where a write on the plateaus above has reached a sample first. A step moves one
+    // period later where its write would follow the last one too closely.
+    dip = '{600, 600, 600, 600, 600, 600, 600, 600, 0, 0, 300, 300, 300};
+    step = current_period() + 30;
+    last_write = 0.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      real slot = nominal_period * (c % 8 + 9 * ((c / 8) % 2));
+      real phase = FRAME_NS + slot - 70.0 + 1.25 * c;
+      phase -= FRAME_NS * $floor(phase / FRAME_NS);
+      if (c > 0) step += 4;
+      if (c > 0 && period_end_time(step + 3) + phase < last_write + 33 * DL_PERIOD) step++;
+      last_write = period_end_time(step + 3) + phase;
+      write_time[c] = last_write;
+      add_pulse(c, step, dip);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_at(REG_CHANNEL + c, c % 2 == 0 ? 'h82BC : 'h83E8, write_time[c]);
+    end
+    wait_period(step + 30);
   endtask
 
   task automatic run_config();
@@ -1544,8 +1704,59 @@ module troon_tb;
     expect_reg(REG_CHANNEL + 27, 'h8028);
     expect_reg(REG_CRC_ERRORS, 2);
     set_core_period(nominal_period);
+
+    // dl_clk stopped right after the last CRC symbol, then after one idle symbol more
+    for (int extra = 0; extra < 2; extra++) begin
+      real last_time;
+      packet_id = new_sequence();
+      dl_acquire();
+      pending_requests.push_back('{command: CMD_READ, address: REG_CHANNEL + 12 + extra,
+                                   data: 'h0F0F, id: packet_id});
+      dl_push(packet_bits(CMD_READ, REG_CHANNEL + 12 + extra, 'h0F0F), 28, 4, last_time);
+      sample_edge_of[packet_id] = last_time;
+      repeat (extra) @(posedge dl_clk);
+      dl_pause(750.0);
+      dl_lock = 0;
+      wait_reply(packet_id, value);
+      if (value === 'x) begin
+        fail($sformatf("packet %0d lost when dl_clk stopped %0d edges after its last CRC symbol",
+                       packet_id, extra));
+      end
+    end
+    expect_reg(REG_TIMEOUTS, 2);
+
+    // dl_clk stopped after the start code, for 101 core cycles (a drop) and 56 (none)
+    dl_acquire();
+    begin
+      real last_time;
+      dl_push(packet_bits(CMD_WRITE, REG_CHANNEL + 28, 'h8155), 28, 4, last_time, 24);
+      dl_pause(750.0);
+      wait (dl_queue.size() == 0);
+    end
+    dl_lock = 0;
+    expect_reg(REG_TIMEOUTS, 3);
+    expect_reg(REG_CHANNEL + 28, 'h8028);
+    packet_id = new_sequence();
+    dl_acquire();
+    pending_requests.push_back('{command: CMD_WRITE, address: REG_CHANNEL + 29, data: 'h8177,
+                                 id: packet_id});
+    begin
+      real last_time;
+      dl_push(packet_bits(CMD_WRITE, REG_CHANNEL + 29, 'h8177), 28, 4, last_time, 24);
+      dl_pause(412.5);
+      wait (dl_queue.size() == 0);
+    end
+    dl_lock = 0;
+    wait_reply(packet_id, value);
+    expect_reg(REG_CHANNEL + 29, 'h8177);
+    expect_reg(REG_TIMEOUTS, 3);
+
     reply_timing = 0;
     $display("%0d replies timed on a free uplink", replies_timed);
+    if (replies_late > 4) begin
+      fail($sformatf("%0d of %0d timed replies outside 7 to 10 core cycles after the last CRC symbol",
+                     replies_late, replies_timed));
+    end
     if (replies_timed < 50) fail($sformatf("only %0d replies timed", replies_timed));
   endtask
 
@@ -1720,6 +1931,80 @@ module troon_tb;
       fail($sformatf("channel 1 hit at %0d and channel 0 hit at %0d in the wrong order", second,
                      first));
     end
+    pause_hits();
+  endtask
+
+  // core_clk held low from the middle of period `stop` until 60 ns before period `resume`
+  // ends, so that the port FIFOs fill and the entries in between are lost
+  task automatic hold_core_clock(int stop, int resume);
+    while ($realtime < period_end_time(stop - 1) + 100.0) @(posedge adc_clk);
+    pin_check = 0;
+    core_stop = 1;
+    while ($realtime < period_end_time(resume) - 60.0) @(posedge adc_clk);
+    core_stop = 0;
+    repeat (4) @(posedge up_clk);
+    pin_check = 1;
+  endtask
+
+  // Channels at 100 with the default configuration. Ports go quiet (empty entries) or lose
+  // entries to a full FIFO while a channel has a trigger behind it or a hit open.
+  task automatic pause_hits();
+    int base;
+    int start;
+    int stop;
+    int resume;
+    int shape[$];
+    int ramp[$] = '{60, 82, 120, 164, 240, 328, 480};
+    int held[4] = '{1, 9, 17, 25};
+    for (int c = 0; c < CHANNELS; c++) begin
+      pedestal_level[c].delete();
+      pedestal_from[c].delete();
+      set_pedestal(c, 0, 100);
+    end
+    begin_run(0);
+    base = current_period() + 10;
+    shape_fast(400, shape);
+
+    // crossing in the last sample before 20 quiet periods, a younger hit on port 1 meanwhile
+    start = base + 10;
+    quiet_port(0, start, 20);
+    add_pulse(0, start - 1, '{-5});
+    add_pulse(0, start + 20, '{300, 200, 100, 50, 20});
+    add_pulse(8, start + 2, shape);
+
+    // trigger without a crossing before 20 quiet periods, ramp without one after them
+    start += 60;
+    quiet_port(0, start, 20);
+    add_pulse(0, start - 1, '{41});
+    add_pulse(0, start + 20, ramp);
+    add_pulse(8, start + 2, shape);
+
+    // crossing at the first sample after 3 quiet periods
+    start += 60;
+    quiet_port(1, start, 3);
+    add_pulse(10, start - 2, '{40, 43});
+    add_pulse(10, start + 3, '{62, 62, 62});
+
+    // trigger without a crossing before 300 quiet periods
+    start += 40;
+    quiet_port(0, start, 300);
+    add_pulse(0, start - 1, '{41});
+    add_pulse(0, start + 300, ramp);
+
+    // Hits open while every port loses more than 255 periods of entries, and new pulses after
+    // them. The samples around both ends of the loss are flat, so the exact entries lost do not
+    // matter to the model.
+    start += 320;
+    stop = start + 4;
+    resume = start + 266;
+    foreach (held[i]) add_pulse(held[i], start, '{300});
+    shape_fast(300, shape);
+    foreach (held[i]) add_pulse(held[i], resume + 4, shape);
+    lost_from = stop + 3;
+    lost_to = resume;
+    wait_period(stop - 2);
+    hold_core_clock(stop, resume - 1);
+    wait_period(resume + 40);
   endtask
 
   task automatic run_latency();
