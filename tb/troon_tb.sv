@@ -1477,8 +1477,8 @@ module troon_tb;
   // Channels at 200 with the baseline frozen on a plateau (FREEZE 255) and a shift of 15, which
   // keeps the baseline's integer part at 200 whichever configuration a sample takes. Each write
   // lands on a flat plateau of 600, at a phase swept over the period, and must never trigger.
-  localparam int SWEEP_WRITES = 224;
-  localparam int SWEEP_PHASES = 112;
+  localparam int SWEEP_WRITES = 256;
+  localparam int SWEEP_PHASES = 128;
 
   task automatic threshold_writes();
     int  first;
