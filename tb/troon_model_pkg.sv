@@ -405,6 +405,7 @@ package troon_model_pkg;
     hit_t hit;
     bit optional;
     int epoch;
+    int slack;
   } expected_hit_t;
 
   // received hits against the model's hits of each bank
@@ -430,9 +431,9 @@ package troon_model_pkg;
       epoch = 0;
     endfunction
 
-    function void add(hit_t hit, bit optional);
+    function void add(hit_t hit, bit optional, int slack = 0);
       int bank = hit.channel / 4;
-      expected[bank].push_back('{hit: hit, optional: optional, epoch: epoch});
+      expected[bank].push_back('{hit: hit, optional: optional, epoch: epoch, slack: slack});
       if (!optional) stored[bank]++;
     endfunction
 
@@ -455,8 +456,9 @@ package troon_model_pkg;
       return total;
     endfunction
 
-    function bit same(hit_t a, hit_t b);
-      return a.channel == b.channel && a.coarse == b.coarse && a.fine == b.fine
+    // b's coarse time may follow a's by up to slack periods
+    function bit same(hit_t a, hit_t b, int slack = 0);
+      return a.channel == b.channel && time_add(b.coarse, -a.coarse) <= slack && a.fine == b.fine
           && a.amplitude == b.amplitude && a.charge == b.charge && a.fallback == b.fallback
           && a.pileup == b.pileup;
     endfunction
@@ -475,7 +477,7 @@ package troon_model_pkg;
       last = hit;
 
       foreach (expected[bank][i]) begin
-        if (same(expected[bank][i].hit, hit)) begin
+        if (same(expected[bank][i].hit, hit, expected[bank][i].slack)) begin
           found = i;
           break;
         end

@@ -100,6 +100,7 @@ module troon_tb;
   random_source   random = new(32'h7C01_5EED);
 
   bit model_adc_hold;
+  int hit_slack;
   bit model_core_hold;
   bit hits_optional;
   bit hits_unknown;
@@ -140,7 +141,7 @@ module troon_tb;
     lanes.entry(port, time_of_period(period), present, samples, registers, hits);
     last_entry[port] = period;
     foreach (hits[i]) begin
-      scoreboard.add(hits[i], hits_optional);
+      scoreboard.add(hits[i], hits_optional, hit_slack);
       model_hits++;
     end
   endfunction
