@@ -2240,9 +2240,11 @@ module troon_tb;
       end
     end
 
-    // a spike leaves its channel as it found it, so the model takes every frame and a spike hit
-    // may or may not arrive
+    // A spike leaves its channel as it found it, so the model takes every frame and a spike hit
+    // may or may not arrive. The crossing after a spike is timed by the next sample taken, which
+    // the model cannot know, so its coarse time may be up to 5 periods later.
     hits_optional = 1;
+    hit_slack = 5;
     wait_period(start - 2);
     set_core_period(60.0);
     slow_from = $realtime;
@@ -2251,6 +2253,7 @@ module troon_tb;
     slow_to = $realtime;
     wait_periods(24);
     hits_optional = 0;
+    hit_slack = 0;
     for (int p = 0; p < PORTS; p++) begin
       snapshot(p, 8, accepted_after[p], dropped_after[p], period_after[p]);
     end
@@ -2414,8 +2417,9 @@ module troon_tb;
   endtask
 
   // In test mode the downlink runs on core_clk and leaves reset with rst_n, so a start code from
-  // the first core_clk edge after rst_n rises is the first symbol accepted. The 11 driven during
-  // reset must not count as a symbol, or it would spoil the start code.
+  // the second core_clk edge after rst_n rises is the first symbol accepted. The 11 driven during
+  // reset and sampled at the first edge must not count as a symbol, or it would spoil the start
+  // code.
   task automatic test_mode_packet();
     logic [15:0] value;
     dl_manual = 1;
@@ -2426,6 +2430,7 @@ module troon_tb;
     @(negedge core_clk);
     rst_n = 1;
     reset_rise_time = $realtime;
+    @(negedge core_clk);
     test_packet(CMD_READ, REG_ID, 0, value);
     if (value !== 16'h7C01) begin
       fail($sformatf("ID reads 0x%04x in test mode", value));
