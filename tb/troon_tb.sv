@@ -1220,7 +1220,11 @@ module troon_tb;
     wait_periods(2);
     do @(posedge adc_clk); while (adc_edge % 20 != 2);
     period = (adc_edge - 22) / 20;
-    repeat (extra_edges) @(posedge dl_clk);
+
+    // Two edges more place the capture about 190 ns after the period ends, clear of the count
+    // of the period's own entry, now that a packet acts 2 to 4 core cycles after its last
+    // symbol is sampled.
+    repeat (extra_edges + 2) @(posedge dl_clk);
     dl_acquire();
     pending_requests.push_back('{command: CMD_READ, address: REG_COUNTERS + 4 * port, data: 0,
                                  id: packet_id});
