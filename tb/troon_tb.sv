@@ -2177,6 +2177,76 @@ module troon_tb;
       add_pulse(c, restart_period + 30 + c, shape);
     end
     wait_period(restart_period + 100);
+
+    port_silent[3] = 0;
+    lagging_port();
+    hold_with_lanes_apart();
+  endtask
+
+  // each port's frames end at its own edge of the period, offset 0 being the last edge
+  task automatic skew_frames(int offsets[PORTS]);
+    int base;
+    stop_frames();
+    base = adc_edge + 2;
+    for (int p = 0; p < PORTS; p++) begin
+      int first = base;
+      while ((first - 3) % 20 != offsets[p]) first++;
+      start_frames(p, first);
+    end
+  endtask
+
+  int coarse_offset = 3;
+
+  // Port 0 passes its entries 19 ADC cycles after the other ports. Pulses of one time on all
+  // four ports must still leave in channel order, because no head may go before port 0 has
+  // finished the entry that closes it.
+  task automatic lagging_port();
+    int shape[$];
+    int base;
+    skew_frames('{0, 1, 1, 1});
+    base = current_period() + 12;
+    shape_fast(300, shape);
+    for (int i = 0; i < 4; i++) begin
+      for (int p = 0; p < PORTS; p++) add_pulse(8 * p + i, base + 24 * i, shape);
+    end
+    wait_period(base + 24 * 4 + 20);
+    foreach (received_log[i]) begin
+      int offset = period_of_time(received_log[i].coarse) - base;
+      if (received_log[i].channel == 0 && offset >= -3 && offset <= 6) coarse_offset = offset;
+    end
+  endtask
+
+  // Port 0 runs 19 ADC cycles ahead of the others, and the ADC domain hold is set after lane 0
+  // has stored port 0's hits of a period but before lane 1 has taken that period's entries.
+  // Those hits may be lost with the lane, but any that were stored must leave during the hold,
+  // since no lane takes part then. Four holds cover the window in steps of 4 ADC cycles.
+  task automatic hold_with_lanes_apart();
+    int shape[$];
+    shape_fast(300, shape);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      int  pulse;
+      int  close;
+      real act;
+      skew_frames('{1, 0, 0, 0});
+      pulse = current_period() + 10;
+      close = pulse + coarse_offset + 16;
+      for (int c = 0; c < 8; c++) add_pulse(c, pulse, shape);
+
+      // the hold acts 5 to 7 core cycles after the last symbol of its packet
+      act = period_end_time(close - 1) + (12 + 4 * attempt) * ADC_PERIOD;
+      while ($realtime < act - 45.0 - 29 * DL_PERIOD) @(posedge dl_clk);
+      hits_optional = 1;
+      control_set(1, 0);
+      drain(1500.0, 20000.0);
+      if (scoreboard.pending() > 0) begin
+        fail($sformatf("%0d stored hits held back in ADC reset", scoreboard.pending()));
+      end
+
+      // whatever is still expected was lost with the lanes, and must not follow the release
+      foreach (scoreboard.expected[b]) scoreboard.expected[b].delete();
+      control_clear(0, 0);
+    end
+    wait_periods(30);
   endtask
 
   localparam int STRESS_PERIODS = 2400;
