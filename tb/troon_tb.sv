@@ -2271,16 +2271,19 @@ module troon_tb;
     begin_run(0);
     write_reg(REG_CFD, 'h08);
 
-    // square waves with core_clk at 50 ns keep every bank full while the merge takes its heads,
+    // square waves with core_clk at 55 ns keep every bank full while the merge takes its heads,
     // and the lanes see few of the frames, so these hits are checked for order only until the
     // banks are empty
+    // The period is kept off 50 ns, where a period is exactly 4 cycles and the heads of banks 3
+    // and 5 never left in a cycle with a write from their lane. A full bank must keep every hit
+    // when both fall in one cycle.
     hits_unknown = 1;
     start = current_period() + 2;
     for (int c = 0; c < CHANNELS; c++) begin
       shape = '{4{1023 - pedestal_level[c][0]}};
       set_train(c, start + random.range(0, 7), start + STRESS_PERIODS, 8, shape);
     end
-    set_core_period(50.0);
+    set_core_period(55.0);
     wait_period(start + STRESS_PERIODS);
     set_core_period(nominal_period);
     stop_frames();
