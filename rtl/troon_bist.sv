@@ -4,6 +4,7 @@ module troon_bist (
   input  logic             scan_en,
   input  logic             start,
   output logic             running,
+  output logic             idle,
   output logic             done,
   output logic [7:0]       pass,
   output logic             fail_valid,
@@ -148,6 +149,7 @@ module troon_bist (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       running <= 1'b0;
+      idle <= 1'b1;
       marching <= 1'b0;
       wait_count <= 3'd0;
       bist_select <= 8'h00;
@@ -166,6 +168,7 @@ module troon_bist (
       if (!running) begin
         if (start) begin
           running <= 1'b1;
+          idle <= 1'b0;
           wait_count <= 3'd0;
         end
       end else if (marching) begin
@@ -183,6 +186,7 @@ module troon_bist (
         end
         if (wait_count == WAIT_FINISH && bist_select == 8'h00) begin
           running <= 1'b0;
+          idle <= 1'b1;
         end
         if (wait_count == WAIT_ACCESS) begin
           marching <= 1'b1;

@@ -29,6 +29,8 @@ module troon_core
   logic dl_rst_n;
   logic adc_live;
   logic datapath_live;
+  logic datapath_free;
+  logic bist_idle;
 
   // time base
   logic [22:0] period;
@@ -121,9 +123,7 @@ module troon_core
     .dp_rst_n     (dp_rst_n),
     .adc_rst_n    (adc_rst_n),
     .adc_tb_rst_n (adc_tb_rst_n),
-    .dl_rst_n     (dl_rst_n),
-    .adc_live     (adc_live),
-    .datapath_live(datapath_live)
+    .dl_rst_n     (dl_rst_n)
   );
 
   // adc ports
@@ -159,6 +159,7 @@ module troon_core
   end
 
   // pickoff lanes
+  assign datapath_live = datapath_free & bist_idle;
   assign lane_entry_valid = entry_valid & {4{adc_live}};
   assign lane_entry_frame = entry_frame & {4{adc_live}};
   assign lane_port_in_reset = port_in_reset | {4{~adc_live}};
@@ -291,6 +292,8 @@ module troon_core
     .reply_word       (reply_word),
     .adc_hold         (adc_hold),
     .datapath_hold    (datapath_hold),
+    .adc_live         (adc_live),
+    .datapath_free    (datapath_free),
     .channel_enable   (channel_enable),
     .channel_threshold(channel_threshold),
     .baseline_shift   (baseline_shift),
@@ -316,6 +319,7 @@ module troon_core
     .scan_en        (scan_en),
     .start          (bist_start),
     .running        (bist_running),
+    .idle           (bist_idle),
     .done           (bist_done),
     .pass           (bist_pass),
     .fail_valid     (bist_fail_valid),

@@ -14,6 +14,8 @@ module troon_regs
   output logic [63:0]                reply_word,
   output logic                       adc_hold,
   output logic                       datapath_hold,
+  output logic                       adc_live,
+  output logic                       datapath_free,
   output logic [31:0]                channel_enable,
   output logic [31:0][9:0]           channel_threshold,
   output logic [3:0]                 baseline_shift,
@@ -228,13 +230,21 @@ module troon_regs
     .gated_clk  (control_clk)
   );
 
+  // The hold bits clear the port FIFOs, the lanes, the banks and the merge through the
+  // asynchronous set of a synchronizer, part way through the next core cycle. Logic that
+  // keeps running takes their outputs only behind these copies, which change at the same
+  // edge on timed paths and share no gate with the reset logic.
   always_ff @(posedge control_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       adc_hold <= 1'b0;
       datapath_hold <= 1'b0;
+      adc_live <= 1'b1;
+      datapath_free <= 1'b1;
     end else begin
       adc_hold <= request_data[0];
       datapath_hold <= request_data[1];
+      adc_live <= ~request_data[0];
+      datapath_free <= ~request_data[1];
     end
   end
 

@@ -13,9 +13,7 @@ module troon_reset_ctrl (
   output logic dp_rst_n,
   output logic adc_rst_n,
   output logic adc_tb_rst_n,
-  output logic dl_rst_n,
-  output logic adc_live,
-  output logic datapath_live
+  output logic dl_rst_n
 );
 
   logic adc_hold_n;
@@ -40,13 +38,6 @@ module troon_reset_ctrl (
   // from clearing the synchronizer flops during shift
   assign adc_hold_n = ~adc_hold | test_mode;
   assign datapath_hold_n = ~(datapath_hold | bist_running) | test_mode;
-
-  // The hold bits clear the port FIFOs, the lanes, the banks and the merge through the
-  // asynchronous set of a synchronizer, part way through the next core cycle. Logic
-  // that is not reset with them takes their outputs only behind these qualifiers,
-  // which fall on a timed path at the same edge.
-  assign adc_live = adc_hold_n;
-  assign datapath_live = datapath_hold_n;
 
   // core domain
   troon_reset_sync u_core_reset (
