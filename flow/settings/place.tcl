@@ -47,3 +47,5 @@ set settings(bist_pair_registers) {
   u_core.bist_write_data\[*\]_reg
 }
 set settings(bist_anchor_offset) 60.0
+
+set settings(lane_timing_overflows) {64}
