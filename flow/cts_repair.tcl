@@ -24,6 +24,13 @@ source flow/eco_unchain.tcl
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $settings(setup_margin_cts)
+
+# On the twenty-second layout the second setup repair strung 38 rebuffer cells
+# between two gates 7 um apart in lane 0's hit stage (4.5 ns at the slow
+# corner, -0.49 ns at the global route). Chains left by it go too.
+source flow/eco_unchain.tcl
+estimate_parasitics -placement
+repair_design
 repair_timing -hold -hold_margin $settings(hold_margin) -max_buffer_percent $settings(hold_buffer_percent)
 
 # remaining hold misses

@@ -327,7 +327,7 @@ wrap-check-final: $(WRAP)/final/obj/sim
 	$(call wrap_runs,$(WRAP)/final,$(NETLIST_START))
 	! grep -q FAIL $(WRAP)/final/result.txt
 
-# Survivors 4 and 5 of the mutant check, each patched into a copy of the RTL,
+# Two faults that only the counter wraps reach, each patched into a copy of the RTL,
 # must fail the run that reaches them with the message it gives.
 $(WRAP)/fault_%/obj/sim: tests/cases/wrap_%.patch $(OWN)/cells.v $(RTL_FILES) $(WRAP_BENCH)
 	rm -rf $(WRAP)/fault_$*

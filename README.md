@@ -56,8 +56,29 @@ mV. Release 1.0 is the fourth layout at 233ba3a, which is not signed off.
 `v1.2` and `v1.3` mark the built commits, but tags are not carried with the branch:
 the commit named here is the reference.
 
+## Repairs of the RTL after release 1.3
+
+Directed tests at the ports found four functional defects in release 1.3's
+RTL and a set of paths that no timing check covered. Main carries the
+mends; each of the four has a directed part in a bench run that fails on
+release 1.3's RTL and passes on main.
+
+| Defect | Mend | Bench run |
+|---|---|---|
+| A packet was dropped as a time-out when `dl_clk` stopped right after its last symbol, because a symbol reached the FIFO only two `dl_clk` edges after it was sampled | each symbol is written into the FIFO at the edge that samples it (`troon_dl_rx`); the first symbol accepted is still that of the fourth edge after `rst_n` | `config` (stops of 101 core cycles after the last CRC symbol and one symbol later, stops after the start code of 101 and 56 cycles, reply timing from the sampling edge) |
+| Hit times were taken across a pause in a channel's samples (empty or lost entries), so a hit could leave after a younger one or carry a time 256 periods late | the specification now defines pauses; a crossing's coarse time is t(n) - 1, crossings before a pause never time a hit after it, the search and the fallback count periods, and the word's time is exact after any gap (`troon_lane_hit`) | `order` (the three cases of 20, 20 and 300 silent periods, a crossing after a pause, about 260 periods lost with hits open) |
+| After an ADC domain reset the merge held every release until each lane finished a new entry, so the uplink sent short groups and idle bit times with hits waiting | each port's finished time is kept through the reset (`troon_lane_hit`) | `workload` (four ADC holds with about 2,000 hits stored) |
+| A CHANNEL write could split one sample between two thresholds | the threshold read for `a[n] > thr` travels with the sample to the `a[n-1] <= thr` test (`troon_lane_baseline`, `troon_lane_cfd`) | `pedestal` (256 threshold writes on flat plateaus, 32 with a hit open) |
+| The uplink, the accepted-sample counters and, during an ADC hold, the lanes took outputs of logic that a hold clears through the asynchronous set of a synchronizer, on paths that static timing does not follow | they take them only behind register copies of the hold bits, loaded at the same edge (`troon_regs`, `troon_bist`, `troon_core`); the reset crossing's reason in `signoff/troon_roc.toml` says what is timed | no bench change; the function is the same at the ports |
+
+`signoff run signoff/troon_roc.toml --only lock,design,bench,mutants,coverage`
+on 3d84db3 passes: bench 17 of 17, coverage, mutants 26 of 30 (control 20
+of 20).
+
+LAYOUT_STATUS
+
 The table gives each target and the run that measured it, on release 1.3
-(the ninth layout).
+(the ninth layout), whose RTL is that before these repairs.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -225,37 +246,55 @@ signal routing.
   the cells' wells and implants reach 0.24 um past their outlines. The
   finish stage leaves the last micron without fill cells; a logic cell
   there is reported but not moved.
-- Mutants: the sign-offs of releases 1.3 and 1.2 and the release and
-  recording runs of release 1.1 caught 26 of the 30 drawn mutants, the 26 that the check
-  asks, with the four survivors below, and 19 of 20 in the control draw
-  (first seen with `signoff run --only mutants` at 3fd4444). Until then `scan_en` stuck at
-  its pad survived: in the RTL it reaches only the clock gates' test
-  inputs. `+test=scan` now pulses `scan_en` for two core cycles in test
-  mode after two register writes and reads back a configuration register,
-  which must then hold the last write's data, since every configuration
-  register loads the request data behind its gate; this runs only where the
-  chains are absent (RTL and synthesis netlist) and is skipped, with a
-  printed note, on the final netlist, whose chains carry the test. The four
-  survivors are the fine-time divider's `divisor` without reset (stage 0
-  loads it every cycle, so every result carries its own divisor), bit 63
-  of the merge's word from bank 7 (always 0 in a hit), bit 23 of port 0's
-  dropped-count conversion stuck at 0 and bit 20 of a port's registered
-  view of its finished time inverted. The last two act only near the wraps
-  of the counters: the conversion's bit 23 changes the count read only from
-  2^23 lost frames on, and the time base sets bit 20 only after 2^20
-  periods (0.21 s of ADC time), when the inverted view makes that port's
-  time 2^20 periods older and holds every release until the bit clears.
-  The sign-off's bench reaches neither, because it may not set a counter
-  inside the design, so the mutant check still counts both as survivors.
-  `make wrap-check-fault` (below) catches both. In the control draw the
-  copy of a remembered fine time survives (overwritten by the divider's
-  result six cycles later, before the channel's next sample). The downlink
-  capture register without reset is caught by `+test=scan`. The bench's
-  runs took 22.6 s together on an otherwise idle machine (release 1.3's
-  build, `signoff run --only bench`, `runs/releases.rst`), 22.0 s in the
-  sign-off run of release 1.3's `make signoff` and 25.8 s in that of
-  release 1.2, under the 40 s that keeps gate simulation and mutants short. The wrap
+- Mutants: on main (3d84db3) the bench catches 26 of the 30 drawn mutants,
+  the 26 that the check asks, and 20 of 20 in the control draw. The four
+  survivors are bit 23 of port 0's dropped-count conversion stuck at 0 (it
+  changes the count only from 2^23 lost frames on), the fine-time
+  divider's `divisor` without reset (each stage's valid bit is reset and a
+  result is used only with its own divisor), bit 63 of the merge's word
+  from bank 7 (always 0 in a hit) and lane 1's finished flag of port 0
+  without reset (a port that shows time 0 as finished still holds every
+  release until the time base passes 2^22 periods, 0.84 s). The adc_reset
+  run catches the inverted bit 20 of a port's registered finished time
+  (port 0's frames end 19 ADC cycles after the others') and a lane whose
+  busy flag sticks (ADC holds set between a lane storing hits and the next
+  entry). The overrun run's bank stress runs `core_clk` at 55 ns, where a
+  full bank 3 or 5 has its head taken in the cycle of a write twice; that
+  catch of the read priority and the write start rests on this timing and
+  is lost if the stress is changed (at 51 ns the banks do not fill). Until
+  release 1.3 `scan_en` stuck at its pad survived: `+test=scan` now pulses
+  `scan_en` for two core cycles in test mode after two register writes and
+  reads back a configuration register, which must then hold the last
+  write's data; this runs only where the chains are absent (RTL and
+  synthesis netlist) and is skipped, with a printed note, on the final
+  netlist. `make wrap-check-fault` (below) patches the conversion bit and
+  the finished-time view into copies of the RTL and sees both fail. The
+  bench's runs took about 27.6 s together in the mutant check of
+  `signoff run --only bench,mutants` on the mutant tests' commit (9d7f064),
+  under the 40 s that keeps gate simulation and mutants short. The wrap
   runs are not part of that bench.
+- The overrun run accepts a spike hit's coarse time up to 5 periods after
+  the model's, every other field exact. After a spike the crossing falls on
+  the next sample that the lane takes, whose time depends on which entries
+  the full FIFO lost, and the model takes every frame because the ports do
+  not show which were lost. Before the pause rules the check was exact, so
+  this weakens it; the order check and every other field stay exact.
+- Other limits of the new tests: the pile-up part of the threshold test
+  places its writes 30 to 70 ns ahead of each channel's slot, a window read
+  from the defective RTL's schedule, and caught the defect in 5 of its 32
+  cases; around the `core_clk` hold of the pause test the model's window of
+  lost entries is an estimate, which holds because the samples at both ends
+  are flat; a fallback across lost entries and a crossing at the first
+  sample after lost entries are not covered.
+- Known limits of the mended lanes: a loss of 2^23 k + m entries in a row
+  looks like a gap of m, since times have 23 bits, and the hit then closes
+  by the modular rule with an exact time. Release after an ADC domain
+  reset rests on an argument, not on hardware: the reset holds all four
+  ports, the banks drain while it lasts, and after it every port passes a
+  new entry long before a hit of a released port can close. F and d are
+  read one core cycle after k, M, enable and the threshold, so a CFD write
+  acts one slot before a BASELINE write made at the same edge; each sample
+  still takes each setting once.
 - Bench runs across the wraps. Times wrap after 2^23 periods (1.68 s) and
   the 32-bit sample counters after 2^29 frames, beyond any run of the
   sign-off's bench. `make wrap-check` runs the bench under a second top
@@ -269,8 +308,8 @@ signal routing.
   `make wrap-check-synth` and `make wrap-check-final` repeat the runs on
   the synthesized and the final netlist, where the deposit goes to the
   counters' flip-flops by instance name (`tests/wrap_paths.py`).
-  `make wrap-check-fault` patches survivors 4 and 5 into copies of the RTL
-  and must see them fail: hits from before the time wrap leave up to 350
+  `make wrap-check-fault` patches the dropped-count conversion bit and the
+  finished-time view into copies of the RTL and must see them fail: hits from before the time wrap leave up to 350
   periods late, and the overrun run reads port 0's dropped count 2^26 +
   2^10 samples high. The wrap runs are own checks of `make ci` and `make
   signoff`, not runs of the sign-off's bench, so the mutant and coverage
