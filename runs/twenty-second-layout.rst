@@ -104,3 +104,63 @@ register copies of the bits (3d84db3), which keeps their timing and their
 edge and shares no gate with the reset logic. That cleared the first call,
 and the lane density pass, which resumes from where the cells stand, then
 aborted at its second pass.
+
+The lane density pass with one timing pass
+------------------------------------------
+
+With the copies and the lane density pass reweighting nets once, at its
+start (``lane_timing_overflows`` {64}, d2520e6), placement ran through.
+The global route read -0.493 ns with no overflow, against the gate's
++0.107 ns. The worst path, lane 0's ``middle_port_reg`` to
+``u_hit.search_over_reg``, ran through 38 ``rebuffer`` cells in a row
+between ``_50482_`` and ``_50674_``, two gates 7 um apart (4.5 ns at the
+slow corner). The cells are not in ``4_place.odb`` and are in
+``5_cts.odb``: the second setup repair of the tree stage made the chain
+after ``flow/eco_unchain.tcl`` had removed the first repair's (200
+buffers). The repair stage now removes chains again after the second
+repair and repairs their nets before hold (b57d873; 65 buffers on this
+layout).
+
+From the same placement the global route then read -0.253 ns, no
+overflow. The worst path runs from ``u_lane_array.view_finished_time[1]_reg``
+to ``pair_time[0]_reg`` and crosses the core twice: the view registers of
+ports 0 and 1 stand beside lane 0 (x 793 to 838 um), the pair registers by
+lane 1 (x 1,884 to 2,012 um), and a gate of the pair's input cone,
+``_41436_``, at x 846 um, so that three runs of wire buffers take 2.1 ns of
+the path's 7.1 ns. With the timing weights of a single pass the placer no
+longer keeps the release logic together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Repair stage
+     - Global route setup (func, slow)
+     - Hold (func, fast)
+     - Worst path
+   * - no timing passes
+     - 3b0219c
+     - -0.560 ns
+     - -0.238 ns
+     - lane 1 ``select_port_reg`` to ``stored_baseline[135]_reg``
+   * - lane pass reweighted once
+     - d2520e6
+     - -0.493 ns
+     - -0.179 ns
+     - lane 0 ``middle_port_reg`` to ``search_over_reg`` (38-cell chain)
+   * - lane pass reweighted once
+     - b57d873
+     - -0.253 ns
+     - -0.189 ns
+     - ``view_finished_time[1]_reg`` to ``pair_time[0]_reg``
+   * - lane pass reweighted once, weights up to 4
+     - this record's commit
+     - -0.127 ns
+     - -0.429 ns
+     - ``view_finished_time[1]_reg`` to ``pair_time[1]_reg``
+
+A second pass at an overflow of 0.35 (``{64 35}``) changed nothing: the
+pass starts below both thresholds and runs once. Weights of up to 4 on the
+one pass (``-timing_driven_net_weight_max``, 1.9 by default) brought the
+global route to -0.127 ns on the same release path, still short of the
+gate.
