@@ -161,6 +161,6 @@ longer keeps the release logic together.
 
 A second pass at an overflow of 0.35 (``{64 35}``) changed nothing: the
 pass starts below both thresholds and runs once. Weights of up to 4 on the
-one pass (``-timing_driven_net_weight_max``, 1.9 by default) brought the
+one pass (``-timing_driven_net_weight_max``, above the placer's default) brought the
 global route to -0.127 ns on the same release path, still short of the
 gate.
