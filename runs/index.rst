@@ -411,3 +411,19 @@ total.
      - 0
      - DRC and LVS pass; SIGNOFF PASS, 29 passed
      - 77.63 mW; core_clk spread 1.130 ns; lanes 92.5 mV, worst lane tile 249 mV; 1,802 hold buffers
+   * - ``twenty-second-layout``: mended RTL, committed flow
+     - 3b0219c
+     - global placement, aborted (tool)
+     -
+     -
+     -
+     -
+     -
+   * - ``twenty-second-layout``: mended RTL with register copies of the hold bits, lane density pass reweighted once with weights up to 4, rebuffer chains removed after the tree's second setup repair
+     - 7a01ee1
+     - ``6_0_global``, gate failed
+     - -0.127 ns on the refitted estimate
+     - -0.429 ns before the rounds after routing
+     - 0
+     -
+     -

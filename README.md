@@ -75,7 +75,22 @@ release 1.3's RTL and passes on main.
 on 3d84db3 passes: bench 17 of 17, coverage, mutants 26 of 30 (control 20
 of 20).
 
-LAYOUT_STATUS
+Main's RTL is not laid out or signed off yet. Release 1.3 below is signed
+off on the RTL before these repairs. The twenty-second layout, the first
+from the mended RTL, stopped at the route gate
+(`runs/twenty-second-layout.rst`). On the mended netlist OpenROAD's
+timing-driven global placement aborted in OpenSTA's required-time search
+under the resizer's rebuffer (an out-of-bounds index, repeatable with one
+thread), in every pass of the committed flow. The hold qualifiers, first
+made as gates on the hold bits, brought it on; register copies of the bits
+cleared the first placement call, and the lane density pass now reweights
+nets once, at its start, with weights of up to 4. A 38-cell rebuffer chain
+left by the tree stage's second setup repair is now removed. The best
+global route so far reads -0.127 ns setup with no overflow (lane array's
+`view_finished_time[1]_reg` to `pair_time[1]_reg`, the release logic of
+ports 0 and 1 spread between lane 0 and lane 1), against the gate's
++0.107 ns, so detailed routing was not started; placement without timing
+passes read -0.560 ns. The route gate's miss stands in `signoff/pending`.
 
 The table gives each target and the run that measured it, on release 1.3
 (the ninth layout), whose RTL is that before these repairs.
@@ -140,7 +155,9 @@ signal routing.
 
 ## Open items
 
-- `signoff/pending` is empty; nothing of the sign-off is open.
+- `signoff/pending` holds one row of the project's own: the twenty-second
+  layout's route gate (above). Nothing of the sign-off command is open on
+  release 1.3; main's RTL has no sign-off of its layout yet.
 - Release 1.3 meets the plan's 120 mV decap budget in the lanes and every
   region only by the decap budget, an estimate from a charge bound with no
   dynamic IR analysis; 97 of the 334 tiles that draw charge, 50 of them lane
