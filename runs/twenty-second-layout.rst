@@ -164,3 +164,19 @@ pass starts below both thresholds and runs once. Weights of up to 4 on the
 one pass (``-timing_driven_net_weight_max``, above the placer's default) brought the
 global route to -0.127 ns on the same release path, still short of the
 gate.
+
+Two further runs from the same start moved nothing forward. Weights of up
+to 6 read -0.203 ns, on lane 0's ``middle_port_reg`` to
+``u_hit.search_window_reg``: the hit stage's read-ahead now subtracts the
+port's previous entry time (23 bits) from the entry's time and adds the
+4-bit age in one core cycle, and it is the next path once the release
+logic is pulled together. Weights of up to 4 on 20% of the nets, against
+the placer's default share, read -0.127 ns on the same release path as
+without it. Neither is committed.
+
+Next steps, not run here: keep the release logic of each port pair beside
+its lane (the view registers by their lane, the pair registers and their
+compare with them), and give the hit stage's gap subtraction a stage of
+its own, ahead of the read-ahead, where a channel's slot leaves room.
+Detailed routing, the repair rounds and the sign-off of the mended RTL
+follow once the gate passes.
