@@ -92,6 +92,8 @@ ports 0 and 1 spread between lane 0 and lane 1), against the gate's
 +0.107 ns, so detailed routing was not started; placement without timing
 passes read -0.560 ns. The route gate's miss stands in `signoff/pending`.
 
+## Targets on release 1.3
+
 The table gives each target and the run that measured it, on release 1.3
 (the ninth layout), whose RTL is that before these repairs.
 
