@@ -566,8 +566,8 @@ free sites once routed, against 0.44 mm2. Two changes give the room:
   are mostly the lanes', and over the tiles beside them that hold no other
   region's cells. The limit of 0.62 fills such a tile to about 31%
   (``flow/place.tcl``). Both runs weight nets by timing with the resizer's
-  changes discarded; the second does so once, at its start, with weights
-  of up to 4, because its later passes aborted in the tool's required-time
+  changes discarded; the second does so once, at its start, because its
+  later passes aborted in the tool's required-time
   search (run record ``runs/twenty-second-layout.rst``). The lanes spread into the tiles round them and into
   the core's empty edges. Lane 0 stays in the west strip below the ADC
   ports, and lane 1 east of the column, now reaching further south along

@@ -167,7 +167,7 @@ for {set pass 1} {$pass <= $settings(lane_passes)} {incr pass} {
   }
   utl::info FLW 136 "lane density pass $pass: $added tiles limited, [dict size $limited] in all"
   global_placement -skip_initial_place -timing_driven -density $settings(place_density) -keep_resize_below_overflow 0 \
-    -timing_driven_net_reweight_overflow $settings(lane_timing_overflows) -timing_driven_net_weight_max $settings(lane_timing_weight)
+    -timing_driven_net_reweight_overflow $settings(lane_timing_overflows)
 }
 foreach inst $state {
   $inst setPlacementStatus PLACED

@@ -419,7 +419,15 @@ total.
      -
      -
      -
-   * - ``twenty-second-layout``: mended RTL with register copies of the hold bits, lane density pass reweighted once with weights up to 4, rebuffer chains removed after the tree's second setup repair
+   * - ``twenty-second-layout``: mended RTL with register copies of the hold bits, lane density pass reweighted once, rebuffer chains removed after the tree's second setup repair (committed flow)
+     - b57d873
+     - ``6_0_global``, gate failed
+     - -0.253 ns on the refitted estimate
+     - -0.189 ns before the rounds after routing
+     - 0
+     -
+     -
+   * - ``twenty-second-layout``: as above with weights up to 4 on the lane density pass (not committed: a divider register in the keep-out after global placement)
      - 7a01ee1
      - ``6_0_global``, gate failed
      - -0.127 ns on the refitted estimate

@@ -154,7 +154,7 @@ longer keeps the release logic together.
      - -0.189 ns
      - ``view_finished_time[1]_reg`` to ``pair_time[0]_reg``
    * - lane pass reweighted once, weights up to 4
-     - this record's commit
+     - 7a01ee1
      - -0.127 ns
      - -0.429 ns
      - ``view_finished_time[1]_reg`` to ``pair_time[1]_reg``
@@ -163,7 +163,13 @@ A second pass at an overflow of 0.35 (``{64 35}``) changed nothing: the
 pass starts below both thresholds and runs once. Weights of up to 4 on the
 one pass (``-timing_driven_net_weight_max``, above the placer's default) brought the
 global route to -0.127 ns on the same release path, still short of the
-gate.
+gate. ``make ci`` then failed at ``make check-floorplan`` on the globally
+placed database (``keepout-cells  1 cells
+{u_core.u_lane_array.gen_lane\[0\].u_lane.u_divider.divisor\[95\]_reg}``):
+the stronger weights pulled a lane 0 divider register into the 300 um
+keep-out corner. The weights went back out of the flow (the committed
+flow is b57d873's, -0.253 ns); keeping the corner empty under stronger
+weights is one of the next steps.
 
 Two further runs from the same start moved nothing forward. Weights of up
 to 6 read -0.203 ns, on lane 0's ``middle_port_reg`` to

@@ -48,9 +48,4 @@ set settings(bist_pair_registers) {
 }
 set settings(bist_anchor_offset) 60.0
 
-# The lane density pass reweights nets by timing once, at its start: its
-# later passes aborted in OpenSTA's required-time search under the
-# resizer's rebuffer on the mended RTL. The one pass weights the worst nets
-# by up to 4 (the placer's default left the release logic spread).
 set settings(lane_timing_overflows) {64}
-set settings(lane_timing_weight) 4.0

@@ -84,13 +84,17 @@ under the resizer's rebuffer (an out-of-bounds index, repeatable with one
 thread), in every pass of the committed flow. The hold qualifiers, first
 made as gates on the hold bits, brought it on; register copies of the bits
 cleared the first placement call, and the lane density pass now reweights
-nets once, at its start, with weights of up to 4. A 38-cell rebuffer chain
-left by the tree stage's second setup repair is now removed. The best
-global route so far reads -0.127 ns setup with no overflow (lane array's
-`view_finished_time[1]_reg` to `pair_time[1]_reg`, the release logic of
+nets once, at its start. A 38-cell rebuffer chain left by the tree stage's
+second setup repair is now removed. The committed flow's global route
+reads -0.253 ns setup with no overflow (lane array's
+`view_finished_time[1]_reg` to `pair_time[0]_reg`, the release logic of
 ports 0 and 1 spread between lane 0 and lane 1), against the gate's
-+0.107 ns, so detailed routing was not started; placement without timing
-passes read -0.560 ns. The route gate's miss stands in `signoff/pending`.
++0.107 ns, so detailed routing was not started. Weights of up to 4 on the
+lane density pass's one timing pass read -0.127 ns on the same path, but
+left a lane 0 divider register in the keep-out corner after global
+placement, which `make check-floorplan` fails, so they are not committed;
+placement without timing passes read -0.560 ns. The route gate's miss
+stands in `signoff/pending`.
 
 ## Targets on release 1.3
 
