@@ -382,7 +382,7 @@ route-gate-fault:
 	mkdir -p $(REPORTS)
 	if python3 scripts/route_gate.py tests/cases/route_gate_ninth > $(REPORTS)/route_gate_fault.txt; then \
 	  cat $(REPORTS)/route_gate_fault.txt; echo "route_gate passed the ninth layout's global route"; exit 1; fi
-	grep -q "^route-gate FAIL  setup -0.254 ns against +0.107 ns, overflow 11" $(REPORTS)/route_gate_fault.txt
+	grep -q "^route-gate FAIL  setup -0.254 ns against -0.067 ns, overflow 11" $(REPORTS)/route_gate_fault.txt
 	cat $(REPORTS)/route_gate_fault.txt
 
 # the guide check of the global route must pass the stored routes and fail

@@ -94,6 +94,90 @@ utl::info FLW 155 [format "%d BIST state registers held at (%.1f, %.1f) um, plac
   [llength $state] [expr {double($anchor_x) / $dbu}] [expr {double($anchor_y) / $dbu}] \
   [expr {double($state_x) / $dbu}] [expr {double($state_y) / $dbu}]]
 
+# release logic held together
+
+# The release logic compares the ports' finished times in pairs, and the two
+# pairs with each other (view, pair and release registers of the lane array).
+# On the twenty-second layout's global routes the placer put bits 0 to 3 and
+# 23 to 26 of the view registers of ports 0 and 1 beside lane 0, west of the
+# SRAM column, and the rest with the pair registers east of it, so that the
+# compare's carry crossed the column and came back: 2.1 to 2.7 ns of buffered
+# wire on the worst path (-0.253 and -0.127 ns). Its registers are held in a
+# block at the mean position of the pair and release registers for the lane
+# density pass, and the gates of the compare start there; the registers are
+# free again afterwards. The path from a lane's finished time to its view
+# register is a wire alone.
+set release_regs {}
+set release_pins {}
+set release_sum_x 0
+set release_sum_y 0
+set release_count 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![[$inst getMaster] isSequential]
+      || ![tcl::mathfunc::max 0 {*}[lmap pattern [regexp -all -inline {\S+} $settings(release_registers)] {string match $pattern $name}]]} {
+    continue
+  }
+  lappend release_regs $inst
+  if {![string match *.view_* $name]} {
+    lappend release_pins [get_pins [$inst getName]/D]
+    lassign [$inst getLocation] x y
+    set release_sum_x [expr {$release_sum_x + $x}]
+    set release_sum_y [expr {$release_sum_y + $y}]
+    incr release_count
+  }
+}
+if {$release_count == 0 || [llength $release_regs] == $release_count} {
+  utl::error FLW 156 "no release registers, or no view registers, match $settings(release_registers)"
+}
+set release_gates {}
+foreach cell [get_fanin -to $release_pins -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {![[$inst getMaster] isSequential] && [[$inst getMaster] getType] eq "CORE"} {
+    lappend release_gates $inst
+  }
+}
+set release_regs [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $release_regs]
+set width [tcl::mathfunc::max {*}[lmap inst $release_regs {[$inst getMaster] getWidth}]]
+set columns $settings(release_columns)
+set rows [expr {([llength $release_regs] + $columns - 1) / $columns}]
+set block_dx [expr {$columns * $width}]
+set block_dy [expr {$rows * $row_height}]
+set release_x [expr {$release_sum_x / $release_count - $block_dx / 2}]
+set release_y [expr {$release_sum_y / $release_count - $block_dy / 2}]
+# off the SRAM column, to the side nearer the mean
+set halo [expr {round($settings(sram_halo) * $dbu)}]
+foreach sram $srams {
+  set box [$sram getBBox]
+  if {$release_x < [$box xMax] + $halo && [$box xMin] - $halo < $release_x + $block_dx
+      && $release_y < [$box yMax] + $halo && [$box yMin] - $halo < $release_y + $block_dy} {
+    if {$release_x + $block_dx / 2 < ([$box xMin] + [$box xMax]) / 2} {
+      set release_x [expr {[$box xMin] - $halo - $block_dx}]
+    } else {
+      set release_x [expr {[$box xMax] + $halo}]
+    }
+  }
+}
+set core [$block getCoreArea]
+set release_x [expr {max([$core xMin], min($release_x, [$core xMax] - $block_dx))}]
+set release_y [expr {max([$core yMin], min($release_y, [$core yMax] - $block_dy))}]
+set index 0
+foreach inst $release_regs {
+  $inst setLocation [expr {$release_x + ($index % $columns) * $width}] [expr {$release_y + ($index / $columns) * $row_height}]
+  $inst setPlacementStatus FIRM
+  incr index
+}
+# the gates start spread over the block
+set side [expr {int(ceil(sqrt([llength $release_gates])))}]
+set index 0
+foreach inst $release_gates {
+  $inst setLocation [expr {$release_x + ($index % $side) * $block_dx / $side}] \
+    [expr {$release_y + ($index / $side) * $block_dy / $side}]
+  incr index
+}
+utl::info FLW 157 [format "%d release registers held at (%.1f, %.1f) um, %d gates started there" \
+  [llength $release_regs] [expr {double($release_x) / $dbu}] [expr {double($release_y) / $dbu}] [llength $release_gates]]
+
 # lane density
 
 # At the place density the lanes filled their tiles to 63% once routed, and
@@ -172,6 +256,9 @@ for {set pass 1} {$pass <= $settings(lane_passes)} {incr pass} {
 foreach inst $state {
   $inst setPlacementStatus PLACED
 }
+foreach inst $release_regs {
+  $inst setPlacementStatus PLACED
+}
 
 # The channel density limits serve global placement only, and the detailed
 # placer stalls on partial blockages, so they go once the cells are spread.
@@ -180,6 +267,48 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# Global placement weighs a placement blockage as density only, so a cell
+# pulled hard by its nets can stand in one: with net weights of up to 4 a
+# lane 0 divider register stood in the keep-out corner. Each such cell goes
+# to the nearest edge of the blockage, inside the core, before legalization.
+set moved 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    continue
+  }
+  set area [$blockage getBBox]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= [$area xMin] || [$box xMin] >= [$area xMax]
+        || [$box yMax] <= [$area yMin] || [$box yMin] >= [$area yMax]} {
+      continue
+    }
+    set choices {}
+    if {[$area xMin] - [$box getDX] >= [$core xMin]} {
+      lappend choices [list [expr {[$box xMax] - [$area xMin]}] [expr {[$area xMin] - [$box getDX]}] [$box yMin]]
+    }
+    if {[$area xMax] + [$box getDX] <= [$core xMax]} {
+      lappend choices [list [expr {[$area xMax] - [$box xMin]}] [$area xMax] [$box yMin]]
+    }
+    if {[$area yMin] - [$box getDY] >= [$core yMin]} {
+      lappend choices [list [expr {[$box yMax] - [$area yMin]}] [$box xMin] [expr {[$area yMin] - [$box getDY]}]]
+    }
+    if {[$area yMax] + [$box getDY] <= [$core yMax]} {
+      lappend choices [list [expr {[$area yMax] - [$box yMin]}] [$box xMin] [$area yMax]]
+    }
+    if {[llength $choices] == 0} {
+      utl::error FLW 158 "[$inst getName] stands in a placement blockage with no side inside the core"
+    }
+    lassign [lindex [lsort -integer -index 0 $choices] 0] distance x y
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+utl::info FLW 159 "$moved cells moved out of placement blockages"
 
 # SRAM read registers
 

@@ -49,3 +49,12 @@ set settings(bist_pair_registers) {
 set settings(bist_anchor_offset) 60.0
 
 set settings(lane_timing_overflows) {64}
+
+# release logic of the lane array, held together for the lane density pass
+# (flow/place.tcl), in a block of this many registers a row
+set settings(release_registers) {
+  u_core.u_lane_array.view_*_reg
+  u_core.u_lane_array.pair_*_reg
+  u_core.u_lane_array.release_*_reg
+}
+set settings(release_columns) 8

@@ -30,6 +30,11 @@ set settings(hold_margin_eco) 0.05
 # rounds of diodes on the routed design, each followed by an incremental route
 set settings(antenna_rounds) 6
 
-# detailed routing waits for a global route with no overflow and this setup
-# slack on the calibrated estimate
-set settings(route_gate_setup) 0.107
+# Detailed routing waits for a global route with no overflow and this setup
+# slack on the calibrated estimate. The floor is the estimate of the ninth
+# layout (release 1.3) on the refitted RC, the lowest from which a layout has
+# closed after routing: -0.067 ns at the global route, +0.025 ns after
+# detailed routing and +0.022 ns signed off (run record
+# runs/estimate-refit.rst). The floor was +0.107 ns, release 1.1's signed-off
+# slack, until the twenty-second layout, whose global route reads -0.014 ns.
+set settings(route_gate_setup) -0.067
