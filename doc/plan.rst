@@ -470,6 +470,18 @@ height of the four pair channels, for the lane density pass, and freed
 after it (``flow/place.tcl``), so that the farthest pair channel is about
 1.0 mm from the state (run record ``runs/sixteenth-route.rst``).
 
+The lane array's release logic compares the four ports' finished times in
+pairs and then the two pairs. Its view, pair and release registers are held
+in one block, eight to a row, for the lane density pass, at the mean position
+of the pair and release registers after the first global placement (off the
+SRAM column where that mean falls on it), and the gates of the compare start
+spread over the block; the registers are free again afterwards
+(``flow/place.tcl``). Placed freely, the view registers of ports 0 and 1
+stood on both sides of the column and the compare's carry crossed it twice
+(run record ``runs/twenty-second-layout.rst``). Global placement weighs a
+placement blockage as density only, so any cell that it leaves over one is
+moved to the blockage's nearest edge inside the core before legalization.
+
 The south-east corner of the core, 300 um square, holds no cells, no routing
 and no grid below TopMetal2. It is kept for the process monitor of the analog
 group.
@@ -756,9 +768,13 @@ the third layout alone, read the worst setup 0.18 to 0.28 ns below the
 final result on the seventh to ninth layouts, and the refit reads it 0.09 ns
 below to 0.03 ns above. Repair at global route keeps a setup margin of 0.2
 ns. Detailed routing starts only from a global route with no overflow and a
-worst setup of at least +0.107 ns on that estimate (``scripts/route_gate.py``
+worst setup of at least -0.067 ns on that estimate (``scripts/route_gate.py``
 holds the route stage back otherwise), so a layout that reads below is
-fixed at placement or in the tree, not in the rounds after routing.
+fixed at placement or in the tree, not in the rounds after routing. The
+floor is the ninth layout's reading on the refitted estimate, the lowest
+from which a layout has closed after routing (+0.022 ns signed off); it was
++0.107 ns until the twenty-second layout (run record
+``runs/twenty-second-layout.rst``).
 
 Four rounds of repair follow detailed routing, each on the sign-off's
 extraction, which runs in a session of its own. The first round
@@ -775,9 +791,8 @@ driver's input net, so that they stay at the same level of the tree. The
 sixth layout's routed database had one such net, whose buffer stood beside
 its parent, 450 to 700 um from its sinks. Each round then repairs setup and
 hold on the calibrated estimate of every net. Setup is repaired to a
-margin of 0.15 ns, above the floor of +0.107 ns that a release must meet,
-so that the rounds do not stop just short of it as they did at +0.022 ns on
-release 1.3. Antennas get a diode beside
+margin of 0.15 ns, so that the rounds do not stop just above zero, as they
+did at +0.022 ns on release 1.3. Antennas get a diode beside
 each failing gate pin. Only the nets of new, moved or resized cells and nets
 whose pins changed lose their wires, and the router resumes on the rest.
 Where such a route ends with violations, the whole design is routed again

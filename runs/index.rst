@@ -435,3 +435,19 @@ total.
      - 0
      -
      -
+   * - ``twenty-second-layout``: release logic held in one block for the lane density pass, weights up to 4 (not committed)
+     - 6fc41da with the place stage of 6bd98ac and weights 4
+     - ``6_0_global``
+     - -0.344 ns on the refitted estimate (lane 0 hit stage)
+     - -0.320 ns before the rounds after routing
+     - 0
+     -
+     -
+   * - ``twenty-second-layout``: release logic held in one block for the lane density pass, the placer's default weights; route gate's floor at -0.067 ns
+     - 6bd98ac
+     - ``6_0_global``, gate passed
+     - -0.014 ns on the refitted estimate (BIST address of pair 3)
+     - -0.335 ns before the rounds after routing
+     - 0
+     -
+     -

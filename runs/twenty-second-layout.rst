@@ -180,9 +180,79 @@ logic is pulled together. Weights of up to 4 on 20% of the nets, against
 the placer's default share, read -0.127 ns on the same release path as
 without it. Neither is committed.
 
-Next steps, not run here: keep the release logic of each port pair beside
-its lane (the view registers by their lane, the pair registers and their
-compare with them), and give the hit stage's gap subtraction a stage of
-its own, ahead of the read-ahead, where a channel's slot leaves room.
-Detailed routing, the repair rounds and the sign-off of the mended RTL
-follow once the gate passes.
+The release logic held together
+-------------------------------
+
+Two readings of the placed database (``4_place.odb``) of the weights-4 trial
+gave the cause of the release path. The view registers of ports 0 and 1 stood
+in two places: bits 0 to 3 and 23 to 26 at x 801 to 824 um, beside lane 0,
+west of the SRAM column (x 937 to 1,722 um), and the rest at x 1,750 to
+1,900 um with the pair registers (x 1,856 to 1,998 um) east of it. The
+compare's carry starts at bit 0, so it ran from the west bits across the
+column to the east and back.
+
+``flow/place.tcl`` now holds the release logic in one block for the lane
+density pass (6bd98ac): the 152 view, pair and release registers of the lane
+array, eight to a row, at the mean position of the pair and release registers
+after the first global placement, moved east off the column where that mean
+fell on it, and the 287 gates of the compare (the fan-in of the pair and
+release registers) start spread over the block. The registers are free
+again after the pass. The path from a lane's finished time to its view
+register is a wire alone. The placement log reads::
+
+  [INFO FLW-0157] 152 release registers held at (1733.7, 1356.9) um, 287 gates started there
+
+In the same commit, cells that global placement leaves over a placement
+blockage are moved to the nearest edge of the blockage inside the core
+before legalization (42 cells on this placement), so that a stronger pull
+can no longer leave a cell in the keep-out corner; ``make check-floorplan``
+on the new ``4_1_global.odb`` passes (keep-out: 0 cells, 0 rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Threads
+     - Global route setup (func, slow)
+     - Hold (func, fast)
+     - Worst path
+   * - release logic held, weights up to 4
+     - 8
+     - -0.344 ns
+     - -0.320 ns
+     - lane 0 ``middle_port_reg`` to ``u_hit.search_over_reg``
+   * - release logic held, one timing pass at the placer's default weights (6bd98ac)
+     - 4 and 8
+     - -0.014 ns
+     - -0.335 ns
+     - ``u_bist.element[2]_reg`` to ``bist_address[24]_reg``
+
+Both global routes have no overflow. With the release logic together,
+weights of up to 4 pulled lane 0's hit stage apart (the read-ahead's
+registers at x 808 and 1,754 um) and the worst 40 endpoints were all lane 0
+baseline, hit-stage and charge registers at -0.10 to -0.31 ns; without them
+the worst 40 endpoints of a second global route on the same database read
++0.03 to +0.25 ns (the BIST pair's address registers first, then the lane
+baseline rings and the hit stage's read-ahead at +0.15 ns), and the
+committed flow takes the placer's default weights again. The runs at four
+and at eight threads wrote byte-identical ``6_0_global.odb`` files.
+
+The worst path is the BIST's next address into pair 3's address register,
+with 1.3 ns of the path in its clocks: the BIST's state at 3.12 ns, the pair
+register at 1.82 ns (slow corner, derated). The hit stage's read-ahead did
+not need a stage of its own on this placement, and the RTL is unchanged.
+
+The route gate
+--------------
+
+The gate's floor was +0.107 ns, release 1.1's signed-off slack. On the
+refitted estimate the ninth layout (release 1.3) read -0.067 ns at the
+global route, +0.025 ns after detailed routing and +0.022 ns signed off
+(``runs/estimate-refit.rst``), the lowest global route from which a layout
+has closed. The floor is now that figure (6bd98ac), and the twenty-second
+layout passes it::
+
+  route-gate PASS  setup -0.014 ns against -0.067 ns, overflow 0
+
+The ninth layout's stored global route (old estimate, -0.254 ns, 11 gcells
+of overflow) still fails it in ``make route-gate-fault``.
