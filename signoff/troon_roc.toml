@@ -73,7 +73,7 @@ reason = "Gray-coded FIFO pointers and lost-frame counts, one bit into each two-
 [[crossing]]
 scheme = "reset"
 modes = ["func", "bist"]
-from = ["rst_n", "u_core.adc_hold_reg", "u_core.u_reset_ctrl.u_adc_reset.stage2_reg", "u_core.u_reset_ctrl.u_core_reset.stage2_reg", "u_core.u_reset_ctrl.u_datapath_reset.stage2_reg", "u_core.u_reset_ctrl.u_dl_reset.stage2_reg"]
+from = ["rst_n", "u_core.adc_hold_reg", "u_core.u_reset_ctrl.u_adc_reset.stage2_reg", "u_core.u_reset_ctrl.u_datapath_reset.stage2_reg", "u_core.u_reset_ctrl.u_dl_reset.stage2_reg"]
 reason = "the chip reset pin, the ADC hold bit of CONTROL and each domain's synchronized reset reach other domains only as the asynchronous assertion of a reset synchronizer, which releases on its own clock. Paths through clear arcs are not timed. Core logic that keeps running through a hold (the uplink, the sample counters, and the lanes during an ADC hold) takes the held logic's outputs only behind register copies of the hold bits, which change at the same edge and reach those registers on timed core paths, so no untimed path ends at a register that keeps running"
 
 [[crossing]]
