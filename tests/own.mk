@@ -115,6 +115,9 @@ bist-fault-fault: $(NETLIST) $(OWN)/cells.v
 # netlist, with parasitics from placement unless a SPEF is given
 POWER := $(OWN)/bist_power
 POWER_WINDOW_NS ?= 10000
+# The idle window opens at the datapath hold near the workload's end, where
+# the bench ended before a window of 10 us had closed, so it is shorter.
+POWER_WINDOW_NS_idle ?= 5000
 POWER_SPEF ?=
 POWER_TEST_bist := bist
 POWER_TEST_workload := workload
@@ -134,7 +137,7 @@ $(POWER)/obj/sim: $(NETLIST) $(OWN)/cells.v $(BENCH_FILES) tests/power_window.sv
 
 $(POWER)/%.vcd: $(POWER)/obj/sim
 	rm -f $@ $@.part
-	$(POWER)/obj/sim +test=$(POWER_TEST_$*) +period_ns=$(CORE_PERIOD) +window=$* +length_ns=$(POWER_WINDOW_NS) \
+	$(POWER)/obj/sim +test=$(POWER_TEST_$*) +period_ns=$(CORE_PERIOD) +window=$* +length_ns=$(or $(POWER_WINDOW_NS_$*),$(POWER_WINDOW_NS)) \
 	  +dump=$@.part $(NETLIST_START) > $(POWER)/$*.log 2>&1 || { tail -5 $(POWER)/$*.log; exit 1; }
 	grep "^power window $*" $(POWER)/$*.log
 	mv $@.part $@

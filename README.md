@@ -262,9 +262,14 @@ signal routing.
   test use the same three layouts, and the sixth layout's databases no
   longer exist.
 - Detailed routing waits for a global route with no overflow and a worst
-  setup of at least +0.107 ns on that estimate (`scripts/route_gate.py`,
-  `make route-gate-fault`). Release 1.3's own global route (-0.254 ns, 11
-  gcells of overflow) would not pass it.
+  setup of at least -0.067 ns on that estimate (`scripts/route_gate.py`,
+  `make route-gate-fault`), the ninth layout's reading on the refitted
+  estimate and the lowest from which a layout has closed after routing.
+  The floor was +0.107 ns until the twenty-second layout, whose global route
+  read -0.014 ns and which detailed routing then took to +0.125 ns before
+  the repair rounds (`runs/twenty-second-layout.rst`); the lower floor
+  rests on these two layouts only. Release 1.3's own global route on the
+  old estimate (-0.254 ns, 11 gcells of overflow) does not pass it.
 - Cells whose wells reach into the keep-out: the rows end at its edge, and
   the cells' wells and implants reach 0.24 um past their outlines. The
   finish stage leaves the last micron without fill cells; a logic cell
