@@ -731,6 +731,12 @@ The spread counts every register, gate and SRAM of the clock, whether or not
 they exchange data. Setup between two registers sees only the part of the
 spread that is not common to both paths.
 
+On the twenty-second layout, the mended RTL's (``runs/clock-report.txt``,
+func), core_clk reads 1.911 / 2.316 / 3.309 ns (minimum, mean, maximum) with
+a spread of 1.398 ns, so its maximum and spread miss the targets; adc_clk
+reads 1.740 / 1.974 / 2.084 ns (0.344 ns) and dl_clk 1.197 / 1.201 /
+1.215 ns (0.018 ns), both within them.
+
 No clock net below the first level of a tree may join two pair channels,
 for the same reason as the signal nets: its wire would detour round the
 column and arrive late at its registers. After the tree is built, a buffer

@@ -451,3 +451,11 @@ total.
      - 0
      -
      -
+   * - ``twenty-second-layout``: routed, four repair rounds, finish; ``signoff run --record`` and the own checks of ``make signoff``; ``runs/signoff.csv`` for this layout
+     - 6bd98ac (flow), 4383b32 (sign-off)
+     - GDS, whole sign-off, own checks
+     - +0.043 ns (+0.043459), extracted
+     - +0.047 ns (+0.047462)
+     - 0
+     - 0 router violations, no antenna net; DRC and LVS pass; SIGNOFF PASS, 29 passed
+     - 1.242 mm2 routed, 3.706 nF of decap; 80.31 mW; IR 7.79 / 5.06 mV

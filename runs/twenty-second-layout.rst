@@ -256,3 +256,81 @@ layout passes it::
 
 The ninth layout's stored global route (old estimate, -0.254 ns, 11 gcells
 of overflow) still fails it in ``make route-gate-fault``.
+
+Routing and sign-off
+--------------------
+
+From that global route, in its clone at 6bd98ac, ``make finish views``
+(``THREADS=8``, ``ROUTE_THREADS=12``) routed and finished the layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Setup (func, flow's extraction)
+     - Hold (func)
+     - Notes
+   * - detailed route
+     - 472 s
+     - +0.125 ns
+     - -0.291 ns
+     - 0 router violations
+   * - repair round 1
+     - 659 s
+     - +0.091 ns
+     - +0.015 ns
+     - 3 antenna rounds, 0 antenna nets
+   * - repair round 2 (func and shift)
+     - 574 s
+     - +0.055 ns
+     - -0.001 ns
+     -
+   * - repair round 3 (chains removed)
+     - 618 s
+     - +0.043 ns
+     - +0.047 ns
+     -
+   * - repair round 4 (clock slew)
+     - 319 s
+     - +0.043 ns
+     - +0.047 ns
+     - worst register clock pin 115.5 ps at the typical corner, nothing split
+   * - finish
+     - 20 s
+     -
+     -
+     - 110,510 decap cells, 3.706 nF
+
+``signoff run signoff/troon_roc.toml -j 8 --record`` on that build, from
+the clone checked out at 4383b32, ended in::
+
+  SIGNOFF PASS troon_roc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+  figures: ... synth_cells=42774 ... cell_area_um2=1.2417e+06 wire_length_um=4.6154e+06
+    power_mw=80.31 period_ns=7.407 setup_slack_ns=0.043459 hold_slack_ns=0.047462 ...
+
+A first run on the same build, at 6bd98ac, failed ``crossings``: the reset
+crossing named ``u_core_reset.stage2_reg`` as a source, which since the
+downlink mend (c58cd45) crosses into no other domain. 4383b32 takes the
+name out, and the run above was started again from the beginning; the
+first run was stopped during its DRC. The mutant check keeps the four
+survivors listed in the README (26 of 30).
+
+The own checks of ``make signoff`` ran on the same build with
+``NETLIST_ODB=build/troon_roc/final.odb``. ``make bist-power`` stopped at
+first, because the bench's new ``real half`` (the downlink clock's half
+period, in an unnamed block) was traced into the VCD, which ``read_vcd``
+cannot parse; with the trace leaving the bench's unnamed blocks out it
+read 69.10 mW in BIST against 80.20 mW in the workload's window. ``make
+bist-power-fault`` then found no idle window, since the bench now ends
+before a window of 10 us closes at its last datapath hold; with a window of
+5 us it read the idle window at 51.80 mW and failed as it should. ``make
+ir-report`` read the run above: 7.79 mV on VDD and 5.06 mV on VSS against
+19.2 mV. x-check, scan-shift (four chains of 2,938), bist-pass, bist-fault,
+check-top-layer, pad-list, views-check, the wrap checks on the RTL, the
+synthesized and the final netlist, and the bench fault cases passed, each
+fault case failing as it should. ``make clock-report`` on the sign-off's
+extraction reads core_clk 1.911 / 2.316 / 3.309 ns (1.398 ns spread),
+adc_clk 1.740 / 1.974 / 2.084 ns and dl_clk 1.197 / 1.201 / 1.215 ns
+(func, slow corner); core_clk's maximum and spread miss the plan's 3.0 and
+1.0 ns.

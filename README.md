@@ -11,18 +11,31 @@ ring, on a 135 MHz core clock.
 
 ![routed, filled GDS](runs/layout.png)
 
-The signed-off layout is the ninth, release 1.3, built from f60a033 on
-the 1,935.36 um core and 2,642 um die of the goal (`runs/releases.rst`,
-`runs/ninth-route.rst`). A fresh clone with an empty build folder built it
-with `make release` on an otherwise idle machine: the flow from synthesis,
-then `make signoff`, whose sign-off run ended in SIGNOFF PASS (30 checks
-passed; frozen, rebuilt, levels and faults not applicable) and whose own
-checks passed with their fault cases; then, on the same build,
-`signoff run --release` and `signoff run --record`, both in SIGNOFF PASS.
-Setup and hold are met in every mode and corner (worst setup +0.022 ns,
-worst hold +0.0502 ns); clock slew, port skew, the electrical limits,
-routing, antennas, DRC and LVS with 3.64 nF of decap, IR drop and power at
-the power virus, equivalence, gate simulation, coverage and mutants pass.
+The signed-off layout is the twenty-second, built from 6bd98ac (main's RTL
+with the repairs below) on the 1,935.36 um core and 2,642 um die of the goal
+(`runs/twenty-second-layout.rst`). In a clone of its own it was built with
+`make finish views` at eight threads (twelve for routing), the stages up to
+the power grid taken from an earlier build of the same files by their
+stamps; on that build, from a checkout of 4383b32 (whose flow files are
+6bd98ac's), `signoff run signoff/troon_roc.toml --record` ended in SIGNOFF
+PASS (29 checks passed; frozen, rebuilt, levels and faults not
+applicable, and record writing its figures to `runs/signoff.csv`), and the
+own checks of `make signoff` passed with their fault cases on the same
+build. Of those, `make bist-power` first stopped on a real variable of the
+bench in the power trace and passed again at 4383b32, which leaves it out;
+`make bist-power-fault` found no idle window and passed with the shorter
+window of the next commit; `make ir-report` ran after the sign-off, whose
+report it reads. Setup and hold are met in every mode and
+corner (worst setup +0.043 ns, worst hold +0.047 ns); clock slew, port
+skew, the electrical limits, routing, antennas, DRC and LVS, IR drop and
+power at the power virus (80.31 mW), equivalence, gate simulation,
+coverage and mutants pass. This layout is no tagged release, and it was not
+built by `make release` from an empty build folder.
+
+Release 1.3, the ninth layout, built from f60a033 with `make release` in a
+fresh clone, is the last tagged release; it is signed off on the RTL before
+the repairs below (`runs/releases.rst`, `runs/ninth-route.rst`): SIGNOFF
+PASS (30 checks passed), worst setup +0.022 ns, worst hold +0.0502 ns.
 
 Release 1.3 spreads the lanes, which release 1.2 left short of decap (a
 droop bound of 174 mV against the plan's 120 mV, `runs/lane-charge.rst`).
@@ -75,26 +88,33 @@ release 1.3's RTL and passes on main.
 on 3d84db3 passes: bench 17 of 17, coverage, mutants 26 of 30 (control 20
 of 20).
 
-Main's RTL is not laid out or signed off yet. Release 1.3 below is signed
-off on the RTL before these repairs. The twenty-second layout, the first
-from the mended RTL, stopped at the route gate
-(`runs/twenty-second-layout.rst`). On the mended netlist OpenROAD's
-timing-driven global placement aborted in OpenSTA's required-time search
-under the resizer's rebuffer (an out-of-bounds index, repeatable with one
-thread), in every pass of the committed flow. The hold qualifiers, first
-made as gates on the hold bits, brought it on; register copies of the bits
-cleared the first placement call, and the lane density pass now reweights
-nets once, at its start. A 38-cell rebuffer chain left by the tree stage's
-second setup repair is now removed. The committed flow's global route
-reads -0.253 ns setup with no overflow (lane array's
-`view_finished_time[1]_reg` to `pair_time[0]_reg`, the release logic of
-ports 0 and 1 spread between lane 0 and lane 1), against the gate's
-+0.107 ns, so detailed routing was not started. Weights of up to 4 on the
-lane density pass's one timing pass read -0.127 ns on the same path, but
-left a lane 0 divider register in the keep-out corner after global
-placement, which `make check-floorplan` fails, so they are not committed;
-placement without timing passes read -0.560 ns. The route gate's miss
-stands in `signoff/pending`.
+The twenty-second layout is the mended RTL's (above). Its placement holds
+the lane array's release logic in one block for the lane density pass,
+since the placer had split the view registers of ports 0 and 1 across the
+SRAM column (-0.253 ns at the global route); with it the global route read
+-0.014 ns with no overflow, detailed routing +0.125 ns and the repair
+rounds +0.043 ns on the flow's extraction (`runs/twenty-second-layout.rst`).
+The sign-off's figures are in the table below.
+
+## Targets on the twenty-second layout
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | 160 MS/s absorbed, no dead time | 160.000 MS/s, 0 samples dropped | bench `+test=workload`, sign-off of the twenty-second layout |
+| Cells | about 31,000 | 42,774 in synthesis; on the routed layout 11,752 registers, 21,272 logic cells, 12,877 buffers, 2,925 clock buffers, 1,460 clock gates, 1,959 hold buffers, 3,007 antenna diodes (`make cell-kinds`) | sign-off of the twenty-second layout, `make cell-kinds` |
+| Core clock | 135 MHz at `slow_1p08V_125C`, 0.22 ns uncertainty, 5% OCV | met in func, bist and shift at every corner; worst setup +0.043 ns | sign-off of the twenty-second layout |
+| Hold | every corner, 0.05 ns uncertainty | met in every mode and corner, worst +0.047 ns | sign-off of the twenty-second layout |
+| Clock insertion and spread | plan: core_clk mean 2.5 ns, maximum 3.0 ns, spread 1.0 ns at the slow corner; adc_clk 2.5 / 3.0 / 0.5 ns; dl_clk 2.0 / 2.5 / 0.3 ns | core_clk 1.911 / 2.316 / 3.309 ns (min / mean / max), spread 1.398 ns: mean met, maximum 0.309 ns and spread 0.398 ns over the plan; adc_clk 1.740 / 1.974 / 2.084 ns, 0.344 ns, met; dl_clk 1.197 / 1.201 / 1.215 ns, 0.018 ns, met (func at the slow corner) | `make clock-report` on the sign-off's extraction, `runs/clock-report.txt` |
+| Scan shift | 25 MHz | setup and hold met; shift simulation passes on the final netlist (four chains of 2,938 flip-flops) | sign-off of the twenty-second layout, `make scan-shift` |
+| Memory BIST | March C- of all eight banks, one pair at a time | passes on the final netlist (BIST_STATUS 0xFF01 within 153.6 us); a stuck bit in bank 3 is found (0xF701, BIST_FAIL 0x83A6) | `make bist-pass`, `make bist-fault` |
+| BIST power | below the power virus | 69.10 mW in BIST against 80.20 mW in the workload's window (placement estimate of the wires); against an idle window (51.80 mW) the comparison fails as it should | `make bist-power`, `make bist-power-fault` |
+| Merge latency | an isolated hit within 64 core cycles of the last bit of the latest frame with time tc + 16 | the latency run's worst, 27.6 core cycles from that edge; at most 54 by the bound derived in the plan (Merge latency) | bench `+test=latency`, sign-off of the twenty-second layout |
+| Clock slew, port skew, electrical limits | 150 ps at the typical corner; the port budgets | the sign-off's clocks (27 items), electrical (28) and constrained (26) checks pass | sign-off of the twenty-second layout |
+| Power | the power virus (`+test=workload`) sets the IR load | 80.31 mW at the typical corner in the virus's peak window | sign-off of the twenty-second layout, `doc/ir_report.rst` |
+| IR drop | 2% at 1.25 times power-virus power | 7.79 mV (0.65%) on VDD, 5.06 mV (0.42%) on VSS, against 19.2 mV; static only, no dynamic IR analysis | sign-off of the twenty-second layout, `doc/ir_report.rst`, `runs/ir-vdd.png`, `runs/ir-vss.png` |
+| Routing, GDS | Metal1 to Metal5; seal ring and fill, DRC and LVS clean | routing, DRC and LVS pass; no signal wire above Metal5 (52,654 routed nets) | sign-off of the twenty-second layout, `make check-top-layer` |
+| Utilization | 53%, square core | cell area 1.242 mm2 on the 1,935.36 um core; die 2,642 um | sign-off of the twenty-second layout |
+| Mutants, coverage, gate simulation | 85% of 30 mutants, 70% of 20 in control; 90% of lines and branches; the bench on the synthesized and final netlists | pass | sign-off of the twenty-second layout |
 
 ## Targets on release 1.3
 
@@ -161,9 +181,18 @@ signal routing.
 
 ## Open items
 
-- `signoff/pending` holds one row of the project's own: the twenty-second
-  layout's route gate (above). Nothing of the sign-off command is open on
-  release 1.3; main's RTL has no sign-off of its layout yet.
+- `signoff/pending` is empty: nothing of the sign-off command is open on
+  the twenty-second layout (main's RTL) or on release 1.3.
+- The twenty-second layout misses two of the plan's clock targets at the
+  slow corner (`runs/clock-report.txt`): core_clk's latest sink arrives at
+  3.309 ns against a maximum of 3.0 ns (the BIST's failed flags, a BIST
+  expected-bit copy and bank 4's address registers), and its spread is
+  1.398 ns against 1.0 ns, the earliest sinks being bank 6's and bank 5's
+  head and write registers and the SRAMs of banks 4 and 5 at 1.911 to
+  1.960 ns. The sign-off's clocks and port skew checks pass. Its worst
+  setup, +0.043 ns, is below the nineteenth layout's +0.189 ns on the old
+  RTL; the global route's worst path was the BIST's next address into pair
+  3's address register, with 1.3 ns of it in the clock arrivals.
 - Release 1.3 meets the plan's 120 mV decap budget in the lanes and every
   region only by the decap budget, an estimate from a charge bound with no
   dynamic IR analysis; 97 of the 334 tiles that draw charge, 50 of them lane
@@ -203,8 +232,9 @@ signal routing.
   costs 240 of them at SRAM data inputs). The twentieth (channel
   register copies as well) stopped at the gate at -0.135 ns on lane 0's
   divider, whose launch clock runs through buffer copies for two pair
-  channels. Release 1.3 stays the release until release 1.4 is built, and
-  `runs/signoff.csv` holds its figures.
+  channels. `runs/signoff.csv` holds the
+  twenty-second layout's figures, from its recording sign-off run; release
+  1.3's are in `runs/releases.rst`.
 - The tree of `sg13g2_buf_8` with `sg13g2_buf_4` leaves misses the plan's
   insertion targets at the slow corner on release 1.3: core_clk 2.958 ns
   mean and 3.451 ns maximum against 2.5 and 3.0 ns, adc_clk 2.799 ns mean
