@@ -74,7 +74,7 @@ reason = "Gray-coded FIFO pointers and lost-frame counts, one bit into each two-
 scheme = "reset"
 modes = ["func", "bist"]
 from = ["rst_n", "u_core.adc_hold_reg", "u_core.u_reset_ctrl.u_adc_reset.stage2_reg", "u_core.u_reset_ctrl.u_datapath_reset.stage2_reg", "u_core.u_reset_ctrl.u_dl_reset.stage2_reg"]
-reason = "the chip reset pin, the ADC hold bit of CONTROL and each domain's synchronized reset reach other domains only as the asynchronous assertion of a reset synchronizer, which releases on its own clock. Paths through clear arcs are not timed. Core logic that keeps running through a hold (the uplink, the sample counters, and the lanes during an ADC hold) takes the held logic's outputs only behind register copies of the hold bits, which change at the same edge and reach those registers on timed core paths, so no untimed path ends at a register that keeps running"
+reason = "the chip reset pin, the ADC hold bit of CONTROL and each domain's synchronized reset reach other domains only as the asynchronous assertion of a reset synchronizer, which releases on its own clock. Paths through clear arcs are not timed. The uplink, the sample counters and, during an ADC hold, the lanes take the held logic's outputs only behind register copies of the hold bits, loaded at the same edge on timed core paths. Three untimed paths end at logic that keeps running, and none changes what the ports show: the LOST counters reach the reply data register, which loads only at the end of a request's cycle; a hold starts at or after that edge, and the next request comes at least 32 downlink symbols (over 100 core cycles) later; each bank's SRAM address, enable and write registers reach the SRAM, whose contents the reset discards and a BIST run writes in full before it reads; each bank's read_returning enables the clock of its read data register, which feeds only the head register, cleared by the same reset, and the BIST compare, which reads it only after a BIST read has loaded it"
 
 [[crossing]]
 scheme = "qualified"
