@@ -340,13 +340,14 @@ straight from ``rst_n``.
 
 A hold bit clears its logic through the asynchronous set of a synchronizer,
 part way through the core cycle after the bit's edge, and static timing
-follows no path through a clear arc. The logic that keeps running through a
-hold therefore takes the held logic's outputs behind copies of the hold
-bits: the uplink takes ``hit_valid`` and the accepted-sample counters take
-the lanes' counts only while no datapath hold or BIST run is set, and the
-lanes take the port FIFOs' entries only while the ADC hold is clear. The
-copies are registers of their own, loaded at the same edge as the bits, so
-these gates act on timed core paths and share no gate with the reset logic.
+follows no path through a clear arc. The uplink, the accepted-sample
+counters and, during an ADC hold, the lanes keep running, and they take the
+held logic's outputs behind copies of the hold bits: the uplink takes
+``hit_valid`` and the accepted-sample counters take the lanes' counts only
+while no datapath hold or BIST run is set, and the lanes take the port
+FIFOs' entries only while the ADC hold is clear. The copies are registers
+of their own, loaded at the same edge as the bits, so these gates act on
+timed core paths and share no gate with the reset logic.
 
 The downlink FIFO writes each symbol at the ``dl_clk`` edge that samples it,
 so that a stopped ``dl_clk`` holds back no symbol. Its write side opens two

@@ -231,9 +231,9 @@ module troon_regs
   );
 
   // The hold bits clear the port FIFOs, the lanes, the banks and the merge through the
-  // asynchronous set of a synchronizer, part way through the next core cycle. Logic that
-  // keeps running takes their outputs only behind these copies, which change at the same
-  // edge on timed paths and share no gate with the reset logic.
+  // asynchronous set of a synchronizer, part way through the next core cycle. The uplink, the
+  // sample counters and, during an ADC hold, the lanes take their outputs only behind these
+  // copies, which change at the same edge on timed paths and share no gate with the reset logic.
   always_ff @(posedge control_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       adc_hold <= 1'b0;

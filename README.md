@@ -11,9 +11,11 @@ ring, on a 135 MHz core clock.
 
 ![routed, filled GDS](runs/layout.png)
 
-The signed-off layout is the twenty-second, built from 6bd98ac (main's RTL
-with the repairs below) on the 1,935.36 um core and 2,642 um die of the goal
-(`runs/twenty-second-layout.rst`). In a clone of its own it was built with
+The signed-off layout is the twenty-second, built from 6bd98ac (the RTL
+with the repairs below, which differs from main's only in the wording of the
+comment above the hold-bit registers of `troon_regs`; `make synth` on main's
+RTL writes the same netlist, byte for byte) on the 1,935.36 um core and
+2,642 um die of the goal (`runs/twenty-second-layout.rst`). In a clone of its own it was built with
 `make finish views` at eight threads (twelve for routing), the stages up to
 the power grid taken from an earlier build of the same files by their
 stamps; on that build, from a checkout of 4383b32 (whose flow files are
