@@ -459,3 +459,11 @@ total.
      - 0
      - 0 router violations, no antenna net; DRC and LVS pass; SIGNOFF PASS, 29 passed
      - 1.242 mm2 routed, 3.706 nF of decap; 80.31 mW; IR 7.79 / 5.06 mV
+   * - ``twenty-second-layout``: hold-bit comment of ``troon_regs`` reworded; ``make synth`` writes a ``1_synth.v`` byte-identical to the layout's (sha1 b45cd7b3), and ``signoff run`` (no ``--record``) on the layout's build
+     - f298857
+     - synthesis, whole sign-off
+     - +0.043 ns (+0.043459), extracted
+     - +0.047 ns (+0.047462)
+     - 0
+     - DRC and LVS pass; SIGNOFF PASS, 30 passed (record compares the figures with ``runs/signoff.csv``)
+     - 1.242 mm2 routed; 80.31 mW; mutants 26 of 30, the same four survivors

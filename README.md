@@ -15,8 +15,8 @@ The signed-off layout is the twenty-second, built from 6bd98ac (the RTL
 with the repairs below, which differs from main's only in the wording of the
 comment above the hold-bit registers of `troon_regs`; `make synth` on main's
 RTL writes the same netlist, byte for byte) on the 1,935.36 um core and
-2,642 um die of the goal (`runs/twenty-second-layout.rst`). In a clone of its own it was built with
-`make finish views` at eight threads (twelve for routing), the stages up to
+2,642 um die of the goal (`runs/twenty-second-layout.rst`). In a clone of
+its own it was built with `make finish views` at eight threads (twelve for routing), the stages up to
 the power grid taken from an earlier build of the same files by their
 stamps; on that build, from a checkout of 4383b32 (whose flow files are
 6bd98ac's), `signoff run signoff/troon_roc.toml --record` ended in SIGNOFF
@@ -31,7 +31,11 @@ report it reads. Setup and hold are met in every mode and
 corner (worst setup +0.043 ns, worst hold +0.047 ns); clock slew, port
 skew, the electrical limits, routing, antennas, DRC and LVS, IR drop and
 power at the power virus (80.31 mW), equivalence, gate simulation,
-coverage and mutants pass. This layout is no tagged release, and it was not
+coverage and mutants pass. On the same build, from a checkout of f298857
+(main's RTL), `signoff run signoff/troon_roc.toml` without `--record` also
+ended in SIGNOFF PASS (30 checks passed, record finding the figures within
+2% of `runs/signoff.csv`; the same setup, hold and power figures and the
+same four mutant survivors). This layout is no tagged release, and it was not
 built by `make release` from an empty build folder.
 
 Release 1.3, the ninth layout, built from f60a033 with `make release` in a
